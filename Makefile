@@ -1,0 +1,39 @@
+.DEFAULT_GOAL := ci
+SHELL := /bin/bash
+
+config := signoff/peace_lpe.toml
+signoff_dir := build/signoff
+
+include flow/flow.mk
+
+.PHONY: cases bench mutants coverage early check-floorplan ci signoff clean
+
+# test cases from the reference model
+cases:
+	python3 model/make_cases.py
+
+# sign-off groups that need only the sources
+bench:
+	signoff run $(config) --only lock,design,bench --out $(signoff_dir)/bench
+
+mutants:
+	signoff run $(config) --only mutants -j 8 --out $(signoff_dir)/mutants
+
+coverage:
+	signoff run $(config) --only coverage --out $(signoff_dir)/coverage
+
+# constraints and taps on the globally placed database
+early: $(flow_dir)/3_1_global_place.odb
+	signoff run $(config) --early $(flow_dir)/3_1_global_place.odb --out $(signoff_dir)/early
+
+check-floorplan: $(flow_dir)/3_1_global_place.odb
+	openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl
+
+# what CI runs on every landing
+ci: bench mutants early check-floorplan
+
+signoff:
+	signoff run $(config) --out $(signoff_dir)/peace_lpe
+
+clean:
+	rm -rf build/*

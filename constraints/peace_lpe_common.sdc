@@ -1,0 +1,109 @@
+if {![info exists timing_mode] || $timing_mode ni {func shift}} {
+  error "peace_lpe_common.sdc: set timing_mode to func or shift before sourcing it"
+}
+
+# clocks
+if {$timing_mode eq "shift"} {
+  set clk_period 10000
+  set pclk_period 10000
+} else {
+  set clk_period 1000
+  set pclk_period 5000
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode
+# scan_en selects the mode, so each mode holds it by case analysis. The
+# implementation flow sets scan_enable_free before reading this file, so that
+# the shift paths into the scan inputs get their hold repair beside the
+# functional paths.
+if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
+  set_case_analysis [expr {$timing_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register-file macros have a typical view only, so their own delays
+# carry 10% at every corner.
+foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Port delays count from the mean clock arrival at the registers once the
+# tree is built.
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# clk interface
+set carrier_ports [get_ports {cr_valid cr_power[*] cr_phase[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+if {$timing_mode eq "func"} {
+  set_input_delay {*}$clk_outside -max 400 $carrier_ports
+  set_input_delay {*}$clk_outside -max 550 [get_ports frame_mark]
+  set_output_delay {*}$clk_outside -max 500 [get_ports irq]
+  set clk_inputs [concat $carrier_ports [get_ports frame_mark]]
+  set clk_outputs [get_ports irq]
+} else {
+  set clk_inputs [concat $carrier_ports [get_ports frame_mark]]
+  set clk_outputs [get_ports irq]
+  set_input_delay {*}$clk_outside -max 4000 $clk_inputs
+  set_output_delay {*}$clk_outside -max 4000 $clk_outputs
+}
+set_input_delay {*}$clk_outside -min 0 $clk_inputs
+set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# Scan ports take 40% of the clk period in either mode, which is the
+# specification's 4.0 ns in the shift mode. Every chain is counted in the clk
+# domain until the chains are stitched.
+set scan_budget [expr {0.4 * $clk_period}]
+set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_inputs
+set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$clk_outside -min 0 $scan_outputs
+
+# pclk interface
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set apb_budget [expr {$timing_mode eq "func" ? 2500 : 4000}]
+set_input_delay {*}$pclk_outside -max $apb_budget $apb_inputs
+set_input_delay {*}$pclk_outside -min 0 $apb_inputs
+set_output_delay {*}$pclk_outside -max $apb_budget $apb_outputs
+set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+
+# resets
+# rst_n and presetn are asynchronous and each is released through a reset
+# synchronizer, so their paths are bounded instead of timed to a clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# no hold relation exists for an asynchronous reset pin
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# crossings between clk and pclk
+# clk and pclk are asynchronous, and every crossing is a two-flop synchronizer
+# or data held stable under a synchronized handshake, so only its delay is bounded.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# the same bound from pclk to clk, for the command request and its payload
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# no hold relation exists between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# no hold relation exists between the asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,358 @@
+Peace-LPE specification
+=======================
+
+Peace-LPE is the longitudinal power profile estimator of the 400G subcarrier
+coherent DSP. It sits on the receive side behind carrier recovery and
+estimates the launch power of the link against distance. Dispersion walks one
+subcarrier past another, so the cross-phase modulation that an aggressor
+subcarrier puts on a victim appears as a correlation between the aggressor's
+power and the victim's phase residual at a delay that maps to a distance. The
+block measures that correlation over 256 symbol delays for several ordered
+lane pairs at once.
+
+The block is one flat ASAP7 partition clocked at 1.0 GHz. It holds about
+49,000 standard cells and 16 + NUM_ENGINES two-port register-file macros
+(22 at the default of six engines). The port list, the register map and the
+behaviour seen at the ports are in the interface specification. This
+document fixes the function, the arithmetic, the pipeline, the floorplan and
+the clocking.
+
+Parameters
+----------
+
+============  =======  ============================================
+name          value    meaning
+============  =======  ============================================
+NUM_ENGINES   6        pair engines, 5 to 7; pairs measured per window
+SCAN_CHAINS   16       scan chains, each with one input and one output
+============  =======  ============================================
+
+The macro count follows the engine count: 16 history macros
+(fakeregfile_64x64) and NUM_ENGINES accumulator macros (fakeregfile_128x64).
+
+Function
+--------
+
+Every clk cycle carrier recovery offers one word on the carrier-recovery
+bus: eight symbols for each of the eight lanes (subcarriers), each symbol an
+8-bit unsigned power and a 6-bit two's complement phase residual, qualified
+by cr_valid. Eight symbols a cycle at 1.0 GHz is exactly 8 GBd, so a cycle
+with cr_valid low is a gap in the symbol stream and never a spare cycle.
+
+A run is started by firmware. It consists of WINDOWS windows. A window is
+one capture followed by two sweeps:
+
+1. The capture writes 128 consecutive valid words (1,024 symbols of every
+   lane) into the history, after each power symbol is reduced by its lane's
+   running mean. It also keeps the phases of two victim words, VICTIM_WORD0
+   and VICTIM_WORD1, of every lane.
+2. Sweep 0 correlates the aggressor history with the phases of
+   VICTIM_WORD0 of the victim lane at 256 delays, one delay bin per cycle, in
+   every engine at once. Sweep 1 does the same for VICTIM_WORD1.
+
+Each engine adds its products into its own 256 bins. After the last window
+the block raises irq and firmware reads the bins.
+
+Ingress arithmetic
+~~~~~~~~~~~~~~~~~~
+
+Lane l (0 to 7) carries the powers p[l][i] = cr_power[64l+8i+7:64l+8i] and
+the phases q[l][i] = cr_phase[48l+6i+5:48l+6i] for symbol i = 0 to 7. Symbol
+0 is the earliest in time.
+
+Each lane keeps a running mean m, a 24-bit unsigned number with 16 fraction
+bits, cleared by the clk-domain reset. Let n count the valid words of the
+lane since the clk domain left reset, let S(n) be the sum of the eight
+powers of word n (0 to 2,040), and let k be the mean shift (0 to 15) held in
+the clk domain. Then
+
+.. math::
+
+   m(0) = 0, \qquad
+   m(n+1) = m(n) + \left\lfloor \frac{S(n) \cdot 2^{13} - m(n)}{2^k} \right\rfloor
+
+where the division is rounded towards minus infinity (an arithmetic right
+shift). Because S(n) \cdot 2^{13} is at most 255 \cdot 2^{16}, m stays
+within 0 and 255 \cdot 2^{16} and never overflows 24 bits. Word n is reduced
+by the integer part of the mean before word n enters it:
+
+.. math::
+
+   a[l][8 \cdot n_c + i] = \mathrm{sat}_8\left(p[l][i] - \lfloor m(n) / 2^{16} \rfloor\right)
+
+where sat8 clamps to -128 and 127 and n_c is the word's index within the
+capture. The reduced symbol a is what the history stores. The mean keeps
+running across captures and sweeps and between runs; only valid words
+update it, so gaps do not change it.
+
+The mean shift k is sampled into the clk domain when a START is accepted. A
+word that reaches the pins after the START access has completed uses the new
+value.
+
+Capture
+~~~~~~~
+
+The first capture of a run starts with the first valid word at the pins in
+the cycle of the first frame marker after the START is accepted, or in a
+later cycle. A frame marker acts whether or not cr_valid is high in its
+cycle. A marker that reaches the pins after the START access has completed
+is always seen. One that reaches the pins during the START access may or may
+not be seen, and the capture record tells firmware which marker was used.
+
+A capture needs 128 consecutive valid words. When cr_valid is low during a
+capture, the capture starts again at word 0 with the next valid word, and
+the capture record is latched again. A restarted first capture does not wait
+for another marker.
+
+Capture word c (0 to 127) of lane l is written to that lane's even bank when
+c is even and to its odd bank when c is odd, at address c / 2 (integer
+division). The whole word is written (the write mask is tied high).
+
+A symbol at the pins in cycle 0 is registered at the rising edges 1, 2 and 3
+and written into its bank at edge 4, so it is in the history by the fourth
+cycle. Firmware relies on this latency to tie each capture to the DSP frame
+count.
+
+At capture words VICTIM_WORD0 and VICTIM_WORD1, every lane's six-bit phases
+of that word are kept unchanged (they are not reduced by any mean). Write
+v0[l][j] and v1[l][j] for phase j (0 to 7) of those two words of lane l.
+
+Let s be the pins cycle of word 0 of a completed capture. The next window's
+capture starts with the first valid word at the pins in cycle s + 640 or
+later. It does not wait for a marker. With cr_valid always high a window
+therefore takes exactly 640 cycles: 128 capture cycles and 512 sweep cycles.
+
+Sweep
+~~~~~
+
+Each engine e is given an aggressor lane A(e) and a victim lane V(e). Sweep
+t (0 or 1) uses the victim word W_t = VICTIM_WORD_t and bins b = 0 to 255.
+Bin b is the delay b - 128 symbols of the aggressor against the victim. For
+bin b the first aggressor symbol is
+
+.. math::
+
+   s_b = 8 W_t + b - 128
+
+and the sweep adds to bin b of engine e
+
+.. math::
+
+   x_e(b, t) = \sum_{j=0}^{7} a[A(e)][s_b + j] \cdot v_t[V(e)][j]
+
+Each product is an int8 times an int6, so the magnitude of x is at most 8 x 128 x 32 =
+2^15 and fits 17 bits. The range of VICTIM_WORD (16 to 111) keeps s_b within
+0 and 1,015 for every bin, so every aggressor symbol comes from the current
+capture and no history address wraps.
+
+Hardware reads words w = s_b / 8 and w + 1 in the same cycle: the even bank
+at address (w + 1) / 2 and the odd bank at address w / 2. A lane aligner
+picks the eight bytes that start at offset s_b mod 8. All engines sweep in
+lockstep, so every lane reads the same addresses, and one aligner per lane
+serves all engines.
+
+Accumulation
+~~~~~~~~~~~~
+
+Bin b of engine e is a 32-bit two's complement number held in half b mod 2
+(half 0 is bits 31 to 0) of word b / 2 of the engine's accumulator. For a run
+of N windows with sweeps indexed as above,
+
+.. math::
+
+   B_e(b) = \sum_{w=0}^{N-1} \sum_{t=0}^{1} x^{(w)}_e(b, t) \;\mathrm{mod}\; 2^{32}
+
+Sweep 0 of window 0 writes x instead of adding it, which clears the bins
+without a separate pass. Only that sweep writes: sweep 1 of window 0 and
+every later sweep add. One bin gains at most 2^16 a window, so the window
+count limit of 32,767 keeps every bin below 2^31 and the accumulation needs
+no saturation. Bins keep their values after a run until the next run's
+first sweep. Their contents before the first run after power-up are
+undefined.
+
+Sequencing and completion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ends when the last bin of sweep 1 of the last window has been
+written into its accumulator. DONE is then set and irq rises, and BUSY
+falls in the same cycle. irq stays high until firmware clears DONE, or until
+the clk-domain reset. The engine count sets the pairs measured per window:
+NUM_ENGINES ordered lane pairs a window, with the 56 ordered pairs rotated by
+firmware across runs.
+
+Capture record
+~~~~~~~~~~~~~~
+
+The clk domain counts frame markers and frame words:
+
+* The marker count is 16 bits, wraps, is cleared by the clk-domain reset and
+  counts every cycle in which frame_mark is high at the pins. In a marker's
+  own cycle it already includes that marker.
+* The frame-word counter is 16 bits. It is 0 in a marker's cycle and
+  advances by one in every other cycle, whether or not cr_valid is high, and
+  holds at 65,535. The clk-domain reset sets it to 65,535.
+
+At the start of each capture (and again at each restart) the block latches
+the frame-word count and the marker count of word 0's pins cycle, the
+capture index (the window number within the run, 0 to WINDOWS - 1) and sets
+the record-valid bit. The clk-domain reset and an accepted START clear the
+record-valid bit. Firmware reads the record as one snapshot (interface
+specification, RECORD).
+
+Pipeline
+--------
+
+=======  =================================================  ==================
+stage    work                                               place
+=======  =================================================  ==================
+R1       input register, directly behind the pins           ingress band
+R2       raw symbols, power sum of the word                 ingress band
+R3       mean update and reduction into the write register  lane channel
+write    history bank write at the next edge                history macros
+S0       bin address and offset, one copy per lane column   lane channel
+S1       history read, aligner, aligner register            lane channel
+S2       lane select at the engine, select register         engine column
+S3, S4   eight products, adder tree to 17 bits              engine column
+S5-S7    accumulator read data, add, write register         engine column
+=======  =================================================  ==================
+
+The capture control acts on the R2 stream and registers the write enable and
+address into R3 beside the data. Bin 0 of sweep 0 is issued in the cycle
+after capture word 127 is in R2, so its history read comes one edge after
+the last capture write. The accumulator read of a word is issued early
+enough that its data meets the sum of the word's even bin. A word is read
+once, its two halves are updated on consecutive cycles and it is written
+once, so no read of a word is in flight while that word is written. The
+write flag of sweep 0 of window 0 travels down the pipeline with its bin, so
+the last bins of sweep 0 still write while the first bins of sweep 1 add.
+
+The running mean is updated from registered data and used one word later,
+so the reduction path is one subtractor and one saturator deep. Every long
+path found at placement is fixed in the RTL by adding or moving a register.
+
+Clocks and resets
+-----------------
+
+========  ========  ==========================================================
+clock     period    domain
+========  ========  ==========================================================
+clk       1.000 ns  ingress, history, engines, sequencer, clk side of commands
+pclk      5.000 ns  APB register file and the pclk side of commands
+========  ========  ==========================================================
+
+The two clocks are asynchronous. In the shift mode both run at 10 ns.
+
+Each reset is an active-low asynchronous input. A two-flop reset
+synchronizer in each domain asserts the domain's reset at once and releases
+it on the second rising edge of that domain's clock after the pin rises.
+Every other flop has a synchronous reset or none, so that every functional
+flop is a scan flop. A second synchronizer clocked by pclk watches rst_n,
+so that the pclk side knows when the clk domain is in reset.
+
+The minimum length of each reset is 20 ns, four pclk periods. That covers
+the reset synchronizer of its own domain, the two-flop synchronizer through
+which the other domain sees it, and the return of the command handshake to
+idle. Both clocks must run during a reset. The behaviour of each reset alone
+is given in the interface specification.
+
+Crossings
+---------
+
+=====================  ==============  ==========  =========================================
+signal                 from            to          scheme
+=====================  ==============  ==========  =========================================
+command request        pclk            clk         two-flop synchronizer
+command payload        pclk            clk         held data, sampled when the request arrives
+command acknowledge    clk             pclk        two-flop synchronizer
+command response       clk             pclk        held data, sampled when the acknowledge arrives
+BUSY, DONE             clk             pclk        two-flop synchronizer each, independent bits
+rst_n                  pin             clk, pclk   reset synchronizer in each domain
+presetn                pin             pclk        reset synchronizer
+=====================  ==============  ==========  =========================================
+
+The command handshake is four-phase. The pclk side raises the request with
+the payload held stable, and lowers it when the acknowledge arrives or when
+it sees the clk domain enter reset. The clk side acts on a rising request
+only while it is out of reset and has seen the request low since its reset,
+answers with the response held stable, raises the acknowledge, and lowers
+it when the request falls. A new request waits until the acknowledge is low
+again. The payload carries the command, the bin address and the whole
+configuration, so that the clk domain samples the configuration at the
+START that uses it and a later pclk reset cannot disturb a running run. The
+frame record and the bin values reach the pclk side only as command
+responses, never bit by bit.
+
+Every crossing is timed with a maximum delay of 1.0 ns without clock
+latency, and its hold check is removed.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle sized from the first synthesis at 53%
+utilization, counted as standard-cell plus macro area over core area. At the
+plan's estimate of 6,300 um2 of cells and 5,431 um2 of macros the core is
+about 212 x 106 um. The outline is fixed at RTL freeze, and its measured
+value is given in the run record that made it.
+
+Data moves from the north edge to the south edge, and the bands follow it.
+
+=========================  =======  =========================================================
+band, south to north       height   content
+=========================  =======  =========================================================
+south edge                 6 um     APB unit and the crossings, frame marker and irq
+                                    registers, reset synchronizers
+engines                    38 um    NUM_ENGINES columns, each an accumulator macro with its
+                                    pins facing its engine's logic and lane select
+lane select                18 um    the 512-bit distribution on M4 and M6, aligner registers
+history                    32 um    eight lane columns in lane order, each even bank (pins
+                                    east) and odd bank (pins west) facing a 9.8 um channel
+                                    that holds the lane's write register and aligner
+ingress                    10 um    input registers under their pins, mean and reduction
+=========================  =======  =========================================================
+
+The lane-select band carries the widest traffic of the block: every cut
+between engine columns is crossed by all 512 aligned bits. At 70% track use
+the bus needs about 730 horizontal tracks. The band gives about 600 on M4
+and M6 after power straps, so part of the bus runs on M6 over the history
+macros, whose obstructions stop at M4.
+
+All macro pins lie on the west long edge on M4, so R0, MX, MY and R180 are
+the legal orientations, and each macro faces its logic. Macro origins are
+snapped so that the pins lie on M4 tracks.
+
+Layers and power
+----------------
+
+Signals use M1 to M7. Every third M7 track counted from the die's west edge
+(track index 0, 3, 6 and so on) is reserved for the DSP top over the full
+die height and carries no shape of this block, power included. M8
+(horizontal) and M9 (vertical) carry power only and hold the block's power
+pins. The grid is M1 and M2 rails, M5 and M6 straps, M7 straps at minimum
+width on unreserved tracks, and M8 and M9 straps. Macros join the grid
+through their M4 rails to M5.
+
+The static drop limit is 3% of the supply on each rail. The macros draw
+1.2 mW (history) and 1.8 mW (accumulator) during a sweep, 30 mW in all at
+six engines, on top of the logic's power from the sustained workload.
+
+Clock tree
+----------
+
+clk enters at the middle of the south edge and pclk beside the APB pins. One
+tree serves the flops and the macro clock pins of the clk domain, with no
+intended offset at the macros. The limits are 80 ps of skew and 350 ps of
+insertion delay at any flop or macro clock pin, at the slow corner. The plan
+aims at 60 ps and 300 ps. The 50 ps hold time of each macro input is met by
+one or two hold buffers, and hold buffers stay under 10% of cell area. Port
+registers sit within 50 ps of the mean clock arrival. Clock gates (ICG
+cells with the test enable on scan_en) sit on each engine, on each lane
+aligner and on the capture registers.
+
+Scan
+----
+
+Every functional flop is a scan flop except the synchronizer stages. Chains
+are kept per clock domain, hold at most about 600 flops, are stitched by
+location and never end on a synchronizer's first stage. In the shift mode
+scan_en is 1, both clocks run at 10 ns and the clock gates are transparent.
+Before stitching, scan_out is tied low.

@@ -1,0 +1,111 @@
+Peace-LPE verification
+======================
+
+Test plan
+---------
+
+Peace-LPE is verified at the top level by one self-checking testbench,
+tb/peace_lpe_tb.sv, written from the specification and the interface
+specification. It instantiates the block once with its default parameters
+and reaches it only through its ports. The history and accumulator macros are
+simulated by the models in tb/models.
+
+The expected results come from the bit-exact reference model in
+model/peace_lpe_model.py. The model steps the clk domain one rising edge at a
+time (running mean, capture, victim words, sweeps, accumulation, markers,
+frame-word counter and capture record) and keeps the register file of the
+pclk domain. ``python3 model/make_cases.py`` runs it with fixed seeds and
+writes the cases into tests/cases: a pool of 1,024 carrier-recovery words,
+and for each run a stimulus stream (cr_valid, frame_mark, the pool word and
+both resets, one entry per clk cycle) and a script of APB accesses with their
+expected responses and data. The testbench reads them with $readmemh.
+
+Every APB access is checked against the interface specification. A local
+access must complete in the second cycle of its access phase, a command
+within 12 pclk cycles, and a command refused for CLK_RESET in its second
+cycle. pready, pslverr and prdata must be 0 outside the completing cycle,
+prdata must be 0 in a write or PSLVERR completion, and pready must stay 0
+while the pclk domain is in reset. irq may rise only after an accepted START,
+may fall only under an accepted DONE clear or rst_n, and must be 0 while
+rst_n is low. Every reset in the cases lasts the minimum of 20 ns, and the
+first access after a reset is set up in the first pclk cycle after its
+release. clk runs at +period_ns and pclk at 5 ns, with its edges 0.3 ns
+after those of clk.
+
+Where the specification leaves an outcome open, the bench accepts each
+allowed outcome and checks what follows from the one that occurred. A
+marker that meets the START access may or may not start the capture, so the
+model computes both captures and the RECORD snapshot selects the bins to
+compare. A reset that meets a command may or may not let it act, so STATUS is
+then checked for the values that the observed response and timing allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - run
+     - checks
+     - findings
+   * - test=workload
+     - Two runs with every engine active and cr_valid high, of one and three
+       windows, with different engine pairs, victim words and mean shifts.
+       All 256 bins of every engine are read and compared. Prints
+       window_cycles from the irq rise of each run after its marker,
+       pairs_per_window, and workload_from_ns and workload_to_ns around the
+       three-window run for the power window.
+     - R1
+   * - test=registers
+     - Reset values, unmapped and misaligned addresses, writes to read-only
+       registers, CONTROL and STATUS fields, WINDOWS of 0, 1, 32,767 and
+       32,768, victim words 15, 16, 111 and 112, mean shift and engine pair
+       fields. Locked writes, START, DONE clear and BIN read while BUSY,
+       START while DONE is set, a STATUS write with a reserved bit that
+       must not clear DONE, bins after the run.
+     - R5, S3
+   * - test=windows
+     - Runs of one and two windows with victim words 16 and 111 swapped
+       between runs, mean shifts 0, 2, 9 and 15, an engine whose aggressor is
+       its victim, and a one-window run after a two-window run.
+     - R1, R5
+   * - test=capture
+     - A marker with cr_valid low, back-to-back markers, markers during
+       captures and sweeps, a gap in each capture (one at its last word),
+       gaps during sweeps and at the start of the next window. RECORD and
+       RECORD_MARKERS are read throughout the run and must step through the
+       model's records in order. A marker 3 and 14 cycles into the START
+       access, a record invalid after START, frame words 0x000, 0x280 and
+       0x500 over three windows.
+     - R6, S1, S2, S5
+   * - test=commands
+     - DONE clear, START, BIN read and a locked write during a run are
+       refused and the run completes. DONE clear repeated across the end of
+       a run is accepted only after irq has risen. A STATUS write of DONE
+       and ABORTED while BUSY clears ABORTED alone. Bins kept until the next
+       run.
+     - R4, S3
+   * - test=reset_start
+     - rst_n alone in each 1 ns of the START handshake, presetn alone and
+       both resets in each 2.5 ns, over 80 ns. Then STATUS, a new START, and
+       either a completed run or an aborted one.
+     - R3
+   * - test=reset_bin
+     - The same for the bin-read handshake over 60 ns, followed by a bin read
+       as the first access. Each reset alone and both together at eight
+       points of a DONE clear with irq high, and the bins kept after rst_n.
+     - R3, R4
+   * - test=reset_traffic
+     - presetn alone twice in a two-window run under RECORD reads, the run
+       must finish with the configuration it sampled. presetn alone and
+       rst_n alone with irq high. rst_n alone in a capture and in a sweep
+       with cr_valid high across its release, then a run that depends on the
+       words accepted from the third edge and on the mean shift of 4 before
+       START. Both resets together in a run. rst_n against an ABORTED clear
+       in each cycle. An access set up in the cycle in which presetn rises.
+     - R3, R4, S4
+   * - test=reset_random
+     - Ten resets, each alone or both together, at random points of random
+       runs (idle, waiting for a marker, capturing, sweeping, DONE set),
+       with APB reads throughout. STATUS, irq, the record, the marker count
+       and the configuration are checked against the model, and the bins of
+       every run that completes.
+     - R3, S4

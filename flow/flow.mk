@@ -1,0 +1,61 @@
+# included by the top Makefile, run from the project root
+
+flow_dir := build/flow
+stamp_dir := $(flow_dir)/stamps
+synth_dir := $(flow_dir)/results/asap7/peace_lpe/base
+openroad_run := openroad -threads 8 -exit -no_init
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's
+# command line. DFFHQx4 has no scan twin and is barred so that every flop maps
+# to DFFHQN.
+orfs_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS="$(orfs_dont_use)"
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when one
+# of them changes, so a stage reruns on a change of content, never of date.
+define stamp
+$(stamp_dir)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@echo '$(3)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+rtl_files := $(sort $(wildcard rtl/*.sv))
+sdc_files := $(wildcard constraints/*.sdc)
+setup_files := flow/setup.tcl flow/outline.tcl $(sdc_files)
+
+# synthesis
+$(eval $(call stamp,synth,$(rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
+$(synth_dir)/1_synth.odb: $(stamp_dir)/synth.sha
+	$(orfs) clean_synth
+	$(orfs) synth
+	touch $@
+
+# own stages, each reading the database before it
+stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1_global_place 3_2_place
+stage_scripts := floorplan macros pins taps power scan_swap global_place place
+previous_2_1_floorplan := $(synth_dir)/1_synth.odb
+previous_2_2_macros := $(flow_dir)/2_1_floorplan.odb
+previous_2_3_pins := $(flow_dir)/2_2_macros.odb
+previous_2_4_taps := $(flow_dir)/2_3_pins.odb
+previous_2_5_power := $(flow_dir)/2_4_taps.odb
+previous_2_6_scan := $(flow_dir)/2_5_power.odb
+previous_3_1_global_place := $(flow_dir)/2_6_scan.odb
+previous_3_2_place := $(flow_dir)/3_1_global_place.odb
+
+define stage
+$(call stamp,$(1),$(previous_$(1)) flow/$(2).tcl $(setup_files),)
+$(flow_dir)/$(1).odb: $(stamp_dir)/$(1).sha
+	@mkdir -p $(flow_dir)/logs $(flow_dir)/reports
+	$(openroad_run) flow/$(2).tcl > $(flow_dir)/logs/$(1).log 2>&1 || { tail -5 $(flow_dir)/logs/$(1).log; false; }
+	touch $$@
+endef
+$(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call stage,$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)))))
+
+.PHONY: synth floorplan global_place place FORCE
+synth: $(synth_dir)/1_synth.odb
+floorplan: $(flow_dir)/2_6_scan.odb
+global_place: $(flow_dir)/3_1_global_place.odb
+place: $(flow_dir)/3_2_place.odb
+FORCE:
