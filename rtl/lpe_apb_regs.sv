@@ -16,20 +16,20 @@ module lpe_apb_regs
   output logic                     pready,
   output logic                     pslverr,
 
-  output logic                     request,
-  output logic [2:0]               request_command,
-  output logic [2:0]               request_engine,
-  output logic [7:0]               request_bin,
-  output logic [14:0]              windows,
-  output logic [6:0]               victim_word0,
-  output logic [6:0]               victim_word1,
-  output logic [3:0]               mean_shift,
-  output logic [3*NUM_ENGINES-1:0] aggressor_lanes,
-  output logic [3*NUM_ENGINES-1:0] victim_lanes,
-  input  logic                     acknowledge,
-  input  logic                     response_refused,
-  input  logic [31:0]              response_data,
-  input  logic [15:0]              response_markers,
+  output logic                     command_request,
+  output logic [2:0]               command_payload_code,
+  output logic [2:0]               command_payload_engine,
+  output logic [7:0]               command_payload_bin,
+  output logic [14:0]              command_payload_windows,
+  output logic [6:0]               command_payload_victim_word0,
+  output logic [6:0]               command_payload_victim_word1,
+  output logic [3:0]               command_payload_mean_shift,
+  output logic [3*NUM_ENGINES-1:0] command_payload_aggressors,
+  output logic [3*NUM_ENGINES-1:0] command_payload_victims,
+  input  logic                     command_acknowledge,
+  input  logic                     command_response_refused,
+  input  logic [31:0]              command_response_data,
+  input  logic [15:0]              command_response_markers,
 
   input  logic                     busy,
   input  logic                     done
@@ -52,14 +52,14 @@ module lpe_apb_regs
   localparam logic [15:0] ADDRESS_RECORD_MARKERS = 16'h0020;
 
   // clk-domain state seen through synchronizers
-  logic acknowledge_sync;
+  logic command_acknowledge_sync;
   logic busy_sync;
   logic done_sync;
 
-  lpe_sync u_acknowledge_sync (
+  lpe_sync u_command_acknowledge_sync (
     .clk (pclk),
-    .d   (acknowledge),
-    .q   (acknowledge_sync)
+    .d   (command_acknowledge),
+    .q   (command_acknowledge_sync)
   );
 
   lpe_sync u_busy_sync (
@@ -103,15 +103,15 @@ module lpe_apb_regs
   assign victim_word1_legal = pwdata[22:16] >= 7'd16 && pwdata[22:16] <= 7'd111;
 
   // access classification
-  logic       local_access;
-  logic       command_access;
-  logic [2:0] command;
+  logic        local_access;
+  logic        command_access;
+  logic [2:0]  command;
   logic [31:0] read_value;
-  logic       write_windows;
-  logic       write_victim_words;
-  logic       write_mean_shift;
-  logic       write_pair;
-  logic       clear_aborted;
+  logic        write_windows;
+  logic        write_victim_words;
+  logic        write_mean_shift;
+  logic        write_pair;
+  logic        clear_aborted;
 
   always_comb begin
     local_access = 1'b0;
@@ -129,7 +129,7 @@ module lpe_apb_regs
         local_access = 1'b1;
         for (int e = 0; e < NUM_ENGINES; e++) begin
           if (pair_engine == 3'(e))
-            read_value = {25'd0, victim_lanes[3*e +: 3], 1'b0, aggressor_lanes[3*e +: 3]};
+            read_value = {25'd0, command_payload_victims[3*e +: 3], 1'b0, command_payload_aggressors[3*e +: 3]};
         end
       end else if (pwdata[31:7] == '0 && !pwdata[3] && !busy_sync) begin
         local_access = 1'b1;
@@ -172,7 +172,7 @@ module lpe_apb_regs
         ADDRESS_WINDOWS: begin
           if (!pwrite) begin
             local_access = 1'b1;
-            read_value = {17'd0, windows};
+            read_value = {17'd0, command_payload_windows};
           end else if (pwdata[31:15] == '0 && pwdata[14:0] != '0 && !busy_sync) begin
             local_access = 1'b1;
             write_windows = 1'b1;
@@ -182,7 +182,7 @@ module lpe_apb_regs
         ADDRESS_VICTIM_WORDS: begin
           if (!pwrite) begin
             local_access = 1'b1;
-            read_value = {9'd0, victim_word1, 9'd0, victim_word0};
+            read_value = {9'd0, command_payload_victim_word1, 9'd0, command_payload_victim_word0};
           end else if (pwdata[31:23] == '0 && pwdata[15:7] == '0 && victim_word0_legal
                        && victim_word1_legal && !busy_sync) begin
             local_access = 1'b1;
@@ -193,7 +193,7 @@ module lpe_apb_regs
         ADDRESS_MEAN_SHIFT: begin
           if (!pwrite) begin
             local_access = 1'b1;
-            read_value = {28'd0, mean_shift};
+            read_value = {28'd0, command_payload_mean_shift};
           end else if (pwdata[31:4] == '0 && !busy_sync) begin
             local_access = 1'b1;
             write_mean_shift = 1'b1;
@@ -215,35 +215,39 @@ module lpe_apb_regs
           read_value = {16'd0, record_markers};
         end
 
+        // any other address completes with PSLVERR
         default: begin
         end
       endcase
     end
   end
 
-  // access handling; pready marks the completing cycle, so it also blocks a
-  // second start while psel and penable are still high
-  step_t step;
-  logic  access_start;
-  logic  access_waits;
-  logic  pending_read;
-  logic  pending_clear_aborted;
+  // access handling; the completing cycle also blocks a second start while
+  // psel and penable are still high
+  step_t       step;
+  logic        completing;
+  logic        completing_error;
+  logic [31:0] completing_data;
+  logic        access_start;
+  logic        access_waits;
+  logic        pending_read;
+  logic        pending_clear_aborted;
 
-  assign access_start = psel & penable & ~pready & (step == IDLE);
+  assign access_start = psel & penable & ~completing & (step == IDLE);
   assign access_waits = command_access & ~clk_reset;
 
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       step <= IDLE;
-      request <= 1'b0;
-      pready <= 1'b0;
-      pslverr <= 1'b0;
-      prdata <= '0;
+      command_request <= 1'b0;
+      completing <= 1'b0;
+      completing_error <= 1'b0;
+      completing_data <= '0;
       record_markers <= '0;
     end else begin
-      pready <= 1'b0;
-      pslverr <= 1'b0;
-      prdata <= '0;
+      completing <= 1'b0;
+      completing_error <= 1'b0;
+      completing_data <= '0;
 
       case (step)
         IDLE: begin
@@ -251,9 +255,9 @@ module lpe_apb_regs
             if (access_waits) begin
               step <= WAIT_LOW;
             end else begin
-              pready <= 1'b1;
-              pslverr <= !local_access;
-              prdata <= local_access ? read_value : '0;
+              completing <= 1'b1;
+              completing_error <= !local_access;
+              completing_data <= local_access ? read_value : '0;
             end
           end
         end
@@ -261,29 +265,29 @@ module lpe_apb_regs
         WAIT_LOW: begin
           if (clk_reset) begin
             step <= IDLE;
-            pready <= 1'b1;
-            pslverr <= 1'b1;
-          end else if (!acknowledge_sync) begin
+            completing <= 1'b1;
+            completing_error <= 1'b1;
+          end else if (!command_acknowledge_sync) begin
             step <= REQUEST;
-            request <= 1'b1;
+            command_request <= 1'b1;
           end
         end
 
         REQUEST: begin
           if (clk_reset) begin
             step <= IDLE;
-            request <= 1'b0;
-            pready <= 1'b1;
-            pslverr <= 1'b1;
-          end else if (acknowledge_sync) begin
+            command_request <= 1'b0;
+            completing <= 1'b1;
+            completing_error <= 1'b1;
+          end else if (command_acknowledge_sync) begin
             step <= IDLE;
-            request <= 1'b0;
-            pready <= 1'b1;
-            pslverr <= response_refused;
-            if (pending_read && !response_refused)
-              prdata <= response_data;
-            if (request_command == COMMAND_RECORD && !response_refused)
-              record_markers <= response_markers;
+            command_request <= 1'b0;
+            completing <= 1'b1;
+            completing_error <= command_response_refused;
+            if (pending_read && !command_response_refused)
+              completing_data <= command_response_data;
+            if (command_payload_code == COMMAND_RECORD && !command_response_refused)
+              record_markers <= command_response_markers;
           end
         end
 
@@ -294,12 +298,18 @@ module lpe_apb_regs
     end
   end
 
+  // the reset synchronizer asserts at once, so the outputs fall with presetn
+  // rather than at the next edge
+  assign pready = completing & reset_n;
+  assign pslverr = completing_error & reset_n;
+  assign prdata = reset_n ? completing_data : '0;
+
   // command payload, held until the next command
   always_ff @(posedge pclk) begin
     if (access_start && command_access) begin
-      request_command <= command;
-      request_engine <= bin_engine[2:0];
-      request_bin <= paddr[9:2];
+      command_payload_code <= command;
+      command_payload_engine <= bin_engine[2:0];
+      command_payload_bin <= paddr[9:2];
       pending_read <= !pwrite;
       pending_clear_aborted <= clear_aborted;
     end
@@ -308,27 +318,27 @@ module lpe_apb_regs
   // configuration
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
-      windows <= 15'd1;
-      victim_word0 <= 7'd64;
-      victim_word1 <= 7'd64;
-      mean_shift <= 4'd4;
+      command_payload_windows <= 15'd1;
+      command_payload_victim_word0 <= 7'd64;
+      command_payload_victim_word1 <= 7'd64;
+      command_payload_mean_shift <= 4'd4;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        aggressor_lanes[3*e +: 3] <= 3'((e + 1) % 8);
-        victim_lanes[3*e +: 3] <= 3'(e);
+        command_payload_aggressors[3*e +: 3] <= 3'((e + 1) % 8);
+        command_payload_victims[3*e +: 3] <= 3'(e);
       end
     end else if (access_start) begin
       if (write_windows)
-        windows <= pwdata[14:0];
+        command_payload_windows <= pwdata[14:0];
       if (write_victim_words) begin
-        victim_word0 <= pwdata[6:0];
-        victim_word1 <= pwdata[22:16];
+        command_payload_victim_word0 <= pwdata[6:0];
+        command_payload_victim_word1 <= pwdata[22:16];
       end
       if (write_mean_shift)
-        mean_shift <= pwdata[3:0];
+        command_payload_mean_shift <= pwdata[3:0];
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (write_pair && pair_engine == 3'(e)) begin
-          aggressor_lanes[3*e +: 3] <= pwdata[2:0];
-          victim_lanes[3*e +: 3] <= pwdata[6:4];
+          command_payload_aggressors[3*e +: 3] <= pwdata[2:0];
+          command_payload_victims[3*e +: 3] <= pwdata[6:4];
         end
       end
     end
@@ -340,7 +350,7 @@ module lpe_apb_regs
   logic aborted_clear;
   logic command_ends;
 
-  assign command_ends = (step == WAIT_LOW && clk_reset) || (step == REQUEST && (clk_reset || acknowledge_sync));
+  assign command_ends = (step == WAIT_LOW && clk_reset) || (step == REQUEST && (clk_reset || command_acknowledge_sync));
   assign aborted_set = clk_reset & busy_sync;
   assign aborted_clear = (access_start && !access_waits && clear_aborted) || (command_ends && pending_clear_aborted);
 

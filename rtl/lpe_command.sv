@@ -6,20 +6,20 @@ module lpe_command
   input  logic                      clk,
   input  logic                      reset_n,
 
-  input  logic                      request,
-  input  logic [2:0]                request_command,
-  input  logic [2:0]                request_engine,
-  input  logic [7:0]                request_bin,
-  input  logic [14:0]               request_windows,
-  input  logic [6:0]                request_victim_word0,
-  input  logic [6:0]                request_victim_word1,
-  input  logic [3:0]                request_mean_shift,
-  input  logic [3*NUM_ENGINES-1:0]  request_aggressors,
-  input  logic [3*NUM_ENGINES-1:0]  request_victims,
-  output logic                      acknowledge,
-  output logic                      response_refused,
-  output logic [31:0]               response_data,
-  output logic [15:0]               response_markers,
+  input  logic                      command_request,
+  input  logic [2:0]                command_payload_code,
+  input  logic [2:0]                command_payload_engine,
+  input  logic [7:0]                command_payload_bin,
+  input  logic [14:0]               command_payload_windows,
+  input  logic [6:0]                command_payload_victim_word0,
+  input  logic [6:0]                command_payload_victim_word1,
+  input  logic [3:0]                command_payload_mean_shift,
+  input  logic [3*NUM_ENGINES-1:0]  command_payload_aggressors,
+  input  logic [3*NUM_ENGINES-1:0]  command_payload_victims,
+  output logic                      command_acknowledge,
+  output logic                      command_response_refused,
+  output logic [31:0]               command_response_data,
+  output logic [15:0]               command_response_markers,
 
   output logic [14:0]               windows,
   output logic [6:0]                victim_word0,
@@ -54,32 +54,32 @@ module lpe_command
   } step_t;
 
   // request synchronizer
-  logic request_sync;
+  logic command_request_sync;
 
-  lpe_sync u_request_sync (
+  lpe_sync u_command_request_sync (
     .clk (clk),
-    .d   (request),
-    .q   (request_sync)
+    .d   (command_request),
+    .q   (command_request_sync)
   );
 
   // a request left high across a reset of this domain is not acted on
-  logic request_seen_low;
+  logic command_request_seen_low;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
-      request_seen_low <= 1'b0;
-    else if (!request_sync)
-      request_seen_low <= 1'b1;
+      command_request_seen_low <= 1'b0;
+    else if (!command_request_sync)
+      command_request_seen_low <= 1'b1;
   end
 
   // handshake
   step_t      step;
-  logic       request_arrives;
+  logic       command_request_arrives;
   logic [2:0] command;
   logic [2:0] engine;
   logic [7:0] bin;
 
-  assign request_arrives = (step == IDLE) & request_sync & request_seen_low;
+  assign command_request_arrives = (step == IDLE) & command_request_sync & command_request_seen_low;
 
   assign start = (step == ACT) & (command == COMMAND_START) & ~busy & ~done;
   assign done_clear = (step == ACT) & (command == COMMAND_DONE_CLEAR) & ~busy;
@@ -87,12 +87,12 @@ module lpe_command
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       step <= IDLE;
-      acknowledge <= 1'b0;
+      command_acknowledge <= 1'b0;
       bin_read <= 1'b0;
     end else begin
       case (step)
         IDLE: begin
-          if (request_arrives)
+          if (command_request_arrives)
             step <= ACT;
         end
 
@@ -122,13 +122,13 @@ module lpe_command
         // DONE reach the pclk side no later than the acknowledge
         ANSWER: begin
           step <= HOLD;
-          acknowledge <= 1'b1;
+          command_acknowledge <= 1'b1;
         end
 
         HOLD: begin
-          if (!request_sync) begin
+          if (!command_request_sync) begin
             step <= IDLE;
-            acknowledge <= 1'b0;
+            command_acknowledge <= 1'b0;
           end
         end
 
@@ -141,10 +141,10 @@ module lpe_command
 
   // payload, held by the pclk side while the request is high
   always_ff @(posedge clk) begin
-    if (request_arrives) begin
-      command <= request_command;
-      engine <= request_engine;
-      bin <= request_bin;
+    if (command_request_arrives) begin
+      command <= command_payload_code;
+      engine <= command_payload_engine;
+      bin <= command_payload_bin;
     end
   end
 
@@ -162,12 +162,12 @@ module lpe_command
         victim_lanes[3*e +: 3] <= 3'(e);
       end
     end else if (start) begin
-      windows <= request_windows;
-      victim_word0 <= request_victim_word0;
-      victim_word1 <= request_victim_word1;
-      mean_shift <= request_mean_shift;
-      aggressor_lanes <= request_aggressors;
-      victim_lanes <= request_victims;
+      windows <= command_payload_windows;
+      victim_word0 <= command_payload_victim_word0;
+      victim_word1 <= command_payload_victim_word1;
+      mean_shift <= command_payload_mean_shift;
+      aggressor_lanes <= command_payload_aggressors;
+      victim_lanes <= command_payload_victims;
     end
   end
 
@@ -186,30 +186,30 @@ module lpe_command
     if (step == ACT) begin
       case (command)
         COMMAND_START: begin
-          response_refused <= busy | done;
+          command_response_refused <= busy | done;
         end
 
         COMMAND_DONE_CLEAR: begin
-          response_refused <= busy;
+          command_response_refused <= busy;
         end
 
         COMMAND_MARKER_COUNT: begin
-          response_refused <= 1'b0;
-          response_data <= {16'd0, marker_count};
+          command_response_refused <= 1'b0;
+          command_response_data <= {16'd0, marker_count};
         end
 
         COMMAND_RECORD: begin
-          response_refused <= 1'b0;
-          response_data <= {record_valid, record_index, record_frame_word};
-          response_markers <= record_markers;
+          command_response_refused <= 1'b0;
+          command_response_data <= {record_valid, record_index, record_frame_word};
+          command_response_markers <= record_markers;
         end
 
         default: begin
-          response_refused <= busy;
+          command_response_refused <= busy;
         end
       endcase
     end else if (step == READ_DATA) begin
-      response_data <= engine_bin;
+      command_response_data <= engine_bin;
     end
   end
 

@@ -89,7 +89,9 @@ module lpe_ingress_lane (
     logic [8:0] difference;
 
     assign difference = {1'b0, word_power[8*i +: 8]} - {1'b0, mean[23:16]};
-    assign reduced_power[8*i +: 8] = (difference[8] == difference[7]) ? difference[7:0] : {difference[8], {7{difference[7]}}};
+    assign reduced_power[8*i +: 8] = (difference[8] == difference[7])
+                                   ? difference[7:0]
+                                   : {difference[8], {7{difference[7]}}};
   end
 
 endmodule

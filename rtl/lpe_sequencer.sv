@@ -94,54 +94,33 @@ module lpe_sequencer (
       state <= IDLE;
       busy <= 1'b0;
       done <= 1'b0;
-      capture_count <= '0;
-      sweep_count <= '0;
-      window_index <= '0;
-      drain_count <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             state <= WAIT_MARK;
             busy <= 1'b1;
-            window_index <= '0;
           end
         end
 
         WAIT_MARK: begin
-          if (input_mark) begin
+          if (input_mark)
             state <= CAPTURE;
-            capture_count <= input_valid ? 7'd1 : 7'd0;
-          end
         end
 
         CAPTURE: begin
-          if (!input_valid) begin
-            capture_count <= '0;
-          end else if (capture_count == 7'd127) begin
+          if (input_valid && capture_count == 7'd127)
             state <= SWEEP;
-            sweep_count <= '0;
-          end else begin
-            capture_count <= capture_count + 7'd1;
-          end
         end
 
         SWEEP: begin
-          sweep_count <= sweep_count + 9'd1;
-          if (sweep_count == 9'd511) begin
-            if (last_window) begin
-              state <= DRAIN;
-              drain_count <= '0;
-            end else begin
-              state <= CAPTURE;
-              capture_count <= '0;
-              window_index <= window_index + 15'd1;
-            end
-          end
+          if (sweep_count == 9'd511 && last_window)
+            state <= DRAIN;
+          else if (sweep_count == 9'd511)
+            state <= CAPTURE;
         end
 
         DRAIN: begin
-          drain_count <= drain_count + 4'd1;
           if (drain_count == DRAIN_LAST) begin
             state <= IDLE;
             busy <= 1'b0;
@@ -159,6 +138,43 @@ module lpe_sequencer (
     end
   end
 
+  // counters, each loaded before the state that uses it
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        window_index <= '0;
+      end
+
+      WAIT_MARK: begin
+        capture_count <= input_valid ? 7'd1 : 7'd0;
+      end
+
+      CAPTURE: begin
+        sweep_count <= '0;
+        if (!input_valid)
+          capture_count <= '0;
+        else
+          capture_count <= capture_count + 7'd1;
+      end
+
+      SWEEP: begin
+        sweep_count <= sweep_count + 9'd1;
+        capture_count <= '0;
+        drain_count <= '0;
+        if (sweep_count == 9'd511)
+          window_index <= window_index + 15'd1;
+      end
+
+      DRAIN: begin
+        drain_count <= drain_count + 4'd1;
+      end
+
+      // an unused state code moves no counter
+      default: begin
+      end
+    endcase
+  end
+
   // capture controls beside the R2 word
   always_ff @(posedge clk) begin
     capture_write <= capture_take;
@@ -167,17 +183,23 @@ module lpe_sequencer (
     victim_load[1] <= capture_take & (capture_index == victim_word1);
   end
 
-  // capture record, latched at word 0 of every capture and restart
+  // capture record, latched at word 0 of every capture and restart; the
+  // fields carry no meaning while the valid bit is 0, so they have no reset
+  logic record_latch;
+
+  assign record_latch = capture_write & (capture_word == 7'd0);
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       record_valid <= 1'b0;
-      record_index <= '0;
-      record_frame_word <= '0;
-      record_markers <= '0;
-    end else if (start) begin
+    else if (start)
       record_valid <= 1'b0;
-    end else if (capture_write && capture_word == 7'd0) begin
+    else if (record_latch)
       record_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_latch) begin
       record_index <= window_index;
       record_frame_word <= frame_word;
       record_markers <= marker_count;

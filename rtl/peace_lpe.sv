@@ -56,53 +56,53 @@ module peace_lpe #(
   );
 
   // apb register file
-  logic                     request;
-  logic [2:0]               request_command;
-  logic [2:0]               request_engine;
-  logic [7:0]               request_bin;
-  logic [14:0]              apb_windows;
-  logic [6:0]               apb_victim_word0;
-  logic [6:0]               apb_victim_word1;
-  logic [3:0]               apb_mean_shift;
-  logic [3*NUM_ENGINES-1:0] apb_aggressor_lanes;
-  logic [3*NUM_ENGINES-1:0] apb_victim_lanes;
-  logic                     acknowledge;
-  logic                     response_refused;
-  logic [31:0]              response_data;
-  logic [15:0]              response_markers;
+  logic                     command_request;
+  logic [2:0]               command_payload_code;
+  logic [2:0]               command_payload_engine;
+  logic [7:0]               command_payload_bin;
+  logic [14:0]              command_payload_windows;
+  logic [6:0]               command_payload_victim_word0;
+  logic [6:0]               command_payload_victim_word1;
+  logic [3:0]               command_payload_mean_shift;
+  logic [3*NUM_ENGINES-1:0] command_payload_aggressors;
+  logic [3*NUM_ENGINES-1:0] command_payload_victims;
+  logic                     command_acknowledge;
+  logic                     command_response_refused;
+  logic [31:0]              command_response_data;
+  logic [15:0]              command_response_markers;
   logic                     busy;
   logic                     done;
 
   lpe_apb_regs #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_registers (
-    .pclk              (pclk),
-    .reset_n           (apb_reset_n),
-    .clk_reset_seen_n  (clk_reset_seen_n),
-    .paddr             (paddr),
-    .psel              (psel),
-    .penable           (penable),
-    .pwrite            (pwrite),
-    .pwdata            (pwdata),
-    .prdata            (prdata),
-    .pready            (pready),
-    .pslverr           (pslverr),
-    .request           (request),
-    .request_command   (request_command),
-    .request_engine    (request_engine),
-    .request_bin       (request_bin),
-    .windows           (apb_windows),
-    .victim_word0      (apb_victim_word0),
-    .victim_word1      (apb_victim_word1),
-    .mean_shift        (apb_mean_shift),
-    .aggressor_lanes   (apb_aggressor_lanes),
-    .victim_lanes      (apb_victim_lanes),
-    .acknowledge       (acknowledge),
-    .response_refused  (response_refused),
-    .response_data     (response_data),
-    .response_markers  (response_markers),
-    .busy              (busy),
-    .done              (done)
+    .pclk                         (pclk),
+    .reset_n                      (apb_reset_n),
+    .clk_reset_seen_n             (clk_reset_seen_n),
+    .paddr                        (paddr),
+    .psel                         (psel),
+    .penable                      (penable),
+    .pwrite                       (pwrite),
+    .pwdata                       (pwdata),
+    .prdata                       (prdata),
+    .pready                       (pready),
+    .pslverr                      (pslverr),
+    .command_request              (command_request),
+    .command_payload_code         (command_payload_code),
+    .command_payload_engine       (command_payload_engine),
+    .command_payload_bin          (command_payload_bin),
+    .command_payload_windows      (command_payload_windows),
+    .command_payload_victim_word0 (command_payload_victim_word0),
+    .command_payload_victim_word1 (command_payload_victim_word1),
+    .command_payload_mean_shift   (command_payload_mean_shift),
+    .command_payload_aggressors   (command_payload_aggressors),
+    .command_payload_victims      (command_payload_victims),
+    .command_acknowledge          (command_acknowledge),
+    .command_response_refused     (command_response_refused),
+    .command_response_data        (command_response_data),
+    .command_response_markers     (command_response_markers),
+    .busy                         (busy),
+    .done                         (done)
   );
 
   // clk side of the commands
@@ -126,40 +126,40 @@ module peace_lpe #(
   lpe_command #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_command (
-    .clk                  (clk),
-    .reset_n              (clk_reset_n),
-    .request              (request),
-    .request_command      (request_command),
-    .request_engine       (request_engine),
-    .request_bin          (request_bin),
-    .request_windows      (apb_windows),
-    .request_victim_word0 (apb_victim_word0),
-    .request_victim_word1 (apb_victim_word1),
-    .request_mean_shift   (apb_mean_shift),
-    .request_aggressors   (apb_aggressor_lanes),
-    .request_victims      (apb_victim_lanes),
-    .acknowledge          (acknowledge),
-    .response_refused     (response_refused),
-    .response_data        (response_data),
-    .response_markers     (response_markers),
-    .windows              (windows),
-    .victim_word0         (victim_word0),
-    .victim_word1         (victim_word1),
-    .mean_shift           (mean_shift),
-    .aggressor_lanes      (aggressor_lanes),
-    .victim_lanes         (victim_lanes),
-    .start                (start),
-    .done_clear           (done_clear),
-    .busy                 (busy),
-    .done                 (done),
-    .marker_count         (marker_count),
-    .record_valid         (record_valid),
-    .record_index         (record_index),
-    .record_frame_word    (record_frame_word),
-    .record_markers       (record_markers),
-    .bin_read             (bin_read),
-    .bin_read_index       (bin_read_index),
-    .engine_read_data     (engine_read_data)
+    .clk                          (clk),
+    .reset_n                      (clk_reset_n),
+    .command_request              (command_request),
+    .command_payload_code         (command_payload_code),
+    .command_payload_engine       (command_payload_engine),
+    .command_payload_bin          (command_payload_bin),
+    .command_payload_windows      (command_payload_windows),
+    .command_payload_victim_word0 (command_payload_victim_word0),
+    .command_payload_victim_word1 (command_payload_victim_word1),
+    .command_payload_mean_shift   (command_payload_mean_shift),
+    .command_payload_aggressors   (command_payload_aggressors),
+    .command_payload_victims      (command_payload_victims),
+    .command_acknowledge          (command_acknowledge),
+    .command_response_refused     (command_response_refused),
+    .command_response_data        (command_response_data),
+    .command_response_markers     (command_response_markers),
+    .windows                      (windows),
+    .victim_word0                 (victim_word0),
+    .victim_word1                 (victim_word1),
+    .mean_shift                   (mean_shift),
+    .aggressor_lanes              (aggressor_lanes),
+    .victim_lanes                 (victim_lanes),
+    .start                        (start),
+    .done_clear                   (done_clear),
+    .busy                         (busy),
+    .done                         (done),
+    .marker_count                 (marker_count),
+    .record_valid                 (record_valid),
+    .record_index                 (record_index),
+    .record_frame_word            (record_frame_word),
+    .record_markers               (record_markers),
+    .bin_read                     (bin_read),
+    .bin_read_index               (bin_read_index),
+    .engine_read_data             (engine_read_data)
   );
 
   // sequencer
