@@ -54,32 +54,26 @@ set pclk_outside [at_mean_arrival pclk]
 
 # clk interface
 set carrier_ports [get_ports {cr_valid cr_power[*] cr_phase[*]}]
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-
+set clk_inputs [concat $carrier_ports [get_ports frame_mark]]
 if {$timing_mode eq "func"} {
   set_input_delay {*}$clk_outside -max 400 $carrier_ports
   set_input_delay {*}$clk_outside -max 550 [get_ports frame_mark]
   set_output_delay {*}$clk_outside -max 500 [get_ports irq]
-  set clk_inputs [concat $carrier_ports [get_ports frame_mark]]
-  set clk_outputs [get_ports irq]
 } else {
-  set clk_inputs [concat $carrier_ports [get_ports frame_mark]]
-  set clk_outputs [get_ports irq]
   set_input_delay {*}$clk_outside -max 4000 $clk_inputs
-  set_output_delay {*}$clk_outside -max 4000 $clk_outputs
+  set_output_delay {*}$clk_outside -max 4000 [get_ports irq]
 }
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
-set_output_delay {*}$clk_outside -min 0 $clk_outputs
+set_output_delay {*}$clk_outside -min 0 [get_ports irq]
 
 # Scan ports take 40% of the clk period in either mode, which is the
 # specification's 4.0 ns in the shift mode. Every chain is counted in the clk
 # domain until the chains are stitched.
 set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
-set_input_delay {*}$clk_outside -min 0 $scan_inputs
-set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
-set_output_delay {*}$clk_outside -min 0 $scan_outputs
+set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
 
 # pclk interface
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

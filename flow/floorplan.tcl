@@ -5,12 +5,8 @@ source flow/outline.tcl
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Synthesis leaves one tie cell of each kind, and the macros' write masks
-# alone hang 1,408 pins on the high one.
-repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
-repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
-
-# utilization as the specification counts it: cells and macros over the core
+# utilization as the specification counts it: the synthesized cells and the
+# macros over the core
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -34,5 +30,10 @@ puts $report [format "cell_area_um2     %.1f" $cell_area]
 puts $report [format "macro_area_um2    %.1f" $macro_area]
 puts $report [format "utilization_pct   %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]
 close $report
+
+# Synthesis leaves one tie cell of each kind, and the macros' write masks
+# alone hang 1,408 pins on the high one.
+repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 
 write_db $flow_dir/2_1_floorplan.odb

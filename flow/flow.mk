@@ -23,14 +23,13 @@ endef
 
 rtl_files := $(sort $(wildcard rtl/*.sv))
 sdc_files := $(wildcard constraints/*.sdc)
-setup_files := flow/setup.tcl flow/outline.tcl $(sdc_files)
+setup_files := flow/setup.tcl flow/outline.tcl flow/synchronizers.tcl flow/reserved_tracks.tcl flow/layout_picture.tcl $(sdc_files)
 
 # synthesis
 $(eval $(call stamp,synth,$(rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
 $(synth_dir)/1_synth.odb: $(stamp_dir)/synth.sha
 	$(orfs) clean_synth
 	$(orfs) synth
-	touch $@
 
 # own stages, each reading the database before it
 stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1_global_place 3_2_place
@@ -49,7 +48,6 @@ $(call stamp,$(1),$(previous_$(1)) flow/$(2).tcl $(setup_files),)
 $(flow_dir)/$(1).odb: $(stamp_dir)/$(1).sha
 	@mkdir -p $(flow_dir)/logs $(flow_dir)/reports
 	$(openroad_run) flow/$(2).tcl > $(flow_dir)/logs/$(1).log 2>&1 || { tail -5 $(flow_dir)/logs/$(1).log; false; }
-	touch $$@
 endef
 $(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call stage,$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)))))
 
@@ -59,3 +57,13 @@ floorplan: $(flow_dir)/2_6_scan.odb
 global_place: $(flow_dir)/3_1_global_place.odb
 place: $(flow_dir)/3_2_place.odb
 FORCE:
+
+# The floorplan check must fail on a database with one macro turned away
+# from its logic.
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(flow_dir)/3_1_global_place.odb
+	openroad -exit -no_init tests/check_floorplan/rotate_macro.tcl > $(flow_dir)/logs/check_rotated_macro.log 2>&1
+	if CHECK_DATABASE=$(flow_dir)/check/rotated_macro.odb openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl \
+	    > $(flow_dir)/check/rotated_macro.txt 2>&1; then echo "check_floorplan passed a rotated macro"; false; fi
+	grep -q "^FAIL  macros" $(flow_dir)/check/rotated_macro.txt
+	grep "^FAIL" -A1 $(flow_dir)/check/rotated_macro.txt

@@ -1,5 +1,5 @@
-# Draws the placed block into a small PNG: cells blue, macros grey, ports
-# red. Written directly with Tcl's zlib, because the image export of the GUI
+# Draws the placed block into a small PNG: cells blue, macros grey, signal
+# ports red. Written directly with Tcl's zlib, because the image export of the GUI
 # needs a display.
 
 proc write_layout_picture {block path width} {
@@ -27,6 +27,7 @@ proc write_layout_picture {block path width} {
     }
   }
   foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] { paint pixel [$bpin getBBox] $scale $height "\xd0\x20\x20" }
   }
 

@@ -63,3 +63,6 @@ report_checks -path_delay min -group_path_count 5 > $flow_dir/reports/3_2_place_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/3_2_place_electrical.rpt
 
 write_db $flow_dir/3_2_place.odb
+
+source flow/layout_picture.tcl
+write_layout_picture $block $flow_dir/3_2_place.png 1000

@@ -20,6 +20,10 @@ set ::scan_enable_free 1
 read_sdc constraints/peace_lpe_func.sdc
 
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# routing layers, once the floorplan has made the tracks
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+}
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
