@@ -11,8 +11,11 @@ block measures that correlation over 256 symbol delays for several ordered
 lane pairs at once.
 
 The block is one flat ASAP7 partition clocked at 1.0 GHz. It holds about
-49,000 standard cells and 16 + NUM_ENGINES two-port register-file macros
-(22 at the default of six engines). The port list, the register map and the
+49,000 standard cells and 16 + NUM_ENGINES two-port register-file macros.
+The requirements plan six engines and 22 macros and accept five to seven
+engines once trial synthesis gives the area. The first synthesis gave 57,517
+cells at six engines and 52,268 at five (run record of the synthesis), so the
+block is built with five engines and 21 macros. The port list, the register map and the
 behaviour seen at the ports are in the interface specification. This
 document fixes the function, the arithmetic, the pipeline, the floorplan and
 the clocking.
@@ -23,7 +26,7 @@ Parameters
 ============  =======  ============================================
 name          value    meaning
 ============  =======  ============================================
-NUM_ENGINES   6        pair engines, 5 to 7; pairs measured per window
+NUM_ENGINES   5        pair engines, 5 to 7, and the pairs measured per window
 SCAN_CHAINS   16       scan chains, each with one input and one output
 ============  =======  ============================================
 
@@ -332,8 +335,8 @@ width on unreserved tracks, and M8 and M9 straps. Macros join the grid
 through their M4 rails to M5.
 
 The static drop limit is 3% of the supply on each rail. The macros draw
-1.2 mW (history) and 1.8 mW (accumulator) during a sweep, 30 mW in all at
-six engines, on top of the logic's power from the sustained workload.
+1.2 mW (history) and 1.8 mW (accumulator) during a sweep, 28.2 mW in all at
+five engines, on top of the logic's power from the sustained workload.
 
 Clock tree
 ----------

@@ -74,14 +74,18 @@ then checked for the values that the observed response and timing allow.
        RECORD_MARKERS are read throughout the run and must step through the
        model's records in order. A marker 3 and 14 cycles into the START
        access, a record invalid after START, frame words 0x000, 0x280 and
-       0x500 over three windows.
+       0x500 over three windows. A marker in each of 700 idle cycles before
+       START and in most cycles of a sweep, so that the two records of a
+       two-window run carry marker counts above 511 and above 1,023 in
+       RECORD_MARKERS, and MARKER_COUNT follows.
      - R6, S1, S2, S5
    * - test=commands
      - DONE clear, START, BIN read and a locked write during a run are
        refused and the run completes. DONE clear repeated across the end of
        a run is accepted only after irq has risen. A STATUS write of DONE
        and ABORTED while BUSY clears ABORTED alone. Bins kept until the next
-       run.
+       run. BIN reads at random points of the sweeps of a two-window run are
+       refused, and all 256 bins of every engine then match the model.
      - R4, S3
    * - test=reset_start
      - rst_n alone in each 1 ns of the START handshake, presetn alone and
@@ -109,3 +113,52 @@ then checked for the values that the observed response and timing allow.
        and the configuration are checked against the model, and the bins of
        every run that completes.
      - R3, S4
+
+Mutants
+-------
+
+The mutants check of the sign-off command runs every run above against
+single-bit changes of the RTL. The survivors below change no value at any
+port under any input sequence that the specification allows, so no test can
+catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - lpe_sequencer.sv, the SWEEP match of the counter case for sweep_count
+       with state[1] stuck at 1
+     - sweep_count also counts while the sequencer waits for a marker. Every
+       capture lasts at least 128 cycles and clears sweep_count in each of
+       them, so every sweep still starts from 0. The extra counting moves
+       only the history read addresses and the aligner offset while the
+       bank read enable is low and the aligner register does not load from
+       the banks.
+   * - lpe_pair_engine.sv, any term of the engine clock-gate enable stuck
+       at 1 (victim_on_bus and stage1_valid have been drawn)
+     - The gate stays open. Every register behind it is loaded in an enabled
+       cycle and used at the next edge, and the victim words load only under
+       their own select, so the extra edges reload values that nothing reads
+       before the next enabled load. The accumulator port and the bin-read
+       data are unchanged.
+   * - lpe_command.sv, the BUSY term of the BIN command stuck at 0
+     - A BIN read during a run is still refused, but it now issues an
+       accumulator read. The sweep's own address takes precedence while a
+       bin is in stage 3, so the extra read either repeats the read of an
+       even bin or reads again the word of the odd bin in stage 3. That word
+       was last written a sweep earlier and is written again only after the
+       odd bin leaves stage 5, so the data is unchanged. With no bin in
+       stage 3 the read changes only the macro output, which the next even
+       bin reads again before any bin uses it. The response data of a
+       refused read is never returned, and the refusal stays within the 12
+       pclk cycles of a command.
+   * - lpe_command.sv, command_request_seen_low stuck at 1
+     - The flag matters only when the request is still high as the clk
+       domain leaves reset. The pclk side lowers the request when it sees the
+       clk domain in reset, at the latest three pclk cycles (15 ns) after
+       rst_n falls, and raises no new request before STATUS.CLK_RESET falls,
+       which is after the clk domain has left reset. The low request reaches
+       the clk side two clk edges later, before a reset of 20 ns ends, so
+       only a clk-domain reset shorter than the minimum reaches the flag.

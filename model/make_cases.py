@@ -595,6 +595,35 @@ def test_capture(case):
     case.check_bins(8)
     case.done_clear()
 
+    case.note("marker counts above 511 in RECORD, RECORD_MARKERS and MARKER_COUNT")
+    base = case.pool_base()
+    stream = Stream()
+    for _ in range(700):
+        stream.add(1, valid=case.rng.random() < 0.5, mark=True, pool_base=base)
+    case.stream(stream)
+    case.read(MARKER_COUNT)
+    config = Config(engines, 2, (45, 84), 7, case.random_config().pairs)
+    case.configure(config)
+    case.start()
+    case.read(RECORD)
+    stream, mark = window_stream(case.pool_base(), 6, 2, tail=700)
+    for position in range(mark + 140, mark + 620):
+        valid, _, index, rst_low, presetn_low = stream.entries[position]
+        stream.entries[position] = (valid, True, index, rst_low, presetn_low)
+    case.stream(stream, background=True)
+    records = case.record_choices()
+    markers = [record[2] for record in records[1:]]
+    assert len(markers) == 2 and markers[0] & 0x200 and not markers[1] & 0x200 and markers[1] & 0x400, markers
+    case.loop(LOOP_UNTIL_IRQ, 400, lambda: case.read_one_of(RECORD, records, F_MONOTONIC | F_RECORD))
+    case.wait_irq(timeout=len(stream) + 800)
+    case.wait_stream()
+    case.settle()
+    case.read(RECORD)
+    case.read(RECORD_MARKERS)
+    case.read(MARKER_COUNT)
+    case.check_bins(8)
+    case.done_clear()
+
 
 # commands that meet runs
 
@@ -670,6 +699,29 @@ def test_commands(case):
     case.wait_irq(timeout=1000)
     case.settle()
     case.check_bins(12)
+    case.done_clear()
+
+    # a refused read and its gap take about 40 ns, so 22 of them from the
+    # first sweep on end about 250 ns before the run does, and a slower
+    # refusal still cannot reach irq
+    case.note("BIN reads refused through the sweeps of two windows, every bin then matches the model")
+    config = case.random_config(windows=2)
+    case.configure(config)
+    case.start()
+    lead = case.rng.randint(3, 12)
+    stream, _ = window_stream(case.pool_base(), lead, 2)
+    case.stream(stream, background=True)
+    case.idle(lead + 128)
+    for _ in range(22):
+        case.idle(case.rng.randint(0, 6))
+        address = bin_address(case.rng.randrange(engines), case.rng.randrange(BINS))
+        case.read(address, expect=SLVERR, flags=F_BEFORE_IRQ)
+    case.read(STATUS, flags=F_BEFORE_IRQ)
+    case.wait_irq(timeout=len(stream) + 800)
+    case.wait_stream()
+    case.settle()
+    case.check_status(STATUS_DONE)
+    case.check_bins("all")
     case.done_clear()
 
 
@@ -953,7 +1005,7 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the test cases of the Peace-LPE testbench.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                                                       "tests", "cases"))
-    parser.add_argument("--engines", type=int, default=6)
+    parser.add_argument("--engines", type=int, default=5)
     parser.add_argument("--seed", type=int, default=20261)
     arguments = parser.parse_args()
 

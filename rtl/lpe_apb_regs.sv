@@ -1,7 +1,7 @@
 module lpe_apb_regs
   import lpe_pkg::*;
 #(
-  parameter int NUM_ENGINES = 6
+  parameter int NUM_ENGINES = 5
 ) (
   input  logic                     pclk,
   input  logic                     reset_n,

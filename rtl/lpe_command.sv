@@ -1,7 +1,7 @@
 module lpe_command
   import lpe_pkg::*;
 #(
-  parameter int NUM_ENGINES = 6
+  parameter int NUM_ENGINES = 5
 ) (
   input  logic                      clk,
   input  logic                      reset_n,

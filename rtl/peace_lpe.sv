@@ -1,5 +1,5 @@
 module peace_lpe #(
-  parameter int NUM_ENGINES = 6,
+  parameter int NUM_ENGINES = 5,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   clk,
