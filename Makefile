@@ -6,7 +6,7 @@ signoff_dir := build/signoff
 
 include flow/flow.mk
 
-.PHONY: cases bench mutants coverage early check-floorplan ci signoff clean
+.PHONY: cases bench mutants early check-floorplan ci signoff clean
 
 # test cases from the reference model
 cases:
@@ -14,13 +14,10 @@ cases:
 
 # sign-off groups that need only the sources
 bench:
-	signoff run $(config) --only lock,design,bench --out $(signoff_dir)/bench
+	signoff run $(config) --only lock,design,bench,faults --out $(signoff_dir)/bench
 
 mutants:
-	signoff run $(config) --only mutants -j 8 --out $(signoff_dir)/mutants
-
-coverage:
-	signoff run $(config) --only coverage --out $(signoff_dir)/coverage
+	signoff run $(config) --only mutants,coverage -j 6 --out $(signoff_dir)/mutants
 
 # constraints and taps on the globally placed database
 early: $(flow_dir)/3_1_global_place.odb

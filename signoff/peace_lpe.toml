@@ -34,12 +34,12 @@ reason = "asynchronous reset pins, each released through a two-flop reset synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*command_request*"]
+from = ["u_registers.command_request"]
 reason = "four-phase command request from the pclk side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*command_acknowledge*", "*busy*", "*done*"]
+from = ["u_command.command_acknowledge", "u_sequencer.busy", "u_sequencer.done"]
 reason = "command acknowledge, BUSY and DONE returned to the pclk side, each an independent bit"
 
 [[crossing]]
@@ -57,3 +57,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[fault]]
+patch = "tests/faults/first_window_writes_twice.patch"
+fails = "bench"
