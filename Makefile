@@ -27,7 +27,7 @@ check-floorplan: $(flow_dir)/3_1_global_place.odb
 	openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl
 
 # what CI runs on every landing
-ci: bench mutants early check-floorplan
+ci: bench mutants early check-floorplan check-floorplan-fault
 
 signoff:
 	signoff run $(config) --out $(signoff_dir)/peace_lpe

@@ -91,6 +91,22 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # no hold relation exists for an asynchronous reset pin
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# A reset synchronizer clears its output as soon as its pin falls, and the
+# pclk one also gates pready, pslverr and prdata, so a falling presetn reaches
+# those ports without a clock edge. OpenSTA times no clear arc unless told to,
+# and would leave these assertion paths without any bound.
+set sta_preset_clear_arcs_enabled 1
+
+# The APB ports' output delay belongs to pclk transfers, and OpenSTA subtracts
+# it from any bound that ends at the ports, which leaves the falling presetn a
+# required time of -1.5 ns. That path is bounded at the pins that drive the
+# ports instead. -probe keeps the pclk paths through those pins, and write_sdc
+# drops it, so these files and never a written copy are the constraints.
+set apb_output_drivers [get_pins -of_objects [get_nets {prdata[*] pready pslverr}] -filter "direction == output"]
+set_max_delay 1000 -ignore_clock_latency -probe -fall_from [get_ports presetn] -to $apb_output_drivers
+# the ports themselves take no setup check from the falling presetn
+set_false_path -setup -fall_from [get_ports presetn] -to $apb_outputs
+
 # crossings between clk and pclk
 # clk and pclk are asynchronous, and every crossing is a two-flop synchronizer
 # or data held stable under a synchronized handshake, so only its delay is bounded.

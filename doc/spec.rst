@@ -13,9 +13,11 @@ lane pairs at once.
 The block is one flat ASAP7 partition clocked at 1.0 GHz. It holds about
 49,000 standard cells and 16 + NUM_ENGINES two-port register-file macros.
 The requirements plan six engines and 22 macros and accept five to seven
-engines once trial synthesis gives the area. The first synthesis gave 57,517
-cells at six engines and 52,268 at five (run record of the synthesis), so the
-block is built with five engines and 21 macros. The port list, the register map and the
+engines once trial synthesis gives the area. The first flat synthesis gave
+57,517 standard cells at six engines and 52,247 at five (run record of the
+synthesis), so the block is built with five engines and 21 macros. Keeping
+the lane and engine modules apart, so that the replicated registers of the
+plan stay replicated, brings the five-engine netlist to 57,457 cells. The port list, the register map and the
 behaviour seen at the ports are in the interface specification. This
 document fixes the function, the arithmetic, the pipeline, the floorplan and
 the clocking.

@@ -24,7 +24,11 @@ proc place_edge_pin {name x y} {
 # lane's power bits then phase bits over its own lane column, and cr_valid
 # between lanes 3 and 4
 set lane_width [expr {[ord::dbu_to_microns [$core dx]] / 8}]
-set pitch 0.24
+set lane_pins 112
+# the widest pitch of whole M5 tracks at which a lane's pins fit its column
+set m5_track [ord::dbu_to_microns $m5_step]
+set pitch [expr {$m5_track * floor($lane_width / ($lane_pins + 1) / $m5_track)}]
+
 for {set lane 0} {$lane < 8} {incr lane} {
   set names [list]
   for {set bit 0} {$bit < 64} {incr bit} { lappend names "cr_power\[[expr {64 * $lane + $bit}]\]" }

@@ -35,12 +35,11 @@ puts $report [format "setup_tns_ns        %.3f" [expr {[sta::total_negative_slac
 puts $report [format "hold_wns_ns         %.3f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
 
 # Failing endpoints are summed by the units at either end, taken as the first
-# two levels of the register's name.
+# two levels above the register. Kept modules join their cells with a slash.
 proc unit_of {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^([^.]+\.[^.]+)\.} $name -> unit]} { return $unit }
-  if {[regexp {^([^.]+)\.} $name -> unit]} { return $unit }
-  return $name
+  set levels [lrange [split [get_full_name $pin] ./] 0 end-2]
+  if {![llength $levels]} { return [get_full_name $pin] }
+  return [join [lrange $levels 0 1] .]
 }
 set groups [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
@@ -60,6 +59,8 @@ close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $flow_dir/reports/3_2_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $flow_dir/reports/3_2_place_hold.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/reports/3_2_place_ends.rpt
+report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/reports/3_2_place_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/3_2_place_electrical.rpt
 
 write_db $flow_dir/3_2_place.odb

@@ -1,0 +1,10 @@
+run,stage,engines,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct
+six_flat,1_synth,6,57517,n/a,n/a,n/a,n/a,n/a,7048.3,n/a
+six_flat,2_1_floorplan,6,57517,n/a,n/a,n/a,n/a,n/a,7048.3,52.70
+six_flat,3_1_global_place,6,n/a,-0.045,-0.230,n/a,n/a,n/a,n/a,n/a
+six_flat,3_2_place,6,58192,-0.047,-0.248,0.011,n/a,n/a,7552.0,55.39
+five_flat,1_synth,5,52247,n/a,n/a,n/a,n/a,n/a,6417.0,n/a
+five_kept,1_synth,5,57457,n/a,n/a,n/a,n/a,n/a,7034.3,n/a
+five_kept,2_1_floorplan,5,57457,n/a,n/a,n/a,n/a,n/a,7034.3,53.02
+five_kept,3_1_global_place,5,n/a,0.166,0.000,n/a,n/a,n/a,n/a,n/a
+five_kept,3_2_place,5,57043,0.164,0.000,0.011,n/a,n/a,7425.5,55.30
