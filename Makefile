@@ -6,7 +6,7 @@ signoff_dir := build/signoff
 
 include flow/flow.mk
 
-.PHONY: cases bench mutants early check-floorplan ci signoff clean
+.PHONY: cases bench mutants early check-floorplan check-supplies-fault ci signoff clean
 
 # test cases from the reference model
 cases:
@@ -26,8 +26,12 @@ early: $(flow_dir)/3_1_global_place.odb
 check-floorplan: $(flow_dir)/3_1_global_place.odb
 	openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl
 
+# the supply gate of the flow must stop on a loose supply pin
+check-supplies-fault: $(flow_dir)/3_1_global_place.odb
+	openroad -threads 4 -exit -no_init tests/check_supplies/loose_pin.tcl
+
 # what CI runs on every landing
-ci: bench mutants early check-floorplan check-floorplan-fault
+ci: bench mutants early check-floorplan check-floorplan-fault check-supplies-fault
 
 signoff:
 	signoff run $(config) --out $(signoff_dir)/peace_lpe

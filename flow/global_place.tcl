@@ -1,5 +1,6 @@
 set input_db build/flow/2_6_scan.odb
 source flow/setup.tcl
+source flow/supplies.tcl
 
 # The placer buffers on its own while it places, so the buffers of synthesis go.
 remove_buffers
@@ -15,4 +16,5 @@ puts $report "worst_slack_ns   [format %.3f [expr {[sta::worst_slack_cmd max] * 
 puts $report "total_slack_ns   [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"
 close $report
 
+connect_supplies
 write_db $flow_dir/3_1_global_place.odb

@@ -1,5 +1,6 @@
 set input_db build/flow/3_1_global_place.odb
 source flow/setup.tcl
+source flow/supplies.tcl
 
 # electrical repair
 estimate_parasitics -placement
@@ -63,6 +64,7 @@ report_checks -path_delay max -group_path_count 5 -format end > $flow_dir/report
 report_checks -path_delay min -group_path_count 5 -format end >> $flow_dir/reports/3_2_place_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/3_2_place_electrical.rpt
 
+connect_supplies
 write_db $flow_dir/3_2_place.odb
 
 source flow/layout_picture.tcl

@@ -1,0 +1,100 @@
+# Peace-LPE
+
+Peace-LPE is the longitudinal power profile estimator of the 400G subcarrier
+coherent DSP. It sits behind carrier recovery, captures 1,024 symbols of each
+of the eight 8 GBd subcarriers, and correlates the power of an aggressor lane
+with the phase residual of a victim lane over 256 symbol delays, so that the
+cross-phase modulation between subcarriers gives the launch power against
+distance. Five pair engines measure five ordered lane pairs in each window of
+640 cycles. The block is one flat ASAP7 partition at 1.0 GHz with 21
+two-port register-file macros, in a frozen 2:1 outline that leaves every
+third M7 track free for the DSP top.
+
+![placed layout](runs/peace_lpe_placed.png)
+
+The picture shows the placed design (run five_kept, 3_2_place): ingress at
+the north edge, the eight lane columns of history banks, the lane-select band
+and the five engine columns with their accumulators at the south.
+
+**Status: not signed off.** The design is taken through detailed placement.
+Scan stitching, the clock tree, routing, the GDS and the whole sign-off run
+are not done yet, and each open item stands in `signoff/pending`.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty | placed WNS +0.164 ns, TNS 0 (ideal clocks, 5% OCV) | five_kept 3_2_place |
+| hold at FF | closed | not measured: no clock tree | |
+| window length | 640 cycles at most | 640 cycles | bench workload |
+| pairs per window | 5 at least | 5 | bench workload |
+| ingress latency | history by the fourth cycle | written at edge 4 (design) | specification |
+| cells | about 49,000 | 57,457 standard cells at synthesis | five_kept 1_synth |
+| macros | 22 at six engines | 21 (16 history, 5 accumulators) | five_kept 1_synth |
+| utilization | 53% at the start | 53.02% at floorplan, 55.30% placed | five_kept |
+| outline | 2:1, frozen | die 218.700 x 109.350 um, core 214.380 x 107.190 um | five_kept 2_1_floorplan |
+| clock skew, insertion | 80 ps, 350 ps | not measured: no clock tree | |
+| hold buffers | under 10% of cell area | not measured: no clock tree | |
+| SLVT | at most 32% of cells | 13.8% of cells at synthesis (six engines, flat) | six_flat 1_synth |
+| static IR drop | 3% per rail | not measured: no routed grid | |
+| reserved M7 tracks | every third track free | 1,156 obstructions, no power shape on them (placed database) | five_kept check-floorplan |
+| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | bench, mutants run |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | bench, mutants run |
+
+The engine count follows the trial synthesis: six engines gave 57,517 cells
+and five gave 52,247 when synthesized flat, so five engines come nearest the
+planned 49,000, and the macro count is 21 instead of the customer's 22.
+Keeping the lane and engine modules apart, so that the replicated registers
+of the plan stay replicated, adds about 5,200 cells (runs/synthesis.rst).
+The macro timing rests on a typical-only Liberty view with a 10% derate, so
+every timing figure above is an estimate.
+
+The locked limits plan 98,000 cells where the requirements plan about
+49,000. That row is listed in `signoff/pending` as the project's own item.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| rtl/ | SystemVerilog of the block, one module per file |
+| tb/ | self-checking testbench and the macro simulation models |
+| model/ | bit-exact reference model, writes tests/cases |
+| tests/ | generated cases, planted faults, the floorplan check's bad input |
+| constraints/ | SDC for the functional and shift modes |
+| flow/ | ORFS synthesis settings and the project's own stages after it |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits and the open items |
+| doc/ | specification, interface, integration notes, design review, verification |
+| runs/ | run table, run records, layout picture and report excerpts |
+
+## Tools
+
+The flow needs OpenROAD, Yosys with read_slang, OpenROAD-flow-scripts in
+`$FLOW_HOME` with its asap7 platform, Verilator, Icarus Verilog, KLayout,
+Python 3 and the `signoff` command, the project's sign-off. Only SIGNOFF PASS
+from `signoff` counts as signed off.
+
+## Commands
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run signoff/peace_lpe.toml --only lock,design,bench,faults`,
+the mutants and coverage, synthesis and every stage through global placement,
+`signoff run --early` on the globally placed database, and the floorplan check
+with its failing demonstration. The stage scripts fail on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro and an
+unconnected supply.
+
+| target | what it does |
+|---|---|
+| `make cases` | writes tests/cases from the reference model |
+| `make bench` | lock, design, bench and planted faults in sign-off |
+| `make mutants` | mutants and coverage |
+| `make synth`, `make place` | synthesis, stages through detailed placement |
+| `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make signoff` | the whole sign-off (needs the routed database) |
+
+Build output goes to `build/`. Each stage is rerun when the content of its
+inputs changes.
