@@ -83,9 +83,11 @@ The test command, which CI runs, is
 It runs `signoff run signoff/peace_lpe.toml --only lock,design,bench,faults`,
 the mutants and coverage, synthesis and every stage through global placement,
 `signoff run --early` on the globally placed database, and the floorplan check
-with its failing demonstration. The stage scripts fail on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro and an
-unconnected supply.
+with its failing demonstration. CI fails on an unconstrained endpoint or a
+constraint that matches nothing (the early run), on an illegal or misturned
+macro (the macro stage and the floorplan check) and on an unconnected supply
+pin (the supply gate of the placement stages, with its own failing
+demonstration).
 
 | target | what it does |
 |---|---|
