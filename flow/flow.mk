@@ -32,8 +32,10 @@ $(synth_dir)/1_synth.odb: $(stamp_dir)/synth.sha
 	$(orfs) synth
 
 # own stages, each reading the database before it
-stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1_global_place 3_2_place
-stage_scripts := floorplan macros pins taps power scan_swap global_place place
+stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1_global_place 3_2_place \
+               3_3_scan_stitch 4_1_cts 5_1_global_route 5_2_route 5_3_fill 6_final
+stage_scripts := floorplan macros pins taps power scan_swap global_place place \
+                 scan_stitch clock_tree global_route detail_route fill final
 previous_2_1_floorplan := $(synth_dir)/1_synth.odb
 previous_2_2_macros := $(flow_dir)/2_1_floorplan.odb
 previous_2_3_pins := $(flow_dir)/2_2_macros.odb
@@ -42,20 +44,45 @@ previous_2_5_power := $(flow_dir)/2_4_taps.odb
 previous_2_6_scan := $(flow_dir)/2_5_power.odb
 previous_3_1_global_place := $(flow_dir)/2_6_scan.odb
 previous_3_2_place := $(flow_dir)/3_1_global_place.odb
+previous_3_3_scan_stitch := $(flow_dir)/3_2_place.odb
+previous_4_1_cts := $(flow_dir)/3_3_scan_stitch.odb
+previous_5_1_global_route := $(flow_dir)/4_1_cts.odb
+previous_5_2_route := $(flow_dir)/5_1_global_route.odb
+previous_5_3_fill := $(flow_dir)/5_2_route.odb
+previous_6_final := $(flow_dir)/5_3_fill.odb
+
+# The congestion map is read from the global router through the GUI's heat
+# map, which holds data only in a GUI session, so that stage runs in one
+# without a display.
+runner_5_1_global_route := QT_QPA_PLATFORM=offscreen openroad -gui -threads 8 -exit -no_init
+
+# the stages after placement time both corners
+$(foreach n,4_1_cts 5_1_global_route 5_2_route 6_final,$(eval extra_$(n) := flow/corners.tcl))
 
 define stage
-$(call stamp,$(1),$(previous_$(1)) flow/$(2).tcl $(setup_files),)
+$(call stamp,$(1),$(previous_$(1)) flow/$(2).tcl $(setup_files) $(extra_$(1)),)
 $(flow_dir)/$(1).odb: $(stamp_dir)/$(1).sha
 	@mkdir -p $(flow_dir)/logs $(flow_dir)/reports
-	$(openroad_run) flow/$(2).tcl > $(flow_dir)/logs/$(1).log 2>&1 || { tail -5 $(flow_dir)/logs/$(1).log; false; }
+	$(or $(runner_$(1)),$(openroad_run)) flow/$(2).tcl > $(flow_dir)/logs/$(1).log 2>&1 || { tail -5 $(flow_dir)/logs/$(1).log; false; }
 endef
 $(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call stage,$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)))))
 
-.PHONY: synth floorplan global_place place FORCE
+# The layout is streamed by KLayout from the final DEF, with the platform's
+# layer map and the cells kept as instances.
+$(eval $(call stamp,6_final_gds,$(flow_dir)/6_final.odb flow/stream_gds.py,))
+$(flow_dir)/6_final.gds: $(stamp_dir)/6_final_gds.sha
+	$(PYTHON_EXE) flow/stream_gds.py $(flow_dir)/6_final.def $@ > $(flow_dir)/logs/6_final_gds.log 2>&1 || { tail -5 $(flow_dir)/logs/6_final_gds.log; false; }
+
+.PHONY: synth floorplan global_place place scan clock_tree global_route route final FORCE
 synth: $(synth_dir)/1_synth.odb
 floorplan: $(flow_dir)/2_6_scan.odb
 global_place: $(flow_dir)/3_1_global_place.odb
 place: $(flow_dir)/3_2_place.odb
+scan: $(flow_dir)/3_3_scan_stitch.odb
+clock_tree: $(flow_dir)/4_1_cts.odb
+global_route: $(flow_dir)/5_1_global_route.odb
+route: $(flow_dir)/5_2_route.odb
+final: $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
 FORCE:
 
 # The floorplan check must fail on a database with one macro turned away

@@ -8,3 +8,8 @@ five_kept,1_synth,5,57457,n/a,n/a,n/a,n/a,n/a,7034.3,n/a
 five_kept,2_1_floorplan,5,57457,n/a,n/a,n/a,n/a,n/a,7034.3,53.02
 five_kept,3_1_global_place,5,n/a,0.166,0.000,n/a,n/a,n/a,n/a,n/a
 five_kept,3_2_place,5,57043,0.164,0.000,0.011,n/a,n/a,7425.5,55.30
+five_kept,3_3_scan_stitch,5,57059,n/a,n/a,n/a,n/a,n/a,7427.1,55.30
+five_kept,4_1_cts,5,63549,0.099,0.000,0.014,n/a,n/a,8189.6,58.62
+five_kept,5_1_global_route,5,63556,0.089,0.000,0.010,0,n/a,8190.3,58.62
+five_kept,5_2_route,5,63556,n/a,n/a,n/a,0,0,8190.3,58.62
+five_kept,6_final,5,63556,0.098,0.000,0.008,0,0,8190.3,58.62
