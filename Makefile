@@ -5,6 +5,7 @@ config := signoff/peace_lpe.toml
 signoff_dir := build/signoff
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: cases bench mutants early check-floorplan check-supplies-fault ci signoff clean
 

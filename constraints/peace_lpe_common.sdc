@@ -66,14 +66,30 @@ if {$timing_mode eq "func"} {
 set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -min 0 [get_ports irq]
 
-# Scan ports take 40% of the clk period in either mode, which is the
-# specification's 4.0 ns in the shift mode. Every chain is counted in the clk
-# domain until the chains are stitched.
-set scan_budget [expr {0.4 * $clk_period}]
-set_input_delay {*}$clk_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+# Scan ports take 40% of their chain's clock period in either mode, which is
+# the specification's 4.0 ns in the shift mode. The scan-stitch stage gives
+# the pclk flops the pin pair nearest them, which in the frozen floorplan is
+# chain 8, and the clk flops the other fifteen.
+set pclk_scan_chains {8}
+set clk_scan_in {}
+set clk_scan_out {}
+set pclk_scan_in {}
+set pclk_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain in $pclk_scan_chains} {
+    lappend pclk_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend pclk_scan_out [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+  }
+}
+set clk_scan_budget [expr {0.4 * $clk_period}]
+set pclk_scan_budget [expr {0.4 * $pclk_period}]
+set_input_delay {*}$clk_outside -max $clk_scan_budget $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_output_delay {*}$clk_outside -max $clk_scan_budget $clk_scan_out
+set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 
 # pclk interface
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
@@ -83,6 +99,10 @@ set_input_delay {*}$pclk_outside -max $apb_budget $apb_inputs
 set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+set_input_delay {*}$pclk_outside -max $pclk_scan_budget $pclk_scan_in
+set_input_delay {*}$pclk_outside -min 0 $pclk_scan_in
+set_output_delay {*}$pclk_outside -max $pclk_scan_budget $pclk_scan_out
+set_output_delay {*}$pclk_outside -min 0 $pclk_scan_out
 
 # resets
 # rst_n and presetn are asynchronous and each is released through a reset

@@ -10,6 +10,12 @@ gds = "build/flow/6_final.gds"
 [timing]
 max_delay_ns = 1.0
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/peace_lpe_func.sdc"]

@@ -1,0 +1,101 @@
+# included by the top Makefile, run from the project root
+
+checks_dir := build/checks
+fault_dir := $(checks_dir)/faults
+check_openroad := openroad -threads 4 -exit -no_init
+
+# The final views are named by the stages that write them. Each can be set on
+# make's command line to run the checks on another database.
+final_db ?= $(flow_dir)/6_final.odb
+final_gds ?= $(flow_dir)/6_final.gds
+final_netlist ?= $(flow_dir)/6_final.v
+final_spef ?= $(flow_dir)/6_final.spef
+scan_chain_list ?= $(flow_dir)/reports/3_3_scan_chains.tsv
+clock_arrival_report ?= $(flow_dir)/reports/clock_arrival.txt
+
+# The timing checks read the final SPEF where it exists, and extract the
+# routed database themselves where it does not.
+check_spef = $(if $(wildcard $(final_spef)),CHECK_SPEF=$(final_spef))
+
+# A check writes its log under build/checks and prints its verdict lines. The
+# recipe keeps the check's exit status, so a check that cannot run fails.
+define run_check
+	@mkdir -p $(checks_dir)
+	@$(2) > $(checks_dir)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(pass|FAIL|        )' $(checks_dir)/$(1).log || tail -5 $(checks_dir)/$(1).log; exit $$status
+endef
+
+.PHONY: own-checks check-clock-tree check-hold-buffers check-vt-mix check-reserved-tracks clock-arrival-report \
+        four-state scan-shift check-scripts-fault
+
+check-clock-tree: $(final_db)
+	$(call run_check,clock_tree,CHECK_DATABASE=$(final_db) $(check_spef) $(check_openroad) scripts/check_clock_tree.tcl)
+
+check-hold-buffers: $(final_db)
+	$(call run_check,hold_buffers,CHECK_DATABASE=$(final_db) $(check_openroad) scripts/check_hold_buffers.tcl)
+
+check-vt-mix: $(final_db)
+	$(call run_check,vt_mix,CHECK_DATABASE=$(final_db) $(check_openroad) scripts/check_vt_mix.tcl)
+
+check-reserved-tracks: $(final_gds)
+	$(call run_check,reserved_tracks,$(PYTHON_EXE) scripts/check_reserved_tracks.py $(final_gds))
+
+clock-arrival-report: $(final_db)
+	$(call run_check,clock_arrival,CHECK_DATABASE=$(final_db) $(check_spef) CLOCK_ARRIVAL_REPORT=$(clock_arrival_report) \
+	  $(check_openroad) scripts/clock_arrival_report.tcl)
+
+scan-shift: $(final_netlist) $(scan_chain_list)
+	$(call run_check,scan_shift,SCAN_WORK=$(checks_dir)/scan python3 scripts/scan_shift.py $(final_netlist) $(scan_chain_list))
+
+# four-state simulation of the RTL after both resets
+four_state_sources = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  $(wildcard tb/models/*.v) tests/four_state/ICGx1_ASAP7_75t_R.v tests/four_state/four_state_tb.sv
+four_state_bench := $(checks_dir)/four_state/four_state.vvp
+
+$(four_state_bench): $(four_state_sources) design.json
+	@mkdir -p $(@D)
+	iverilog -g2012 -o $@ -s four_state_tb $(four_state_sources) > $(@D)/compile.log 2>&1 || { tail -5 $(@D)/compile.log; false; }
+
+four-state: $(four_state_bench)
+	@vvp -n $(four_state_bench) > $(checks_dir)/four_state/run.log 2>&1; status=$$?; \
+	  grep -E 'FOUR-STATE|unknown output' $(checks_dir)/four_state/run.log | tail -6; exit $$status
+
+# Every check runs, and the target fails after the last one if any failed.
+own_checks := check-clock-tree check-hold-buffers check-vt-mix check-reserved-tracks clock-arrival-report \
+              four-state scan-shift
+
+own-checks:
+	@failed=""; \
+	for check in $(own_checks); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; false; else echo "own checks passed"; fi
+
+# Each check must fail on a bad input made from the final views, and fail for
+# the reason that the input was made to show.
+define expect_failure
+	@mkdir -p $(fault_dir)
+	@if $(2) > $(fault_dir)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -q -E '$(3)' $(fault_dir)/$(1).log || { echo "$(1): the check failed without '$(3)'"; tail -5 $(fault_dir)/$(1).log; exit 1; }
+	@echo "$(1) fails as it must: $$(grep -m1 -E '$(3)' $(fault_dir)/$(1).log)"
+endef
+
+check-scripts-fault: $(final_db) $(final_gds) $(four_state_bench)
+	@mkdir -p $(fault_dir)
+	FAULT_INPUT=$(final_db) FAULT_OUTPUT=$(fault_dir)/delayed_clock.odb $(check_openroad) tests/checks/delay_clock_pin.tcl > $(fault_dir)/delayed_clock.make.log 2>&1
+	$(call expect_failure,delayed_clock,CHECK_DATABASE=$(fault_dir)/delayed_clock.odb $(check_openroad) scripts/check_clock_tree.tcl,^FAIL  skew-clk)
+	FAULT_INPUT=$(final_db) FAULT_OUTPUT=$(fault_dir)/hold_buffers.odb $(check_openroad) tests/checks/add_hold_buffers.tcl > $(fault_dir)/hold_buffers.make.log 2>&1
+	$(call expect_failure,hold_buffers,CHECK_DATABASE=$(fault_dir)/hold_buffers.odb $(check_openroad) scripts/check_hold_buffers.tcl,^FAIL  hold-area)
+	FAULT_INPUT=$(final_db) FAULT_OUTPUT=$(fault_dir)/slvt.odb $(check_openroad) tests/checks/swap_to_slvt.tcl > $(fault_dir)/slvt.make.log 2>&1
+	$(call expect_failure,slvt,CHECK_DATABASE=$(fault_dir)/slvt.odb $(check_openroad) scripts/check_vt_mix.tcl,^FAIL  slvt-share)
+	$(PYTHON_EXE) tests/checks/track_intrusion.py $(final_gds) $(fault_dir)/track_intrusion.gds > $(fault_dir)/track_intrusion.make.log 2>&1
+	$(call expect_failure,track_intrusion,$(PYTHON_EXE) scripts/check_reserved_tracks.py $(fault_dir)/track_intrusion.gds,^FAIL  reserved-m7)
+	FAULT_INPUT=$(final_db) FAULT_OUTPUT=$(fault_dir)/cut_macro.odb $(check_openroad) tests/checks/cut_macro_inputs.tcl > $(fault_dir)/cut_macro.make.log 2>&1
+	$(call expect_failure,cut_macro,CHECK_DATABASE=$(fault_dir)/cut_macro.odb CLOCK_ARRIVAL_REPORT=$(fault_dir)/clock_arrival.txt \
+	  $(check_openroad) scripts/clock_arrival_report.tcl,pins without clk flops)
+	$(call expect_failure,skipped_reset,vvp -n $(four_state_bench) +skip_reset=rst_n,FOUR-STATE FAIL)
+	SCAN_WORK=$(fault_dir)/scan_chain python3 scripts/scan_shift.py tests/checks/scan_chain.v tests/checks/scan_chain.tsv scan_chain \
+	  > $(fault_dir)/scan_chain.log 2>&1 || { cat $(fault_dir)/scan_chain.log; false; }
+	$(call expect_failure,broken_chain,SCAN_WORK=$(fault_dir)/broken_chain python3 scripts/scan_shift.py tests/checks/scan_chain_broken.v \
+	  tests/checks/scan_chain.tsv scan_chain,^FAIL  shift)

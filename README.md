@@ -10,34 +10,41 @@ distance. Five pair engines measure five ordered lane pairs in each window of
 two-port register-file macros, in a frozen 2:1 outline that leaves every
 third M7 track free for the DSP top.
 
-![placed layout](runs/peace_lpe_placed.png)
+![routed layout](runs/peace_lpe_routed.png)
 
-The picture shows the placed design (run five_kept, 3_2_place): ingress at
-the north edge, the eight lane columns of history banks, the lane-select band
-and the five engine columns with their accumulators at the south.
+The picture shows metal 4 to 7 of the routed GDS (run five_kept, 6_final):
+ingress at the north edge, the eight lane columns of history banks, the
+lane-select band in the middle and the five engine columns with their
+accumulators at the south. The placed design is in runs/peace_lpe_placed.png.
 
-**Status: not signed off.** The design is taken through detailed placement.
-Scan stitching, the clock tree, routing, the GDS and the whole sign-off run
-are not done yet, and each open item stands in `signoff/pending`.
+**Status: not signed off.** The block is routed and streamed to GDS, and the
+timing group of the sign-off has run on it. The rest of the whole sign-off
+(function on the netlists, logic, layout and decks) has not run yet, and each
+open item stands in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty | placed WNS +0.164 ns, TNS 0 (ideal clocks, 5% OCV) | five_kept 3_2_place |
-| hold at FF | closed | not measured: no clock tree | |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup WNS +0.098 ns at SS, +0.278 ns at FF, extracted | five_kept 6_final |
+| hold | closed at FF | +0.008 ns at FF, extracted (sign-off timing: +0.0078 ns) | five_kept 6_final, timing_first |
+| shift mode | closed | pclk chain's scan ports missed by 3.358 ns, constrained against clk; constraints corrected, not yet rerun | timing_first |
 | window length | 640 cycles at most | 640 cycles | bench workload |
 | pairs per window | 5 at least | 5 | bench workload |
-| ingress latency | history by the fourth cycle | written at edge 4 (design) | specification |
-| cells | about 49,000 | 57,457 standard cells at synthesis | five_kept 1_synth |
-| macros | 22 at six engines | 21 (16 history, 5 accumulators) | five_kept 1_synth |
-| utilization | 53% at the start | 53.02% at floorplan, 55.30% placed | five_kept |
+| ingress latency | history by the fourth cycle | written at edge 4 | specification, bench |
+| cells | about 49,000 | 57,457 standard cells at synthesis, 63,556 routed with hold buffers | five_kept |
+| macros | 22 at six engines | 21 (16 history, 5 accumulators) | five_kept |
+| utilization | 53% at the start | 53.02% at floorplan, 58.62% routed | five_kept |
 | outline | 2:1, frozen | die 218.700 x 109.350 um, core 214.380 x 107.190 um | five_kept 2_1_floorplan |
-| clock skew, insertion | 80 ps, 350 ps | not measured: no clock tree | |
-| hold buffers | under 10% of cell area | not measured: no clock tree | |
-| SLVT | at most 32% of cells | 13.8% of cells at synthesis (six engines, flat) | six_flat 1_synth |
-| static IR drop | 3% per rail | not measured: no routed grid | |
-| reserved M7 tracks | every third track free | 1,156 obstructions, no power shape on them (placed database) | five_kept check-floorplan |
+| clock skew | 80 ps | 69.5 ps at SS, flops and macro pins | five_kept 6_final, check-clock-tree |
+| clock insertion | 350 ps at any flop or macro pin | 313.9 ps at SS | five_kept 6_final, check-clock-tree |
+| hold buffers | under 10% of cell area | 3.83% (3,070 hold buffers, 313 um2) | five_kept 6_final, check-hold-buffers |
+| SLVT | at most 32% of cells | 23.16% of 62,203 logic cells | five_kept 6_final, check-vt-mix |
+| routing | no overflow, no violation | 0 overflow, 0 router violations | five_kept 5_1, 5_2 |
+| reserved M7 tracks | every third track free | 0 of 2,647 M7 shapes on the 1,139 reserved tracks of the GDS | five_kept 6_final, check-reserved-tracks |
+| scan chains | shift through every chain | 16 of 16 chains, 6,531 flops | five_kept 6_final, scan-shift |
+| reset | no control output unknown | none unknown after both resets (Icarus) | four-state |
+| static IR drop | 3% per rail | not measured yet | |
 | coverage | 90% lines and branches | 98.4% lines, 97.3% branches | bench, mutants run |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | bench, mutants run |
 
@@ -47,7 +54,15 @@ planned 49,000, and the macro count is 21 instead of the customer's 22.
 Keeping the lane and engine modules apart, so that the replicated registers
 of the plan stay replicated, adds about 5,200 cells (runs/synthesis.rst).
 The macro timing rests on a typical-only Liberty view with a 10% derate, so
-every timing figure above is an estimate.
+every timing figure above is an estimate. Clock, hold-buffer, SLVT, track,
+scan and reset figures come from the project's own scripts (`make
+own-checks`), each shown failing once on a bad input. They are not part of
+`signoff`, which has no such checks. The flow's clock-tree report of the
+same run reads 53.4 ps of skew, 333.7 ps of insertion and 6.26% of hold
+buffers. Its clock figures rest on clock wires estimated before the clocks
+were propagated, and its hold count is not the scripts' count of the
+repair's hold instances. The two are not yet reconciled, and the README
+gives the scripts' figures.
 
 The locked limits plan 98,000 cells where the requirements plan about
 49,000. That row is listed in `signoff/pending` as the project's own item.
@@ -96,7 +111,8 @@ demonstration).
 | `make mutants` | mutants and coverage |
 | `make synth`, `make place` | synthesis, stages through detailed placement |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the whole sign-off (needs the routed database) |
+| `make signoff` | the whole sign-off |
+| `make own-checks` | the project's own checks on the final database |
 
 Build output goes to `build/`. Each stage is rerun when the content of its
 inputs changes.
