@@ -13,3 +13,5 @@ five_kept,4_1_cts,5,63549,0.099,0.000,0.014,n/a,n/a,8189.6,58.62
 five_kept,5_1_global_route,5,63556,0.089,0.000,0.010,0,n/a,8190.3,58.62
 five_kept,5_2_route,5,63556,n/a,n/a,n/a,0,0,8190.3,58.62
 five_kept,6_final,5,63556,0.098,0.000,0.008,0,0,8190.3,58.62
+timing_first,signoff_timing,5,63556,-3.358,n/a,0.008,n/a,n/a,8190.3,58.62
+timing_second,signoff_timing,5,63556,0.101,n/a,-0.004,n/a,n/a,8190.3,58.62

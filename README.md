@@ -18,7 +18,7 @@ lane-select band in the middle and the five engine columns with their
 accumulators at the south. The placed design is in runs/peace_lpe_placed.png.
 
 **Status: not signed off.** The block is routed and streamed to GDS, and the
-timing group of the sign-off has run on it. The rest of the whole sign-off
+timing group of the sign-off has run on it, with one hold miss of 4 ps left. The rest of the whole sign-off
 (function on the netlists, logic, layout and decks) has not run yet, and each
 open item stands in `signoff/pending`.
 
@@ -26,9 +26,9 @@ open item stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup WNS +0.098 ns at SS, +0.278 ns at FF, extracted | five_kept 6_final |
-| hold | closed at FF | +0.008 ns at FF, extracted (sign-off timing: +0.0078 ns) | five_kept 6_final, timing_first |
-| shift mode | closed | pclk chain's scan ports missed by 3.358 ns, constrained against clk; constraints corrected, not yet rerun | timing_first |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.101 ns, both modes, every corner | five_kept 6_final, timing_second |
+| hold | closed at FF | -0.004 ns at FF on scan_in[8] alone, for the ECO stage | five_kept 6_final, timing_second |
+| shift mode | closed | setup met; the pclk chain's ports first missed by 3.358 ns while counted from clk (runs/signoff_timing.rst) | timing_first, timing_second |
 | window length | 640 cycles at most | 640 cycles | bench workload |
 | pairs per window | 5 at least | 5 | bench workload |
 | ingress latency | history by the fourth cycle | written at edge 4 | specification, bench |
