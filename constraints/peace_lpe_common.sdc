@@ -30,7 +30,11 @@ if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
 }
 
 # port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written without the driving cell, which
+# write_timing_model would otherwise count into every arc from an input.
+if {!([info exists ::timing_model_view] && $::timing_model_view)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # on-chip variation
@@ -67,9 +71,9 @@ set_input_delay {*}$clk_outside -min 0 $clk_inputs
 set_output_delay {*}$clk_outside -min 0 [get_ports irq]
 
 # Scan ports take 40% of their chain's clock period in either mode, which is
-# the specification's 4.0 ns in the shift mode. The scan-stitch stage gives
-# the pclk flops the pin pair nearest them, which in the frozen floorplan is
-# chain 8, and the clk flops the other fifteen.
+# the specification's 4.0 ns in the shift mode. The pclk flops form chain 8,
+# whose pins lie nearest them in the frozen floorplan, and the clk flops the
+# other fifteen. The scan-stitch stage reads the index from this line.
 set pclk_scan_chains {8}
 set clk_scan_in {}
 set clk_scan_out {}

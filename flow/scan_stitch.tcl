@@ -70,21 +70,29 @@ foreach domain {pclk clk} count [list $pclk_chains $clk_chains] {
 }
 
 # ports
-# The pclk chains take the pin pairs nearest their own flops, and the clk
-# strips take the rest in west to east order.
+# The SDC times the pclk chains from pclk by their index, so they take the
+# pin pairs that it names, and the clk strips take the rest in west to east
+# order.
 set ports [list]
 for {set i 0} {$i < $chain_count} {incr i} {
   set box [[lindex [[$block findBTerm "scan_in\[$i\]"] getBPins] 0] getBBox]
   lappend ports [list $i [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
+set sdc [open constraints/peace_lpe_common.sdc r]
+set sdc_text [read $sdc]
+close $sdc
+if {![regexp -line {^set pclk_scan_chains \{([0-9 ]+)\}} $sdc_text -> pclk_indices]} {
+  error "constraints/peace_lpe_common.sdc sets no pclk_scan_chains"
+}
+if {[llength $pclk_indices] != $pclk_chains} {
+  error "the SDC names [llength $pclk_indices] pclk chains, the pclk flops need $pclk_chains"
+}
 set assigned [dict create]
 set free $ports
-foreach chain $chains {
-  lassign $chain domain x flops
-  if {$domain ne "pclk"} continue
-  set best [lindex [lsort -integer -index 1 [lmap port $free { list [lindex $port 0] [expr {abs([lindex $port 1] - $x)}] }]] 0 0]
-  dict set assigned $best $chain
-  set free [lsearch -all -inline -not -index 0 $free $best]
+set pclk_ports [lsort -integer -index 1 [lmap index $pclk_indices { lsearch -inline -index 0 $ports $index }]]
+foreach chain [lsort -integer -index 1 [lsearch -all -inline -index 0 $chains pclk]] port $pclk_ports {
+  dict set assigned [lindex $port 0] $chain
+  set free [lsearch -all -inline -not -index 0 $free [lindex $port 0]]
 }
 set free [lsort -integer -index 1 $free]
 foreach chain [lsort -integer -index 1 [lsearch -all -inline -index 0 $chains clk]] port $free {
