@@ -5,9 +5,10 @@ if {![info exists ::env(CHECK_DATABASE)] || ![file exists $::env(CHECK_DATABASE)
 set database $::env(CHECK_DATABASE)
 read_db $database
 
-# OpenROAD's hold repair names every buffer it inserts hold<N>, and no other
-# step of the flow uses that prefix. Cell area leaves out macros, taps, fill
-# and decap, as the sign-off command's cell_area_um2 does.
+# OpenROAD's hold repair names every buffer it inserts hold<N>, inside the
+# hierarchy of the kept lane and engine modules too, and no other step of the
+# flow uses that prefix. Cell area leaves out macros, taps, fill and decap, as
+# the sign-off command's cell_area_um2 does.
 set cell_area 0.0
 set hold_area 0.0
 set hold_buffers 0
@@ -17,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   set cell_area [expr {$cell_area + $area}]
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
   if {![regexp {^(BUF|HB)} [$master getName]]} { lappend strays "[$inst getName] ([$master getName])" }
   incr hold_buffers
   set hold_area [expr {$hold_area + $area}]

@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
   if {[regexp {^SDFH} [$master getName]]} { lappend flops $inst }
 }
 
