@@ -29,3 +29,10 @@ close $report
 
 write_db $flow_dir/5_2_route.odb
 if {$violations} { error "detailed routing left $violations violations" }
+
+# parasitics for the ECO stage
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/5_2_route.spef

@@ -1,4 +1,4 @@
-read_db build/flow/5_2_route.odb
+read_db build/flow/5_3_eco.odb
 set flow_dir build/flow
 
 # Decap cells are left out, since placed after routing they can break the
@@ -9,4 +9,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 global_connect
 
-write_db $flow_dir/5_3_fill.odb
+write_db $flow_dir/5_4_fill.odb

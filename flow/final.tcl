@@ -1,4 +1,4 @@
-set input_db build/flow/5_3_fill.odb
+set input_db build/flow/5_4_fill.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
 

@@ -33,9 +33,9 @@ $(synth_dir)/1_synth.odb: $(stamp_dir)/synth.sha
 
 # own stages, each reading the database before it
 stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1_global_place 3_2_place \
-               3_3_scan_stitch 4_1_cts 5_1_global_route 5_2_route 5_3_fill 6_final
+               3_3_scan_stitch 4_1_cts 5_1_global_route 5_2_route 5_3_eco 5_4_fill 6_final
 stage_scripts := floorplan macros pins taps power scan_swap global_place place \
-                 scan_stitch clock_tree global_route detail_route fill final
+                 scan_stitch clock_tree global_route detail_route eco fill final
 previous_2_1_floorplan := $(synth_dir)/1_synth.odb
 previous_2_2_macros := $(flow_dir)/2_1_floorplan.odb
 previous_2_3_pins := $(flow_dir)/2_2_macros.odb
@@ -48,8 +48,9 @@ previous_3_3_scan_stitch := $(flow_dir)/3_2_place.odb
 previous_4_1_cts := $(flow_dir)/3_3_scan_stitch.odb
 previous_5_1_global_route := $(flow_dir)/4_1_cts.odb
 previous_5_2_route := $(flow_dir)/5_1_global_route.odb
-previous_5_3_fill := $(flow_dir)/5_2_route.odb
-previous_6_final := $(flow_dir)/5_3_fill.odb
+previous_5_3_eco := $(flow_dir)/5_2_route.odb
+previous_5_4_fill := $(flow_dir)/5_3_eco.odb
+previous_6_final := $(flow_dir)/5_4_fill.odb
 
 # The congestion map is read from the global router through the GUI's heat
 # map, which holds data only in a GUI session, so that stage runs in one
@@ -57,7 +58,7 @@ previous_6_final := $(flow_dir)/5_3_fill.odb
 runner_5_1_global_route := QT_QPA_PLATFORM=offscreen openroad -gui -threads 8 -exit -no_init
 
 # the stages after placement time both corners
-$(foreach n,4_1_cts 5_1_global_route 5_2_route 6_final,$(eval extra_$(n) := flow/corners.tcl))
+$(foreach n,4_1_cts 5_1_global_route 5_2_route 5_3_eco 6_final,$(eval extra_$(n) := flow/corners.tcl))
 
 define stage
 $(call stamp,$(1),$(previous_$(1)) flow/$(2).tcl $(setup_files) $(extra_$(1)),)
@@ -73,7 +74,7 @@ $(eval $(call stamp,6_final_gds,$(flow_dir)/6_final.odb flow/stream_gds.py,))
 $(flow_dir)/6_final.gds: $(stamp_dir)/6_final_gds.sha
 	$(PYTHON_EXE) flow/stream_gds.py $(flow_dir)/6_final.def $@ > $(flow_dir)/logs/6_final_gds.log 2>&1 || { tail -5 $(flow_dir)/logs/6_final_gds.log; false; }
 
-.PHONY: synth floorplan global_place place scan clock_tree global_route route final FORCE
+.PHONY: synth floorplan global_place place scan clock_tree global_route route eco final FORCE
 synth: $(synth_dir)/1_synth.odb
 floorplan: $(flow_dir)/2_6_scan.odb
 global_place: $(flow_dir)/3_1_global_place.odb
@@ -82,6 +83,7 @@ scan: $(flow_dir)/3_3_scan_stitch.odb
 clock_tree: $(flow_dir)/4_1_cts.odb
 global_route: $(flow_dir)/5_1_global_route.odb
 route: $(flow_dir)/5_2_route.odb
+eco: $(flow_dir)/5_3_eco.odb
 final: $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
 FORCE:
 

@@ -1,0 +1,78 @@
+set input_db build/flow/5_2_route.odb
+set ::clock_tree_built 1
+source flow/corners.tcl
+
+set block [ord::get_db_block]
+read_spef -corner slow $flow_dir/5_2_route.spef
+read_spef -corner fast $flow_dir/5_2_route.spef
+
+set report [open $flow_dir/reports/5_3_eco.rpt w]
+report_timing_summary $report "timing on extracted parasitics, before the ECO"
+report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded > $flow_dir/reports/5_3_eco_hold_before.rpt
+
+# hold repair
+# Sign-off extracts again and times each corner alone, which read up to 6 ps
+# worse than this session on earlier runs, so the margin is 10 ps.
+set names_before [dict create]
+foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 2 -verbose
+
+set added [list]
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} { lappend added $inst }
+}
+puts $report "hold_buffers_added  [llength $added]"
+
+# Only the new cells move, into the gaps that filler will later take.
+if {[llength $added]} {
+  set locked [list]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts $report "nets_rerouted       [dict size $touched]"
+}
+global_route -end_incremental
+
+if {[llength $added]} {
+  detailed_route \
+    -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  set violations 0
+  set in [open $flow_dir/reports/5_3_eco_drc.rpt r]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} { incr violations }
+  }
+  close $in
+  puts $report "router_violations   $violations"
+  if {$violations} {
+    close $report
+    error "the ECO route left $violations violations"
+  }
+}
+
+# the final stage extracts and times the result
+puts $report [format "cell_area_um2       %.1f" [cell_area $block]]
+close $report
+
+write_db $flow_dir/5_3_eco.odb
