@@ -6,6 +6,7 @@ signoff_dir := build/signoff
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/views.mk
 
 .PHONY: cases bench mutants early check-floorplan check-supplies-fault ci signoff clean
 
@@ -34,8 +35,11 @@ check-supplies-fault: $(flow_dir)/3_1_global_place.odb
 # what CI runs on every landing
 ci: bench mutants early check-floorplan check-floorplan-fault check-supplies-fault
 
-signoff:
-	signoff run $(config) --out $(signoff_dir)/peace_lpe
+# The whole sign-off, on a layout rebuilt from the committed sources. Set
+# signoff_flags=--record to write the run's figures to runs/signoff.csv.
+signoff_flags ?=
+signoff: $(synth_dir)/1_synth.odb $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
+	signoff run $(config) -j 8 $(signoff_flags) --out $(signoff_dir)/peace_lpe
 
 clean:
 	rm -rf build/*
