@@ -122,7 +122,10 @@ module lpe_pair_engine (
   end
 
   // products
-  logic signed [13:0] product [8];
+  // A packed array, since an unpacked one becomes a memory in synthesis,
+  // whose words are widened and renamed and whose read register absorbs
+  // bin_sum, so that no register of the netlist matches its RTL name.
+  logic [7:0][13:0] product;
 
   for (genvar j = 0; j < 8; j++) begin : symbol
     always_ff @(posedge engine_clk) begin
@@ -134,8 +137,9 @@ module lpe_pair_engine (
   logic signed [16:0] bin_sum;
 
   always_ff @(posedge engine_clk) begin
-    bin_sum <= 17'(product[0]) + 17'(product[1]) + 17'(product[2]) + 17'(product[3])
-             + 17'(product[4]) + 17'(product[5]) + 17'(product[6]) + 17'(product[7]);
+    bin_sum <= 17'($signed(product[0])) + 17'($signed(product[1])) + 17'($signed(product[2]))
+             + 17'($signed(product[3])) + 17'($signed(product[4])) + 17'($signed(product[5]))
+             + 17'($signed(product[6])) + 17'($signed(product[7]));
   end
 
   // accumulator read, issued so that the word meets its even bin's sum
