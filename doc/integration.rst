@@ -64,9 +64,31 @@ that stitched them.
 Hand-off views
 --------------
 
-The hand-off consists of the GDS, a LEF abstract with the reserved M7
-tracks free, the netlist, Liberty timing models for both clock domains at the
-slow and fast corners, SPEF, the SDC of each mode, and the report of clock
-arrival at each macro clock pin against the flops that exchange data with
-it. The views are built by the Makefile once the layout is routed. The
-README states which of them exist for the current release.
+The GDS comes from the layout flow (``make final``), and ``make views``
+writes the other views into build/views from the final database. Each view
+has a check that the target runs, and ``make views-fault`` shows each check
+failing on a bad input.
+
+============================  ================================================
+file                          content
+============================  ================================================
+peace_lpe.lef                 abstract with the block's shapes as drawn on
+                              M7, so that the reserved M7 tracks stay free
+peace_lpe_slow.lib            timing model at SS, written in a session that
+                              loads only the SS libraries
+peace_lpe_fast.lib            timing model at FF, written alike
+peace_lpe.spef                extracted parasitics (one rule set serves both
+                              corners on ASAP7)
+peace_lpe.v                   netlist without fill and tap cells
+constraints/                  the SDC files of both modes, as committed
+peace_lpe_clock_arrival.txt   clock arrival at each macro clock pin against
+                              the flops that exchange data with it
+============================  ================================================
+
+The timing models are written without the input driving cell and carry no
+on-chip variation derate, neither the 5% on cells and nets nor the 10% on the
+register files, so the top applies its own. The constraints source the
+sign-off command's helper for the mean clock arrival (``at_mean_arrival``),
+so a top that reads them needs that helper or its own equivalent. The
+abstract's obstructions also list the implant layers of the cells, which a
+router ignores.

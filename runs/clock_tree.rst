@@ -93,3 +93,34 @@ Not checked here: the clock slew limit at typical, the port registers'
 spread around the mean arrival, and the shift mode, which sign-off times
 with scan_en held at 1. Skew, insertion and hold-buffer area are measured
 again by the project's own checks on the routed database.
+
+Flow report and project checks
+------------------------------
+
+The clock-tree stage and the project's check (``make check-clock-tree``)
+measure skew and insertion in different ways, and both were read on the
+same tree database of run five_clean (stage 4_1_cts, placement parasitics).
+
+=====================================  ==============  ===============
+clk domain, slow corner                stage report    project check
+=====================================  ==============  ===============
+arrival taken at each sink             midway between  early and late
+                                       early and late  kept apart
+on-chip variation derates              applied         removed
+skew over flops and macro pins (ps)    50.2            66.9
+largest insertion delay (ps)           332.8           339.3
+=====================================  ==============  ===============
+
+The stage report takes each sink's arrival midway between its early and late
+arrival, so the derates cancel. The project check compares the latest late
+arrival with the earliest early one, which adds the spread between the
+timer's minimum and maximum delays at both ends of the tree and makes it the
+stricter reading. The 80 ps and 350 ps limits are judged on the check's
+figure.
+
+The hold-buffer figures also differed in run five_kept (3.83% against
+6.26%). The check counted only buffers named ``hold<N>`` at the top level,
+while the repair names those it puts inside a kept lane or engine module
+``lane[N].u_history/hold<N>`` and so on. With that fixed, the check and the
+stage report agree on the tree database of run five_clean: 5,169 buffers,
+513.0 um2, 6.26% of cell area.
