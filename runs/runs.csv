@@ -15,3 +15,21 @@ five_kept,5_2_route,5,63556,n/a,n/a,n/a,0,0,8190.3,58.62
 five_kept,6_final,5,63556,0.098,0.000,0.008,0,0,8190.3,58.62
 timing_first,signoff_timing,5,63556,-3.358,n/a,0.008,n/a,n/a,8190.3,58.62
 timing_second,signoff_timing,5,63556,0.101,n/a,-0.004,n/a,n/a,8190.3,58.62
+five_clean,1_synth,5,57457,n/a,n/a,n/a,n/a,n/a,7034.3,n/a
+five_clean,3_2_place,5,57044,0.197,0.000,0.011,n/a,n/a,7425.0,55.29
+five_clean,4_1_cts,5,n/a,0.124,0.000,0.012,n/a,n/a,8193.2,n/a
+five_clean,5_1_global_route,5,n/a,0.095,0.000,0.011,0,n/a,8193.2,n/a
+five_clean,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8193.2,n/a
+five_clean,5_3_eco,5,n/a,0.159,0.000,0.007,n/a,0,8193.6,n/a
+five_clean,6_final,5,63566,0.159,0.000,0.011,0,0,8193.6,n/a
+whole_first,signoff,5,63566,0.159,n/a,0.011,n/a,0,8193.6,n/a
+five_grid,1_synth,5,57245,n/a,n/a,n/a,n/a,n/a,7000.4,n/a
+five_grid,2_1_floorplan,5,57245,n/a,n/a,n/a,n/a,n/a,7000.4,52.87
+five_grid,3_1_global_place,5,n/a,0.206,0.000,n/a,n/a,n/a,n/a,n/a
+five_grid,3_2_place,5,56811,0.206,0.000,0.011,n/a,n/a,7395.3,55.16
+five_grid,4_1_cts,5,n/a,0.152,0.000,0.014,n/a,n/a,8167.3,n/a
+five_grid,5_1_global_route,5,n/a,0.123,0.000,0.012,0,n/a,8167.3,n/a
+five_grid,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8167.3,n/a
+five_grid,5_3_eco,5,n/a,0.163,0.000,0.004,n/a,0,8167.3,n/a
+five_grid,6_final,5,63412,0.163,0.000,0.004,0,0,8167.3,58.52
+whole_second,signoff,5,63412,0.163,n/a,0.004,n/a,0,8167.3,58.52

@@ -43,3 +43,51 @@ instead of 21.6, and each macro has M5 straps of its own at 1.8 um. Rebuilt
 on the routed database of five_clean, that grid gave 1.37% on VDD and 1.48%
 on VSS in OpenROAD's own analysis with the same instance power, where the
 old grid gave 3.39% and 3.70%.
+
+Second run (whole_second)
+-------------------------
+
+The second whole run judged run five_grid, rebuilt from a clean checkout
+with the packed product array and the strengthened grid. It was made with
+``signoff_flags=--record``, which wrote runs/signoff.csv. Every check of the
+block passed. As in the first run, the rows of ``signoff/pending`` that
+still called the checks not run failed as rows with nothing under them, and
+they have since been removed.
+
+==================  ==========================================================
+check               result
+==================  ==========================================================
+bench, gatesim      every run passes on the RTL, the synthesized and the final
+                    netlist
+coverage            98.4% of lines, 97.3% of branches
+mutants             29 of 30, 17 of 20 in control logic
+size                57,245 cells, 6,545 registers
+equiv, rtl          passed, compared with scan_en at 0; 41 of 23,210 compare
+                    points of the rtl check rest on 20,000 random cycles
+                    instead of a proof (bin_sum bits of the engines)
+structure           passed
+crossings           184 crossings, each with its listed scheme
+placement, macros   passed, 58.52% utilization, 63,412 placed cells
+grid, antenna       passed (ASAP7 has no antenna rules)
+routing             0 violations, 318,317 um of wire, 592,955 vias
+power               153.2 mW over 105.9 us of the bench workload, 143.9 mW
+                    of it in the register files
+ir                  1.42% (9.9 mV), each rail fed over its 20 M9 pin shapes
+drc                 0 violations in 49 of 242 windows, 30,289 markers in 17
+                    rules that stock blocks break too, not judged
+lvs                 passed, metal and vias traced to the cells' pins
+slack               setup +0.163 ns (func, SS), +0.320 ns (shift, SS); hold
+                    +0.004 ns (FF, both modes)
+clocks              skew 34.1 ps at the port registers' mean arrival,
+                    latency 275.2 ps, clock slew 23.6 ps
+electrical, sdc,    passed
+constrained,
+exceptions
+goals               640 cycles a window, 5 pairs a window
+faults              the planted fault fails the bench
+==================  ==========================================================
+
+The register files have no layout and typical-only timing, so DRC and LVS
+take them as their LEF pins and their power is what their Liberty and the
+limits state. DRC ran on the windows that the command drew with its default
+seed; ``--seed`` draws others and was not run.

@@ -12,60 +12,85 @@ third M7 track free for the DSP top.
 
 ![routed layout](runs/peace_lpe_routed.png)
 
-The picture shows metal 4 to 7 of the routed GDS (run five_kept, 6_final):
+The picture shows metal 4 to 7 of the routed GDS (run five_grid, 6_final):
 ingress at the north edge, the eight lane columns of history banks, the
 lane-select band in the middle and the five engine columns with their
-accumulators at the south. The placed design is in runs/peace_lpe_placed.png.
+accumulators at the south. The placed design is in runs/peace_lpe_placed.png
+and the congestion map in runs/peace_lpe_congestion.png.
 
-**Status: not signed off.** The block is routed and streamed to GDS, and the
-timing group of the sign-off has run on it, with one hold miss of 4 ps left. The rest of the whole sign-off
-(function on the netlists, logic, layout and decks) has not run yet, and each
-open item stands in `signoff/pending`.
+**Status: not signed off.** The whole sign-off (`make signoff`) ran on the routed block of run
+five_grid (run whole_second), and every check of the block passed: function
+on the RTL and both netlists, logic, layout, decks and timing in the func and
+shift modes at SS, TT and FF, with power from the bench workload and the
+static drop. The verdict is not a pass only because `signoff/pending` still
+lists the project's own row planned_cells, whose locked limit misstates the
+requirements (see below). runs/signoff.rst gives each check and the run that
+made it.
+
+**RTL freeze.** The RTL is frozen at the commit that declares it in
+runs/freeze.rst, with the die outline that the 53% utilization gave in run
+five_kept: 218.700 x 109.350 um, 23,914.8 um2 (core 214.380 x 107.190 um,
+22,979.4 um2). A later change to rtl/ needs a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.101 ns, both modes, every corner | five_kept 6_final, timing_second |
-| hold | closed at FF | -0.004 ns at FF on scan_in[8] alone, for the ECO stage | five_kept 6_final, timing_second |
-| shift mode | closed | setup met; the pclk chain's ports first missed by 3.358 ns while counted from clk (runs/signoff_timing.rst) | timing_first, timing_second |
-| window length | 640 cycles at most | 640 cycles | bench workload |
-| pairs per window | 5 at least | 5 | bench workload |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.163 ns (func SS), +0.320 ns (shift SS) | five_grid, whole_second |
+| hold | closed at every corner | +0.004 ns at FF, both modes | five_grid, whole_second |
+| window length | 640 cycles at most | 640 cycles | bench workload, whole_second |
+| pairs per window | 5 at least | 5 | bench workload, whole_second |
 | ingress latency | history by the fourth cycle | written at edge 4 | specification, bench |
-| cells | about 49,000 | 57,457 standard cells at synthesis, 63,556 routed with hold buffers | five_kept |
-| macros | 22 at six engines | 21 (16 history, 5 accumulators) | five_kept |
-| utilization | 53% at the start | 53.02% at floorplan, 58.62% routed | five_kept |
+| cells | about 49,000 | 57,245 standard cells at synthesis, 63,412 placed with the tree and hold buffers | whole_second |
+| macros | 22 at six engines | 21 (16 history, 5 accumulators) | five_grid |
+| utilization | 53% at the start | 52.87% at floorplan, 58.52% routed | five_grid 2_1_floorplan, whole_second |
 | outline | 2:1, frozen | die 218.700 x 109.350 um, core 214.380 x 107.190 um | five_kept 2_1_floorplan |
-| clock skew | 80 ps | 69.5 ps at SS, flops and macro pins | five_kept 6_final, check-clock-tree |
-| clock insertion | 350 ps at any flop or macro pin | 313.9 ps at SS | five_kept 6_final, check-clock-tree |
-| hold buffers | under 10% of cell area | 3.83% (3,070 hold buffers, 313 um2) | five_kept 6_final, check-hold-buffers |
-| SLVT | at most 32% of cells | 23.16% of 62,203 logic cells | five_kept 6_final, check-vt-mix |
-| routing | no overflow, no violation | 0 overflow, 0 router violations | five_kept 5_1, 5_2 |
-| reserved M7 tracks | every third track free | 0 of 2,647 M7 shapes on the 1,139 reserved tracks of the GDS | five_kept 6_final, check-reserved-tracks |
-| scan chains | shift through every chain | 16 of 16 chains, 6,531 flops | five_kept 6_final, scan-shift |
+| power | from the workload | 153.2 mW, of which 143.9 mW in the register files | whole_second |
+| static IR drop | 3% per rail | 1.42% (9.9 mV), fed over the M9 pins | whole_second |
+| clock skew | 80 ps | 61.6 ps at SS, flops and macro pins | five_grid, check-clock-tree |
+| clock insertion | 350 ps at any flop or macro pin | 313.7 ps at SS | five_grid, check-clock-tree |
+| hold buffers | under 10% of cell area | 6.42% (5,275 buffers, 524.0 um2) | five_grid, check-hold-buffers |
+| SLVT | at most 32% of cells | 23.46% of 62,059 logic cells | five_grid, check-vt-mix |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, 318,317 um of wire | five_grid, whole_second |
+| reserved M7 tracks | every third track free | 0 of 10,075 M7 shapes on the 1,139 reserved tracks of the GDS | five_grid, check-reserved-tracks |
+| scan chains | shift through every chain | 16 of 16 chains, 6,531 flops | five_grid, scan-shift |
 | reset | no control output unknown | none unknown after both resets (Icarus) | four-state |
-| static IR drop | 3% per rail | not measured yet | |
-| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | bench, mutants run |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 17 of 20 | bench, mutants run |
+| DRC, LVS | clean | 0 violations, LVS passed (register files as their LEF pins) | whole_second |
+| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | whole_second |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | whole_second |
 
 The engine count follows the trial synthesis: six engines gave 57,517 cells
 and five gave 52,247 when synthesized flat, so five engines come nearest the
 planned 49,000, and the macro count is 21 instead of the customer's 22.
 Keeping the lane and engine modules apart, so that the replicated registers
 of the plan stay replicated, adds about 5,200 cells (runs/synthesis.rst).
-The macro timing rests on a typical-only Liberty view with a 10% derate, so
-every timing figure above is an estimate. Clock, hold-buffer, SLVT, track,
-scan and reset figures come from the project's own scripts (`make
-own-checks`), each shown failing once on a bad input. They are not part of
-`signoff`, which has no such checks. The flow's clock-tree report of the
-same run reads 53.4 ps of skew, 333.7 ps of insertion and 6.26% of hold
-buffers. Its clock figures rest on clock wires estimated before the clocks
-were propagated, and its hold count is not the scripts' count of the
-repair's hold instances. The two are not yet reconciled, and the README
-gives the scripts' figures.
+The macro timing and power rest on the register files' typical-only Liberty
+view, so every timing, power and drop figure that touches a macro is an
+estimate. Clock, hold-buffer, SLVT, track, scan and reset figures come from
+the project's own scripts (`make own-checks`), each shown failing once on a
+bad input (`make check-scripts-fault`). They are not part of `signoff`,
+which has no such checks. The clock-tree stage reports a smaller skew than
+the project's check on the same database, because it takes each sink midway
+between its early and late arrival (runs/clock_tree.rst).
 
-The locked limits plan 98,000 cells where the requirements plan about
-49,000. That row is listed in `signoff/pending` as the project's own item.
+Known weaknesses:
+
+- The hold slack at FF is +4.0 ps. The ECO stage works to a margin of 0 ps,
+  because with a 10 ps margin its detailed route stopped twice with
+  DRT-1231 on a pin that the new buffers left without an access point
+  (runs/routing.rst). Flat timing at the DSP top can cost 4 to 6 ps of hold
+  inside a block.
+- The timing models carry no derate and the constraints source the
+  sign-off command's helper for the mean clock arrival
+  (doc/integration.rst).
+- The locked limits plan 98,000 cells where the requirements plan about
+  49,000. That row is listed in `signoff/pending` as the project's own item.
+- DRC ran on a sample of the die's windows, as the sign-off command draws
+  them (runs/signoff.rst).
+- Four mutant survivors change no port value under any allowed input
+  (doc/verification.rst), and RECORD fields read X before the first capture,
+  which the interface allows.
 
 ## Layout of the repository
 
@@ -110,9 +135,13 @@ demonstration).
 | `make bench` | lock, design, bench and planted faults in sign-off |
 | `make mutants` | mutants and coverage |
 | `make synth`, `make place` | synthesis, stages through detailed placement |
+| `make final` | every stage through the hold ECO, fill, the final database and the GDS |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | the whole sign-off |
+| `make signoff` | rebuilds the layout where its inputs changed, then the whole sign-off |
 | `make own-checks` | the project's own checks on the final database |
+| `make check-scripts-fault` | each own check on a bad input made from the final views |
+| `make views` | hand-off views in build/views, each with its check |
+| `make views-fault` | the view checks on bad inputs |
 
 Build output goes to `build/`. Each stage is rerun when the content of its
 inputs changes.
