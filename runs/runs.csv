@@ -33,3 +33,4 @@ five_grid,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8167.3,n/a
 five_grid,5_3_eco,5,n/a,0.163,0.000,0.004,n/a,0,8167.3,n/a
 five_grid,6_final,5,63412,0.163,0.000,0.004,0,0,8167.3,58.52
 whole_second,signoff,5,63412,0.163,n/a,0.004,n/a,0,8167.3,58.52
+whole_third,signoff,5,63412,0.163,n/a,0.004,n/a,0,8167.3,58.52

@@ -91,3 +91,15 @@ The register files have no layout and typical-only timing, so DRC and LVS
 take them as their LEF pins and their power is what their Liberty and the
 limits state. DRC ran on the windows that the command drew with its default
 seed; ``--seed`` draws others and was not run.
+
+Third run (whole_third)
+-----------------------
+
+With the stale rows removed from ``signoff/pending``, ``make signoff`` ran
+again on the same layout of run five_grid without rebuilding it, since no
+input of any stage had changed. Its verdict is SIGNOFF PASS: 30 checks
+passed, and frozen, antenna, rebuilt and levels had nothing to judge. The
+record check found the run's figures within 2% of runs/signoff.csv, and
+every figure in the table above came out the same. The project's own row
+planned_cells stays in ``signoff/pending``, because the locked limits plan
+98,000 cells where the requirements plan about 49,000.

@@ -18,14 +18,14 @@ lane-select band in the middle and the five engine columns with their
 accumulators at the south. The placed design is in runs/peace_lpe_placed.png
 and the congestion map in runs/peace_lpe_congestion.png.
 
-**Status: not signed off.** The whole sign-off (`make signoff`) ran on the routed block of run
-five_grid (run whole_second), and every check of the block passed: function
-on the RTL and both netlists, logic, layout, decks and timing in the func and
-shift modes at SS, TT and FF, with power from the bench workload and the
-static drop. The verdict is not a pass only because `signoff/pending` still
-lists the project's own row planned_cells, whose locked limit misstates the
-requirements (see below). runs/signoff.rst gives each check and the run that
-made it.
+**Status: SIGNOFF PASS.** The whole sign-off (`make signoff`) passed on the
+routed block of run five_grid (run whole_third): function on the RTL and both
+netlists, logic, layout, decks and timing in the func and shift modes at SS,
+TT and FF, with power from the bench workload and the static drop. 30 checks
+passed, and frozen, antenna, rebuilt and levels had nothing to judge.
+`signoff/pending` still lists the project's own row planned_cells, since the
+locked cell count misstates the requirements (see below). runs/signoff.rst
+gives each check and the run that made it.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in
 runs/freeze.rst, with the die outline that the 53% utilization gave in run
@@ -37,28 +37,28 @@ finding or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.163 ns (func SS), +0.320 ns (shift SS) | five_grid, whole_second |
-| hold | closed at every corner | +0.004 ns at FF, both modes | five_grid, whole_second |
-| window length | 640 cycles at most | 640 cycles | bench workload, whole_second |
-| pairs per window | 5 at least | 5 | bench workload, whole_second |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.163 ns (func SS), +0.320 ns (shift SS) | five_grid, whole_third |
+| hold | closed at every corner | +0.004 ns at FF, both modes | five_grid, whole_third |
+| window length | 640 cycles at most | 640 cycles | bench workload, whole_third |
+| pairs per window | 5 at least | 5 | bench workload, whole_third |
 | ingress latency | history by the fourth cycle | written at edge 4 | specification, bench |
-| cells | about 49,000 | 57,245 standard cells at synthesis, 63,412 placed with the tree and hold buffers | whole_second |
+| cells | about 49,000 | 57,245 standard cells at synthesis, 63,412 placed with the tree and hold buffers | whole_third |
 | macros | 22 at six engines | 21 (16 history, 5 accumulators) | five_grid |
-| utilization | 53% at the start | 52.87% at floorplan, 58.52% routed | five_grid 2_1_floorplan, whole_second |
+| utilization | 53% at the start | 52.87% at floorplan, 58.52% routed | five_grid 2_1_floorplan, whole_third |
 | outline | 2:1, frozen | die 218.700 x 109.350 um, core 214.380 x 107.190 um | five_kept 2_1_floorplan |
-| power | from the workload | 153.2 mW, of which 143.9 mW in the register files | whole_second |
-| static IR drop | 3% per rail | 1.42% (9.9 mV), fed over the M9 pins | whole_second |
+| power | from the workload | 153.2 mW, of which 143.9 mW in the register files | whole_third |
+| static IR drop | 3% per rail | 1.42% (9.9 mV), fed over the M9 pins | whole_third |
 | clock skew | 80 ps | 61.6 ps at SS, flops and macro pins | five_grid, check-clock-tree |
 | clock insertion | 350 ps at any flop or macro pin | 313.7 ps at SS | five_grid, check-clock-tree |
 | hold buffers | under 10% of cell area | 6.42% (5,275 buffers, 524.0 um2) | five_grid, check-hold-buffers |
 | SLVT | at most 32% of cells | 23.46% of 62,059 logic cells | five_grid, check-vt-mix |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, 318,317 um of wire | five_grid, whole_second |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, 318,317 um of wire | five_grid, whole_third |
 | reserved M7 tracks | every third track free | 0 of 10,075 M7 shapes on the 1,139 reserved tracks of the GDS | five_grid, check-reserved-tracks |
 | scan chains | shift through every chain | 16 of 16 chains, 6,531 flops | five_grid, scan-shift |
 | reset | no control output unknown | none unknown after both resets (Icarus) | four-state |
-| DRC, LVS | clean | 0 violations, LVS passed (register files as their LEF pins) | whole_second |
-| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | whole_second |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | whole_second |
+| DRC, LVS | clean | 0 violations, LVS passed (register files as their LEF pins) | whole_third |
+| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | whole_third |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | whole_third |
 
 The engine count follows the trial synthesis: six engines gave 57,517 cells
 and five gave 52,247 when synthesized flat, so five engines come nearest the
