@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 98000
+cells = 57000
 
 [limits]
 ir_drop_pct = 3
@@ -70,3 +70,8 @@ max = 640
 [[goal]]
 figure = "bench_pairs_per_window"
 min = 5
+
+[[goal]]
+figure = "die_area_um2"
+min = 23914
+max = 23915
