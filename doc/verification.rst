@@ -29,7 +29,8 @@ while the pclk domain is in reset. irq may rise only after an accepted START,
 may fall only under an accepted DONE clear or rst_n, and must be 0 while
 rst_n is low. Every reset in the cases lasts the minimum of 20 ns, and the
 first access after a reset is set up in the first pclk cycle after its
-release. clk runs at +period_ns and pclk at 5 ns, with its edges 0.3 ns
+release, except in the reset_traffic cases that set one up in the cycle of
+the release. clk runs at +period_ns and pclk at 5 ns, with its edges 0.3 ns
 after those of clk.
 
 Where the specification leaves an outcome open, the bench accepts each
@@ -65,7 +66,12 @@ then checked for the values that the observed response and timing allow.
    * - test=windows
      - Runs of one and two windows with victim words 16 and 111 swapped
        between runs, mean shifts 0, 2, 9 and 15, an engine whose aggressor is
-       its victim, and a one-window run after a two-window run.
+       its victim, and a one-window run after a two-window run. Two runs at
+       mean shift 15 each start from a mean cleared by rst_n and wait 4,000
+       valid words for their marker, so that the fraction bits of the mean
+       carry into its integer part during the captures. Their aggressors are
+       lanes 0 to 4 and lanes 3 to 7, and all 256 bins of every engine are
+       read and compared.
      - R1, R5
    * - test=capture
      - A marker with cr_valid low, back-to-back markers, markers during
@@ -86,6 +92,9 @@ then checked for the values that the observed response and timing allow.
        and ABORTED while BUSY clears ABORTED alone. Bins kept until the next
        run. BIN reads at random points of the sweeps of a two-window run are
        refused, and all 256 bins of every engine then match the model.
+       After an aborted run, MARKER_COUNT and RECORD reads, a DONE clear, a
+       START, a refused BIN read and a refused DONE clear leave ABORTED set,
+       and a STATUS write of DONE and ABORTED after the next run clears both.
      - R4, S3
    * - test=reset_start
      - rst_n alone in each 1 ns of the START handshake, presetn alone and
@@ -105,6 +114,10 @@ then checked for the values that the observed response and timing allow.
        words accepted from the third edge and on the mean shift of 4 before
        START. Both resets together in a run. rst_n against an ABORTED clear
        in each cycle. An access set up in the cycle in which presetn rises.
+       A START and a MARKER_COUNT read set up in the pclk cycle in which
+       rst_n rises complete with PSLVERR in their second cycle and send
+       nothing, since CLK_RESET stays 1 until the second pclk edge after the
+       release.
      - R3, R4, S4
    * - test=reset_random
      - Ten resets, each alone or both together, at random points of random
@@ -118,9 +131,12 @@ Mutants
 -------
 
 The mutants check of the sign-off command runs every run above against
-single-bit changes of the RTL. The survivors below change no value at any
-port under any input sequence that the specification allows, so no test can
-catch them.
+single-bit changes of the RTL, drawn from the text of each expression. The
+recorded runs use the default draw. A second draw (``--seed 2``) was run
+once for review, and its survivors are listed here with the default draw's.
+The survivors below change no port value under any input sequence that the
+specification allows, or change only what it leaves open, so no test written
+from the specification can catch them.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +152,9 @@ catch them.
        only the history read addresses and the aligner offset while the
        bank read enable is low and the aligner register does not load from
        the banks.
-   * - lpe_pair_engine.sv, any term of the engine clock-gate enable stuck
-       at 1 (victim_on_bus and stage1_valid have been drawn)
+   * - lpe_pair_engine.sv and lpe_clock_gate.sv, any term of the engine
+       clock-gate enable, or the enable pin of the gate cell, stuck at 1
+       (victim_on_bus, stage1_valid and the pin of engine 3 have been drawn)
      - The gate stays open. Every register behind it is loaded in an enabled
        cycle and used at the next edge, and the victim words load only under
        their own select, so the extra edges reload values that nothing reads
@@ -162,3 +179,31 @@ catch them.
        which is after the clk domain has left reset. The low request reaches
        the clk side two clk edges later, before a reset of 20 ns ends, so
        only a clk-domain reset shorter than the minimum reaches the flag.
+   * - lpe_lane_aligner.sv, align_valid stuck at 1 (second draw)
+     - The aligner register then loads in every cycle. An engine uses its
+       output only as taken at the edge after a load from the banks or of the
+       victim phases, and those loads keep their cycles and data, so the
+       extra values reach only pipeline stages that are not valid.
+   * - lpe_command.sv, the arrival condition of the command, engine and bin
+       registers inverted (second draw)
+     - The registers then load the payload in every cycle but the one in
+       which the request arrives. The pclk side sets the payload a pclk
+       cycle before it raises the request and holds it until it has seen the
+       acknowledge, and no new access can begin before the clk side is idle
+       again, so the registers hold the same values in every cycle in which
+       the clk side acts on them.
+   * - lpe_command.sv, command_request_seen_low inverted (second draw)
+     - The inverted flag toggles while the request is high, so every command
+       is accepted one clk cycle later and a command other than an accepted
+       BIN read completes in the seventh access cycle instead of the sixth.
+       This is within the 12 pclk cycles that the interface allows, and the
+       command still acts before its acknowledge.
+
+The three unreachable survivors of the second draw were each run, in a
+comparison bench outside the repository, in lockstep with the unchanged RTL over all nine runs, comparing irq, prdata,
+pready and pslverr at every clk edge, and no run showed a difference. The
+same comparison shows the one-cycle shift of the inverted
+command_request_seen_low. Three other survivors of that draw (a reset
+synchronizer stage left without reset, a stuck low bit of the lane 5 mean
+update and an inverted ABORTED clear condition) were caught once the
+windows, commands and reset_traffic runs gained the checks above.

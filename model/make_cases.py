@@ -41,6 +41,7 @@ F_COMMAND = 1 << 2
 F_CUT_OK = 1 << 3
 F_BEFORE_IRQ = 1 << 4
 F_EXIT_ON_OKAY = 1 << 5
+F_CLK_RESET = 1 << 6
 F_RESET_OVERLAP = 1 << 7
 F_SAVE = 1 << 8
 F_AFTER_RESET = 1 << 9
@@ -75,6 +76,9 @@ SETTLE_CYCLES = 40
 # The model ends a run inside a stream this many cycles after its last sweep
 # could have ended. The cases place no reset or BUSY-dependent access near it.
 RUN_END_MARGIN = 64
+
+# valid words before the marker in the runs that test the mean's fraction bits
+MEAN_LEAD = 4000
 
 RECORD_INVALID = (0, 0x80000000, None)
 EDGE_BINS = [0, 1, 2, 3, 126, 127, 128, 129, 130, 252, 253, 254, 255]
@@ -493,6 +497,18 @@ def test_windows(case, pairs):
         simple_run(case, config, lead=case.rng.randint(3, 40), bins=20)
         case.done_clear()
 
+    # The fraction bits of the mean reach its integer part only after many
+    # words at a large shift, so each of these runs starts from a cleared mean
+    # and waits MEAN_LEAD valid words for its marker.
+    for first_lane in (0, LANES - engines):
+        aggressors = [first_lane + e for e in range(engines)]
+        case.note(f"mean shift 15 from a cleared mean, {MEAN_LEAD} words before the marker, "
+                  f"aggressor lanes {aggressors[0]} to {aggressors[-1]}, every bin read")
+        case.reset("rst_n")
+        config = Config(engines, 2, (40, 96), 15, [(lane, (lane + 3) % LANES) for lane in aggressors])
+        simple_run(case, config, lead=MEAN_LEAD, bins="all")
+        case.done_clear()
+
 
 # capture, markers, gaps and the capture record
 
@@ -724,6 +740,30 @@ def test_commands(case):
     case.check_bins("all")
     case.done_clear()
 
+    case.note("ABORTED stays set through commands without bit 2, a DONE clear with bit 2 clears both")
+    case.start()
+    case.reset("rst_n")
+    case.check_status(STATUS_ABORTED)
+    case.read(MARKER_COUNT)
+    case.read(RECORD)
+    case.check_status(STATUS_ABORTED)
+    case.write(STATUS, STATUS_DONE, expect=OKAY)
+    case.check_status(STATUS_ABORTED)
+    case.start()
+    case.check_status(STATUS_BUSY | STATUS_ABORTED)
+    case.read(bin_address(0, 0), expect=SLVERR)
+    case.write(STATUS, STATUS_DONE, expect=SLVERR)
+    case.check_status(STATUS_BUSY | STATUS_ABORTED)
+    stream, _ = window_stream(case.pool_base(), 5, case.block.pclk.config.windows)
+    case.stream(stream)
+    case.wait_irq(timeout=1000)
+    case.settle()
+    case.check_status(STATUS_DONE | STATUS_ABORTED)
+    case.write(STATUS, STATUS_DONE | STATUS_ABORTED, expect=OKAY)
+    case.emit(OP_CHECK_IRQ, data=0)
+    case.check_status(0)
+    case.check_bins(4)
+
 
 # resets that meet the START and bin-read handshakes
 
@@ -918,6 +958,17 @@ def test_reset_traffic(case):
     case.emit(OP_READ, F_RESET_OVERLAP, INFO, engines, MASK32)
     case.read(STATUS)
 
+    # STATUS.CLK_RESET stays 1 until the second pclk edge after rst_n rises, so
+    # the access phase that begins at the first edge is refused and sends nothing
+    case.note("a command set up in the cycle in which rst_n rises is refused for CLK_RESET")
+    case.reset("rst_n", early=True)
+    case.emit(OP_WRITE, F_CLK_RESET | F_SLVERR | F_COMMAND, CONTROL, 1)
+    case.check_status(case.block.status())
+    case.reset("rst_n", early=True)
+    case.emit(OP_READ, F_CLK_RESET | F_SLVERR | F_COMMAND, MARKER_COUNT, 0, MASK32)
+    case.read(MARKER_COUNT)
+    case.check_status(case.block.status())
+
     case.note("a run checked against the model after the resets")
     simple_run(case, case.random_config(windows=1), bins=12)
     case.done_clear()
@@ -1018,7 +1069,7 @@ def main():
     tests = [
         ("workload", lambda case: test_workload(case, pairs), 400),
         ("registers", test_registers, 100),
-        ("windows", lambda case: test_windows(case, pairs), 100),
+        ("windows", lambda case: test_windows(case, pairs), 300),
         ("capture", test_capture, 150),
         ("commands", test_commands, 150),
         ("reset_start", test_reset_start, 300),

@@ -32,6 +32,7 @@ module peace_lpe_tb;
   localparam int F_CUT_OK = 3;
   localparam int F_BEFORE_IRQ = 4;
   localparam int F_EXIT_ON_OKAY = 5;
+  localparam int F_CLK_RESET = 6;
   localparam int F_RESET_OVERLAP = 7;
   localparam int F_SAVE = 8;
   localparam int F_AFTER_RESET = 9;
@@ -340,6 +341,11 @@ module peace_lpe_tb;
     if (!flags[F_EITHER] && outcome != (flags[F_SLVERR] ? SLVERR : OKAY))
       fail($sformatf("%s completed with %s, expected %s", what, outcome == OKAY ? "OKAY" : "PSLVERR",
                      flags[F_SLVERR] ? "PSLVERR" : "OKAY"));
+    // STATUS.CLK_RESET was 1 when the access phase began
+    if (flags[F_CLK_RESET]) begin
+      if (outcome != SLVERR || cycles != 2) fail($sformatf("%s not refused for CLK_RESET in its second cycle", what));
+      return;
+    end
     // an access phase that began while the pclk domain was still in reset
     // completes normally afterwards, a cycle or two later than usual
     if (flags[F_RESET_OVERLAP] || access_met_reset) begin
