@@ -11,14 +11,12 @@ report_timing_summary $report "timing on extracted parasitics, before the ECO"
 report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded > $flow_dir/reports/5_3_eco_hold_before.rpt
 
 # hold repair
-# The stage repairs only what misses. With a margin of 10 ps it put five
-# buffers into run five_grid, and the router then stopped twice with DRT-1231
-# on lane[1].u_ingress/phase[33]/SE, the second time after the nets of all
-# cells within 3 um of the new ones had been routed again too.
+# The clock-tree and global-route stages leave hold with a margin, and this
+# stage repairs what routing took from it.
 set names_before [dict create]
 foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 2 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 2 -verbose
 
 set added [list]
 foreach inst [$block getInsts] {
@@ -56,11 +54,35 @@ if {[llength $added]} {
 }
 global_route -end_incremental
 
+# A search-and-repair worker stops the router with DRT-1231 when its box
+# holds a wire end on a pin's shape but none of the pin's access points. The
+# scan enable pin of SDFHx1 has an M2 bar across the cell, so an old wire can
+# end on it far from where the pin is accessed. The net of such a pin loses
+# its wires and the route runs again.
+proc route_eco {report} {
+  global flow_dir block
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set failed [catch {
+      tee -variable route_log {
+        detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+      }
+    } message]
+    if {!$failed} { return }
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
+      error "the ECO route stopped: $message"
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts $report "route_attempt_$attempt  DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  error "the ECO route stopped with DRT-1231 in every attempt"
+}
+
 if {[llength $added]} {
-  detailed_route \
-    -output_drc $flow_dir/reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  route_eco $report
 
   set violations 0
   set in [open $flow_dir/reports/5_3_eco_drc.rpt r]

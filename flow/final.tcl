@@ -29,6 +29,22 @@ read_sdc constraints/peace_lpe_func.sdc
 set report [open $flow_dir/reports/6_final.rpt w]
 report_timing_summary $report "timing on extracted parasitics, functional mode with scan_en free"
 puts $report [format "cell_area_um2    %.1f" [cell_area $block]]
+
+# The register files have a typical view only, so the hold slack of the
+# paths into and out of them is given apart from the rest.
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]
+set macro_inputs [list]
+foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ni {rclk wclk}} { lappend macro_inputs $pin }
+}
+set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
+foreach {label option pins} [list into_register_files -to $macro_inputs from_register_files -through $macro_outputs] {
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner $option $pins] 0]
+    puts $report [format "hold_%-20s %-5s %7.3f ns  %s" $label $corner [expr {[get_property $path slack] * 1e-3}] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
 close $report
 report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded > $flow_dir/reports/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded > $flow_dir/reports/6_final_hold.rpt

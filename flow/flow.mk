@@ -74,6 +74,13 @@ $(eval $(call stamp,6_final_gds,$(flow_dir)/6_final.odb flow/stream_gds.py,))
 $(flow_dir)/6_final.gds: $(stamp_dir)/6_final_gds.sha
 	$(PYTHON_EXE) flow/stream_gds.py $(flow_dir)/6_final.def $@ > $(flow_dir)/logs/6_final_gds.log 2>&1 || { tail -5 $(flow_dir)/logs/6_final_gds.log; false; }
 
+# The overview picture for the README is drawn from the final database by
+# KLayout's renderer inside OpenROAD's Python.
+$(eval $(call stamp,6_final_overview,$(flow_dir)/6_final.odb flow/overview_picture.py flow/reserved_tracks.tcl,))
+$(flow_dir)/6_final_overview.png: $(stamp_dir)/6_final_overview.sha
+	openroad -python -threads 4 -exit flow/overview_picture.py $(flow_dir)/6_final.odb $@ > $(flow_dir)/logs/6_final_overview.log 2>&1 \
+	  || { tail -5 $(flow_dir)/logs/6_final_overview.log; false; }
+
 .PHONY: synth floorplan global_place place scan clock_tree global_route route eco final FORCE
 synth: $(synth_dir)/1_synth.odb
 floorplan: $(flow_dir)/2_6_scan.odb
@@ -84,7 +91,7 @@ clock_tree: $(flow_dir)/4_1_cts.odb
 global_route: $(flow_dir)/5_1_global_route.odb
 route: $(flow_dir)/5_2_route.odb
 eco: $(flow_dir)/5_3_eco.odb
-final: $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
+final: $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds $(flow_dir)/6_final_overview.png
 FORCE:
 
 # The floorplan check must fail on a database with one macro turned away
