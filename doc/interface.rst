@@ -26,12 +26,14 @@ clk                       in   1              south   1.000 ns clock, middle of 
 rst_n                     in   1      async   south   active low, 20 ns minimum
 presetn                   in   1      async   south   active low, 20 ns minimum
 scan_en                   in   1              south   0 in the functional mode
-scan_in                   in   16     clk     south   shift mode 4.000 ns
-scan_out                  out  16     clk     south   shift mode 4.000 ns, 0 until stitched
+scan_in                   in   16     clk     south   40% of the chain's period, 4.000 ns in shift
+scan_out                  out  16     clk     south   as scan_in, 0 until stitched
 ========================  ===  =====  ======  ======  ====================================
 
-Every input is driven as by BUFx2_ASAP7_75t_R and every output drives
-10 fF. Port delays count from the mean clock arrival at the block's
+Chain 8 is clocked by pclk, so scan_in[8] and scan_out[8] count from pclk
+and take 2.000 ns in the functional mode, where the other chains take
+0.400 ns. Every input is driven as by BUFx2_ASAP7_75t_R and every output
+drives 10 fF. Port delays count from the mean clock arrival at the block's
 registers. On the north edge the pins of lane 0 lie at the west end, each
 lane's power bits precede its phase bits, and cr_valid lies between lanes 3
 and 4.

@@ -17,7 +17,9 @@ engines once trial synthesis gives the area. The first flat synthesis gave
 57,517 standard cells at six engines and 52,247 at five (run record of the
 synthesis), so the block is built with five engines and 21 macros. Keeping
 the lane and engine modules apart, so that the replicated registers of the
-plan stay replicated, brings the five-engine netlist to 57,457 cells. The port list, the register map and the
+plan stay replicated, brings the five-engine netlist to 57,245 cells at the
+frozen RTL. The locked limits plan 57,000 cells for this netlist, since the
+requirements' figure of about 49,000 was estimated for six engines. The port list, the register map and the
 behaviour seen at the ports are in the interface specification. This
 document fixes the function, the arithmetic, the pipeline, the floorplan and
 the clocking.

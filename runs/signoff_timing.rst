@@ -26,8 +26,9 @@ The constraints counted every scan port from clk, so scan_in[8] and
 scan_out[8] formed a crossing into and out of the pclk domain and took the
 1.0 ns crossing bound. The configuration also gave the scan ports no budget
 in the functional mode. The constraints now count chain 8 from pclk, and the
-configuration gives every scan port 0.4 ns in the functional mode, the 40%
-of the period that the constraints use.
+configuration gives every scan port at least 0.4 ns in the functional mode.
+The constraints give each scan port 40% of its chain's period, which is
+0.4 ns on the clk chains and 2.0 ns on chain 8.
 
 Second run (timing_second)
 --------------------------
