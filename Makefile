@@ -38,7 +38,11 @@ ci: bench mutants early check-floorplan check-floorplan-fault check-supplies-fau
 # The whole sign-off, on a layout rebuilt from the committed sources. Set
 # signoff_flags=--record to write the run's figures to runs/signoff.csv.
 signoff_flags ?=
+# The hand-off views are built first, since the run holds the committed ones
+# to them. Their standalone SDC check can then compare only with the block's
+# own timing, and `make views` afterwards compares it with this run too.
 signoff: $(synth_dir)/1_synth.odb $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
+	$(MAKE) --no-print-directory -j 3 views view_signoff=
 	signoff run $(config) -j 8 $(signoff_flags) --out $(signoff_dir)/peace_lpe
 
 clean:

@@ -1,4 +1,4 @@
-# Draws the routed GDS into a small PNG for the README: metal 4 to 7 and the
+# Draws the routed GDS into a small PNG for the run records: metal 4 to 7 and the
 # macros, without fill, so the lane-select bus and the engine columns show.
 import sys
 

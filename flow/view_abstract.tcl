@@ -28,4 +28,47 @@ puts "removed $removed obstructions over the reserved M7 tracks"
 # wires. M7 is given a pitch of 1 nm in this session, so that its shapes stay
 # as drawn.
 $m7 setPitch 1
-write_abstract_lef $::env(VIEW_ABSTRACT)
+set written $::env(VIEW_ABSTRACT).written
+write_abstract_lef $written
+
+# obstruction layers
+# The writer also lists the implant layers of the cells' own obstructions,
+# and has no option to leave them out, so its text is filtered here to the
+# routing and cut layers from M1 to V9.
+set tech [ord::get_db_tech]
+set lowest [[$tech findLayer M1] getNumber]
+set highest [[$tech findLayer V9] getNumber]
+set kept [list]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getNumber] >= $lowest && [$layer getNumber] <= $highest} {
+    lappend kept [$layer getName]
+  }
+}
+set input [open $written]
+set output [open $::env(VIEW_ABSTRACT) w]
+set in_obstructions 0
+set keep 1
+set dropped [dict create]
+while {[gets $input line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  if {$words eq "OBS"} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && $words eq "END"} {
+    set in_obstructions 0
+    set keep 1
+  } elseif {$in_obstructions && [lindex $words 0] eq "LAYER"} {
+    set keep [expr {[lindex $words 1] in $kept}]
+    set layer [lindex $words 1]
+  }
+  if {$keep} {
+    puts $output $line
+  } elseif {[lindex $words 0] ne "LAYER"} {
+    dict incr dropped $layer
+  }
+}
+close $input
+close $output
+file delete $written
+dict for {layer count} $dropped {
+  puts "left $count obstructions on $layer out of the abstract"
+}

@@ -14,4 +14,9 @@ read_sdc constraints/peace_lpe_func.sdc
 # clock-to-output arc about 27 ps longer than flat timing gives.
 read_spef $::env(VIEW_SPEF)
 
+# write_timing_model sets the constraints' derates aside with the port delays
+# and loads, so the model carries no on-chip variation and the top adds the
+# margin given in the integration notes. Nothing may time the design before
+# it: after a timing report here, the fast model's clock-to-output arcs came
+# out 11 to 13 ps longer than the block's own timing.
 write_timing_model -library_name peace_lpe_$corner -cell_name peace_lpe $::env(VIEW_LIBERTY)

@@ -1,23 +1,52 @@
 # included by the top Makefile, run from the project root
 
-# The views are written from the final database and the netlist and SPEF
+# The views are written from the final database and the GDS, netlist and SPEF
 # that the final stage writes beside it. Each can be set on make's command
-# line to write them from another routed database.
+# line to write them from another routed database. The standalone SDC check
+# compares its port slacks with the sign-off run of the same netlist, and
+# with view_signoff left empty, with the block's own session alone.
 views_dir ?= build/views
 view_db ?= $(flow_dir)/6_final.odb
+view_gds ?= $(basename $(view_db)).gds
 view_netlist ?= $(basename $(view_db)).v
 view_spef ?= $(basename $(view_db)).spef
+view_signoff ?= $(signoff_dir)/peace_lpe
 view_openroad := openroad -threads 4 -exit -no_init
 view_logs := $(views_dir)/logs
 
-view_files := $(addprefix $(views_dir)/,peace_lpe.lef peace_lpe_slow.lib peace_lpe_fast.lib peace_lpe.spef peace_lpe.v \
-                peace_lpe_clock_arrival.txt constraints/peace_lpe_func.sdc constraints/peace_lpe_shift.sdc \
-                constraints/peace_lpe_common.sdc)
+standalone_sdc := $(foreach mode,func shift,$(foreach corner,slow fast,$(views_dir)/peace_lpe_$(mode)_$(corner).sdc))
+text_views := $(addprefix $(views_dir)/,peace_lpe.lef peace_lpe_slow.lib peace_lpe_fast.lib peace_lpe_clock_arrival.txt) \
+              $(standalone_sdc)
+view_files := $(text_views) $(addprefix $(views_dir)/,peace_lpe.gds peace_lpe.spef peace_lpe.v)
+# The standalone SDC check compares with the sign-off run where one is named,
+# and its log is named apart, so that naming the run later checks again.
+standalone_log := $(view_logs)/standalone_sdc$(if $(view_signoff),_signoff).log
+view_checks := $(addprefix $(view_logs)/,reserved_tracks.log abstract_tracks.log timing_views.log clock_arrival.log) \
+               $(standalone_log)
 
-.PHONY: views views-fault
-views: $(view_files)
-	@$(PYTHON_EXE) scripts/check_abstract_tracks.py $(views_dir)/peace_lpe.lef
-	@$(PYTHON_EXE) scripts/check_timing_views.py $(views_dir)/peace_lpe_slow.lib $(views_dir)/peace_lpe_fast.lib
+.PHONY: views views-commit views-fault
+views: $(view_files) $(view_checks)
+	@grep -h -E '^(pass|note) ' $(view_checks)
+
+# the small text views, committed beside the sources
+views-commit: views
+	@mkdir -p views
+	cp $(text_views) views/
+
+# A check's log is kept only when the check passes, so that a view counts as
+# checked once its log exists.
+define view_check
+	@mkdir -p $(view_logs)
+	@$(1) > $@.run 2>&1 || { grep -E '^(FAIL|        )' $@.run || tail -5 $@.run; false; }
+	@mv $@.run $@
+endef
+
+$(views_dir)/peace_lpe.gds: $(view_db)
+	@mkdir -p $(@D)
+	cp $(view_gds) $@
+
+$(view_logs)/reserved_tracks.log: $(views_dir)/peace_lpe.gds scripts/check_reserved_tracks.py
+	$(call view_check,$(PYTHON_EXE) scripts/check_reserved_tracks.py $<)
 
 # The abstract is kept only once the check has found the reserved tracks free.
 $(views_dir)/peace_lpe.lef: $(view_db) flow/view_abstract.tcl flow/reserved_tracks.tcl scripts/check_abstract_tracks.py
@@ -28,11 +57,24 @@ $(views_dir)/peace_lpe.lef: $(view_db) flow/view_abstract.tcl flow/reserved_trac
 	  || { cat $(view_logs)/abstract_tracks.log; false; }
 	mv $@.unchecked $@
 
+$(view_logs)/abstract_tracks.log: $(views_dir)/peace_lpe.lef
+
 # one corner a session, so that the fast model carries no slow delay
 $(views_dir)/peace_lpe_%.lib: $(views_dir)/peace_lpe.spef $(view_db) flow/view_timing.tcl flow/corner_libraries.tcl $(sdc_files)
 	@mkdir -p $(view_logs)
 	VIEW_CORNER=$* VIEW_DATABASE=$(view_db) VIEW_SPEF=$< VIEW_LIBERTY=$@ $(view_openroad) flow/view_timing.tcl \
 	  > $(view_logs)/timing_$*.log 2>&1 || { tail -5 $(view_logs)/timing_$*.log; false; }
+
+# the block's own timing of the models' arcs, for their check
+$(view_logs)/block_arcs_%.txt: $(views_dir)/peace_lpe.spef $(view_db) scripts/block_arc_timing.tcl flow/corner_libraries.tcl $(sdc_files)
+	@mkdir -p $(view_logs)
+	VIEW_CORNER=$* VIEW_DATABASE=$(view_db) VIEW_SPEF=$< BLOCK_ARCS=$@ $(view_openroad) scripts/block_arc_timing.tcl \
+	  > $(view_logs)/block_arcs_$*.log 2>&1 || { tail -5 $(view_logs)/block_arcs_$*.log; false; }
+
+block_arcs := $(view_logs)/block_arcs_slow.txt $(view_logs)/block_arcs_fast.txt
+
+$(view_logs)/timing_views.log: $(views_dir)/peace_lpe_slow.lib $(views_dir)/peace_lpe_fast.lib $(block_arcs) scripts/check_timing_views.py
+	$(call view_check,$(PYTHON_EXE) scripts/check_timing_views.py $(views_dir)/peace_lpe_slow.lib $(views_dir)/peace_lpe_fast.lib $(block_arcs))
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 $(views_dir)/peace_lpe.spef: $(view_db)
@@ -43,12 +85,22 @@ $(views_dir)/peace_lpe.v: $(view_db)
 	@mkdir -p $(@D)
 	cp $(view_netlist) $@
 
-# The constraints are the committed files, since write_sdc drops the -probe
-# of a set_max_delay. The modes source the common file by its path from the
-# project root, which the folder keeps.
-$(views_dir)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# One session for each mode and corner writes the standalone SDC and, with
+# the committed constraints that it resolves, the reference port slacks for
+# its check.
+$(views_dir)/peace_lpe_%.sdc: $(views_dir)/peace_lpe.spef $(view_db) flow/view_constraints.tcl flow/corner_libraries.tcl $(sdc_files)
+	@mkdir -p $(view_logs)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_DATABASE=$(view_db) VIEW_SPEF=$< \
+	  VIEW_REFERENCE=$(view_logs)/port_slack_$*.tsv VIEW_SDC=$@.unchecked $(view_openroad) flow/view_constraints.tcl \
+	  > $(view_logs)/constraints_$*.log 2>&1 || { tail -5 $(view_logs)/constraints_$*.log; false; }
+	mv $@.unchecked $@
+
+standalone_check = CHECK_NETLIST=$(views_dir)/peace_lpe.v CHECK_SPEF=$(views_dir)/peace_lpe.spef CHECK_REFERENCE_DIR=$(view_logs) \
+  CHECK_SIGNOFF=$(view_signoff) sta -no_splash -no_init -exit scripts/check_standalone_sdc.tcl
+
+$(standalone_log): $(standalone_sdc) $(views_dir)/peace_lpe.v $(views_dir)/peace_lpe.spef scripts/check_standalone_sdc.tcl \
+                                 flow/corner_libraries.tcl
+	$(call view_check,CHECK_SDC_DIR=$(views_dir) CHECK_WORK_DIR=$(view_logs) $(standalone_check))
 
 $(views_dir)/peace_lpe_clock_arrival.txt: $(views_dir)/peace_lpe.spef $(view_db) scripts/clock_arrival_report.tcl scripts/check_views.tcl \
                                           $(sdc_files)
@@ -56,10 +108,15 @@ $(views_dir)/peace_lpe_clock_arrival.txt: $(views_dir)/peace_lpe.spef $(view_db)
 	CHECK_DATABASE=$(view_db) CHECK_SPEF=$< CLOCK_ARRIVAL_REPORT=$@ $(view_openroad) scripts/clock_arrival_report.tcl \
 	  > $(view_logs)/clock_arrival.log 2>&1 || { cat $(view_logs)/clock_arrival.log; rm -f $@; false; }
 
+$(view_logs)/clock_arrival.log: $(views_dir)/peace_lpe_clock_arrival.txt
+
 # The abstract check must fail on an abstract that keeps the obstructions
-# over the reserved tracks, and the model check on a fast model written with
-# both corners loaded.
-views-fault: $(view_db) $(views_dir)/peace_lpe.spef $(views_dir)/peace_lpe_slow.lib
+# over the reserved tracks and on one with an implant obstruction, the model
+# check on a fast model written with both corners loaded and on one written
+# after a timing update, and the standalone SDC check on a clk arrival 20 ps
+# late and on a port without its setup budget.
+views-fault: $(view_db) $(views_dir)/peace_lpe.spef $(views_dir)/peace_lpe.v $(views_dir)/peace_lpe_slow.lib $(block_arcs) \
+             $(views_dir)/peace_lpe_func_slow.sdc $(views_dir)/peace_lpe.lef
 	@mkdir -p $(fault_dir)
 	FAULT_INPUT=$(view_db) FAULT_OUTPUT=$(fault_dir)/kept_obstructions.lef $(view_openroad) tests/check_abstract/keep_obstructions.tcl \
 	  > $(fault_dir)/kept_obstructions.make.log 2>&1
@@ -67,4 +124,20 @@ views-fault: $(view_db) $(views_dir)/peace_lpe.spef $(views_dir)/peace_lpe_slow.
 	FAULT_INPUT=$(view_db) FAULT_SPEF=$(views_dir)/peace_lpe.spef FAULT_OUTPUT=$(fault_dir)/both_corners_fast.lib $(view_openroad) \
 	  tests/check_timing_views/both_corners.tcl > $(fault_dir)/both_corners.make.log 2>&1
 	$(call expect_failure,both_corners,$(PYTHON_EXE) scripts/check_timing_views.py $(views_dir)/peace_lpe_slow.lib \
-	  $(fault_dir)/both_corners_fast.lib,^FAIL  corners)
+	  $(fault_dir)/both_corners_fast.lib $(block_arcs),^FAIL  corners)
+	FAULT_INPUT=$(view_db) FAULT_SPEF=$(views_dir)/peace_lpe.spef FAULT_OUTPUT=$(fault_dir)/timed_before_writing_fast.lib $(view_openroad) \
+	  tests/check_timing_views/timed_before_writing.tcl > $(fault_dir)/timed_before_writing.make.log 2>&1
+	$(call expect_failure,timed_before_writing,$(PYTHON_EXE) scripts/check_timing_views.py $(views_dir)/peace_lpe_slow.lib \
+	  $(fault_dir)/timed_before_writing_fast.lib $(block_arcs),^FAIL  arcs-fast)
+	FAULT_INPUT=$(views_dir)/peace_lpe.lef FAULT_OUTPUT=$(fault_dir)/implant_obstruction.lef $(view_openroad) \
+	  tests/check_abstract/add_implant_obstruction.tcl > $(fault_dir)/implant_obstruction.make.log 2>&1
+	$(call expect_failure,implant_obstruction,$(PYTHON_EXE) scripts/check_abstract_tracks.py $(fault_dir)/implant_obstruction.lef,^FAIL  obs-layers)
+	@mkdir -p $(fault_dir)/late_arrival $(fault_dir)/dropped_delay
+	$(PYTHON_EXE) tests/check_standalone_sdc/bad_constraints.py late_arrival $(views_dir)/peace_lpe_func_slow.sdc \
+	  $(fault_dir)/late_arrival/peace_lpe_func_slow.sdc > $(fault_dir)/late_arrival.make.log 2>&1
+	$(call expect_failure,late_arrival,CHECK_SDC_DIR=$(fault_dir)/late_arrival CHECK_MODES=func CHECK_CORNERS=slow \
+	  CHECK_WORK_DIR=$(fault_dir)/late_arrival $(standalone_check),^FAIL  ports-func-slow)
+	$(PYTHON_EXE) tests/check_standalone_sdc/bad_constraints.py dropped_delay $(views_dir)/peace_lpe_func_slow.sdc \
+	  $(fault_dir)/dropped_delay/peace_lpe_func_slow.sdc > $(fault_dir)/dropped_delay.make.log 2>&1
+	$(call expect_failure,dropped_delay,CHECK_SDC_DIR=$(fault_dir)/dropped_delay CHECK_MODES=func CHECK_CORNERS=slow \
+	  CHECK_WORK_DIR=$(fault_dir)/dropped_delay $(standalone_check),^FAIL  constrained-func-slow)

@@ -39,6 +39,15 @@ if not (width and spacing):
     fail("input", "the technology LEF gives no width and spacing for M7")
 width_um, spacing_um = float(width.group(1)), float(spacing.group(1))
 
+# The abstract may obstruct the routing layers M1 to M9 and the cut layers V1
+# to V9 only. V0 lies inside the cells, and the implant and well layers mean
+# nothing to the top's router.
+layer_types = dict(re.findall(r"^LAYER (\S+)\s*\n\s*TYPE (\w+) ;", tech, re.M))
+obstruction_layers = [f"M{level}" for level in range(1, 10)] + [f"V{level}" for level in range(1, 10)]
+misnamed = [name for name in obstruction_layers if layer_types.get(name) != ("ROUTING" if name[0] == "M" else "CUT")]
+if misnamed:
+    fail("input", f"the technology LEF does not define {' '.join(misnamed)} as routing and cut layers")
+
 # frozen outline
 outline = read_text("flow/outline.tcl")
 match = re.search(r"^set die_area \{([\d. ]+)\}", outline, re.M)
@@ -71,6 +80,7 @@ m7 = kdb.Region()
 m7.merged_semantics = False
 owners = []
 counts = {"pin": 0, "OBS": 0}
+obstructed = {}
 owner = None
 layer = None
 in_macro = False
@@ -100,6 +110,8 @@ for number, line in enumerate(text.splitlines(), 1):
     elif owner is not None:
         if words[0] == "LAYER" and len(words) == 3:
             layer = words[1]
+            if owner == "OBS":
+                obstructed.setdefault(layer, 0)
         elif words[0] in ("RECT", "POLYGON") and words[-1] == ";" and layer is not None:
             try:
                 values = [to_dbu(float(value)) for value in words[1:-1]]
@@ -107,6 +119,8 @@ for number, line in enumerate(text.splitlines(), 1):
                 fail("input", f"line {number} is not understood: {line.strip()}")
             if len(values) < 4 or len(values) % 2 or (words[0] == "RECT" and len(values) != 4):
                 fail("input", f"line {number} is not understood: {line.strip()}")
+            if owner == "OBS":
+                obstructed[layer] += 1
             if layer != "M7":
                 continue
             if words[0] == "RECT":
@@ -161,3 +175,10 @@ if count:
               f"on track {track}")
     sys.exit(1)
 print(f"pass  {'reserved-m7':<16} {detail}")
+
+foreign = {name: count for name, count in obstructed.items() if name not in obstruction_layers}
+shown = ", ".join(f"{name} ({count})" for name, count in obstructed.items())
+if foreign:
+    fail("obs-layers", f"obstructions on {', '.join(f'{name} ({count})' for name, count in foreign.items())}, "
+         f"which are neither routing layers M1 to M9 nor cut layers V1 to V9")
+print(f"pass  {'obs-layers':<16} obstructions on {shown}")

@@ -7,15 +7,19 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # one corner a session, SS or FF
 source $platform_dir/liberty_suppressions.tcl
+set liberty_files {}
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_${vt}_${check_corner}_nldm_211120.lib.gz INVBUF_${vt}_${check_corner}_nldm_220122.lib.gz
                  OA_${vt}_${check_corner}_nldm_211120.lib.gz SIMPLE_${vt}_${check_corner}_nldm_211120.lib.gz
                  SEQ_${vt}_${check_corner}_nldm_220123.lib} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
   }
 }
 foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+  lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+}
+foreach file $liberty_files {
+  read_liberty $file
 }
 if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-3} {
   puts "FAIL  input            the libraries' time unit is not 1 ps"
@@ -28,8 +32,10 @@ set ::clock_tree_built 1
 read_sdc constraints/peace_lpe_func.sdc
 
 # Clock arrivals are the tree's own, so the constraints' on-chip variation
-# derates are taken off again.
-unset_timing_derate
+# derates are taken off again, unless the caller times paths with them.
+if {!([info exists keep_derates] && $keep_derates)} {
+  unset_timing_derate
+}
 
 # parasitics: a given SPEF, else extraction of a routed database, else the
 # placement estimate with clock wires on M5 as the flow assumes
