@@ -33,7 +33,7 @@ First review
      - high
      - Victim words ride on the lane-select bus during capture. The band is
        18 um and part of the bus runs on M6 over the history macros.
-     - global route of run five_grid: no overflow, congestion map in
+     - global route of run five_margin: no overflow, congestion map in
        runs/peace_lpe_congestion.png
    * - R3
      - A one-way START meets a clk side in reset and is lost, and after a
@@ -69,16 +69,16 @@ First review
      - The record reaches the pclk side only as a command response, taken in
        one clk cycle (qualified crossing).
      - bench runs capture and reset_traffic: RECORD reads during a run;
-       crossings check of sign-off run whole_second passed, 184 crossings
+       crossings check of sign-off run whole_fourth passed
    * - R7
      - A 30 ps macro clock offset on top of 60 ps of flop skew gives 90 ps,
        over the 80 ps limit, and pushes the insertion of the delayed flops
        to about 360 ps.
      - medium
      - No offset. Macro inputs get one or two hold buffers each.
-     - run five_grid with the project's checks: 61.6 ps of skew, 313.7 ps
-       of insertion, hold buffers 6.42% of cell area; sign-off run
-       whole_second met hold at every corner (+0.004 ns at FF)
+     - run five_margin with the project's checks: 63.8 ps of skew, 315.6 ps
+       of insertion, hold buffers 9.02% of cell area; sign-off run
+       whole_fourth met hold at every corner (+0.012 ns at FF)
    * - R8
      - The plan put the macro pins on a short edge. They lie on the west long
        edge on M4, and 2 um halos push the history band past 30 um.

@@ -1,94 +1,292 @@
 Peace-LPE integration notes
 ===========================
 
-Peace-LPE is delivered as one hard block for the receive side of the DSP
-top, placed behind carrier recovery. This note lists what the top must
-provide and what it may rely on. Ports, registers and behaviour are in the
-interface specification.
+Peace-LPE is the longitudinal power profile estimator of the 400G subcarrier
+coherent DSP, which correlates the power of one subcarrier with the phase
+residual of another over 256 symbol delays to estimate the launch power of
+the link against distance. It is delivered as one hard ASAP7 block for the
+receive side of the DSP top, behind carrier recovery, and its ports and
+registers are specified in the interface specification.
 
-Placement at the top
---------------------
+Placement
+---------
 
-The block is a 2:1 rectangle whose outline is fixed at RTL freeze. Its
-north long edge abuts carrier recovery and carries the 897 pins of the
-carrier-recovery bus in carrier recovery's lane order, lane 0 at the west
-end. All other pins lie on the south edge: the APB port with pclk beside
-it, clk at the middle of the edge, frame_mark, irq, the resets and the scan
-ports.
+The block is a rectangle of 218.700 x 109.350 um (23,914.8 um2), exactly 2:1
+and frozen with the RTL, with a core of 214.380 x 107.190 um inset 2.160 um
+east and west and 1.080 um north and south. It is placed in R0 with its
+north long edge against carrier recovery, since any other orientation
+reverses the lane order or moves the bus off that edge. With the kit's track
+grids at the top, its x origin must be a multiple of 0.192 um, so that its M5
+pins and reserved M7 tracks fall on the top's tracks. It holds 21 register
+files: 16 history banks (fakeregfile_64x64), two per lane in lane order, in
+a row at y = 65.040 um, and 5 accumulators (fakeregfile_128x64), one per
+pair engine, in a row at y = 9.072 um.
 
-=======================  =============================================
-item                     value
-=======================  =============================================
-signal layers            M1 to M7
-reserved tracks          every third M7 track from the die's west edge
-                         (track index 0, 3, 6 and so on), full height
-power layers             M8 (horizontal) and M9 (vertical)
-power pins               VDD and VSS straps on M8 and M9
-macros inside            16 fakeregfile_64x64, 5 fakeregfile_128x64
-=======================  =============================================
+Pins
+----
 
-The reserved M7 tracks carry no shape of the block, power included, and
-the abstract shows them free, so the top can route its lane buses to the FEC
-over the block. The block's own M7 straps and signals use the other tracks.
+Every signal pin is an M5 rectangle of 0.024 x 0.288 um on the die edge,
+centred on an M5 track, and pins of one group are 0.192 um (four tracks)
+apart. Positions are pin centres in um from the die's west edge. The north
+edge holds the 897 pins of the carrier-recovery bus, lane 0 at the west end,
+each lane above its own history banks. Within lane l the power bits run west
+to east from cr_power[64l] to cr_power[64l+63], then the phase bits from
+cr_phase[48l] to cr_phase[48l+47], so symbol 0, the earliest, is the
+westmost byte. cr_valid stands alone at x = 109.356, between lanes 3 and 4.
 
-Clocks and resets
------------------
+============  =======  =======  =======  =======  =======  =======  =======  =======
+north lane    0        1        2        3        4        5        6        7
+============  =======  =======  =======  =======  =======  =======  =======  =======
+first pin     2.364    29.148   55.932   82.764   109.548  136.332  163.116  189.948
+last pin      23.676   50.460   77.244   104.076  130.860  157.644  184.428  211.260
+============  =======  =======  =======  =======  =======  =======  =======  =======
 
-clk (1.0 GHz) and pclk (200 MHz) are asynchronous, and the block resolves
-every crossing between them inside. The top must not relate the two clocks.
-rst_n and presetn are asynchronous active-low resets of at least 20 ns, with
-both clocks running. Each may be asserted alone. The clock tree of clk is
-built inside the block, and the block's timing models give the insertion
-delay at its registers and macros.
+=====================  ============================================================================
+x of the pin centres   south edge, west to east
+=====================  ============================================================================
+6.972 to 74.892        scan_in[c] and scan_out[c] for c = 0 to 7, a pair every 9.648 um
+89.628 to 106.140      presetn, pclk, psel, penable, pwrite, paddr, pwdata, prdata, pready, pslverr
+109.356                clk
+112.332 to 112.908     rst_n, frame_mark, irq, scan_en
+125.436 to 210.828     scan_in[c] and scan_out[c] for c = 8 to 15, a pair every 12.144 um
+=====================  ============================================================================
 
-The port budgets assume the neighbours' own figures: carrier recovery
-launches its bus within 400 ps of the clock edge, the timing unit's frame
-marker arrives within 550 ps, irq may use 500 ps outside the block, and APB
-uses 2.5 ns on each side. Every input is expected to be driven as by
-BUFx2_ASAP7_75t_R and every output sees about 10 fF.
+Each scan_out lies 0.384 um east of its scan_in, and the buses run from bit 0
+in the west.
+
+Reserved M7 tracks
+------------------
+
+M7 is vertical, with the kit's tracks at x = 0.016 + 0.064n um from the
+block's west edge. Every third track (n = 0, 3, 6 and so on) belongs to the
+top over the full die height, 1,139 tracks at x = 0.016 + 0.192k um for
+k = 0 to 1,138. The block draws no shape, power included, within the M7
+spacing of a minimum-width wire (0.032 um) centred on a reserved track, and
+its own M7 straps and wires use the other two tracks of each group. The top
+crosses the block on M7 alone, since M6 and M8 over it belong to the block.
+The obstructions that keep the block's router off the reserved tracks are
+neither streamed into the GDS nor written into the abstract, which shows the
+tracks free beside the block's own M7 shapes as drawn. ``make views``
+keeps the abstract only once a check has found the tracks free in it, and
+checks the GDS alike.
 
 Power
 -----
 
-The static drop limit is 3% of the supply on each rail, shared between the
-block and the top, since their drops add. The block's share is reported in
-its run records together with the feed points that were assumed.
+The VDD and VSS pins are the block's M8 and M9 straps, which feed M7 straps
+in pairs every 1.344 um, M5 and M6 straps every 5.4 um (M5 every 1.8 um over
+the register files) and the M1 and M2 rails.
 
-Test
+=====  ==========  ========  ===========  ==============  =================================
+layer  direction   width     pitch        shapes a rail   extent
+=====  ==========  ========  ===========  ==============  =================================
+M9     vertical    1.600 um  10.800 um    20              core height, y = 1.071 to 108.279
+M8     horizontal  1.600 um  10.800 um    10              core width, x = 2.160 to 216.540
+=====  ==========  ========  ===========  ==============  =================================
+
+The first VSS and VDD straps start at x = 5.360 and 8.560 um on M9 and at
+y = 2.280 and 5.480 um on M8. The top joins these shapes on the same layer,
+for example with M9 straps of its own at the same x that run on past the
+north and south edges.
+
+The static drop limit of 3% of the supply on each rail (about 21 mV at the
+typical 0.70 V) covers block and top together, since their drops add.
+Sign-off took the power of the sustained bench workload at the typical
+corner (153.2 mW) and fed each rail with an ideal supply over
+its 20 pin shapes on M9. The block's own drop, an estimate, is
+1.28% (8.9 mV) on VDD and 1.42%
+(9.9 mV) on VSS, and the top's grid may drop the rest of the
+3% on each rail, counted at the block's M9 pin shapes.
+
+Clocks
+------
+
+clk (1.0 GHz) and pclk (200 MHz) are asynchronous, and the block resolves
+every crossing between them inside (two-flop synchronizers and data held
+under a handshake), so the top does not relate them. Both trees are built
+inside, and the clk tree serves the flops and the 42 clock pins (rclk and
+wclk) of the register files together, with no intended offset at the macros.
+
+======================================  ========  ========
+mean arrival at the registers (ps)      SS        FF
+======================================  ========  ========
+clk                                     275.4     161.1
+pclk                                    94.2      54.5
+======================================  ========  ========
+
+The mean arrival averages every register's arrival after the clock port
+edge, each taken midway between early and late under the derates, as
+sign-off counts it (run whole_fourth). At SS the latest clk arrival at any
+flop or macro clock pin is 315.6 ps and the spread from the earliest 63.8
+ps, against limits of 350 ps and 80 ps, and pclk arrives within 88.6 to
+100.1 ps (project check check-clock-tree on run five_margin, without
+derates). The clk figures include the register-file pins and are estimates.
+
+The clock-arrival report has a row for each register-file clock pin at SS
+and at FF. It gives the pin's arrival after the clk port edge and, for the
+clk flops that launch into the pin's inputs and those that capture its
+outputs, their count, earliest and latest arrival, and worst setup and hold
+slack. A write clock drives no output, so it has no capturing flops. The
+macro pins arrive 293.4 to 309.0 ps after the port at SS and
+169.3 to 185.4 ps at FF, and the worst slack into and out of the
+register files is +427.2 ps for setup and
++12.1 ps for hold, all estimates.
+
+Resets
+------
+
+rst_n resets the clk domain and presetn the pclk domain. Both are active low
+and asserted asynchronously, and each is released through a two-flop
+synchronizer on the second rising edge of its domain's clock after the pin
+rises. Each lasts at least 20 ns (four pclk periods) with both clocks
+running and may be asserted alone, with the effect that the interface
+specification gives. Each pin's paths are bounded inside at 1.0 ns without a
+hold check, so the top needs no timing relation to either clock. A falling
+presetn clears pready, pslverr and prdata at once, without a pclk edge.
+
+Port budgets
+------------
+
+A budget is the time that logic outside the block may use on a port's path,
+counted from the mean arrival of the port's clock at the block's registers.
+An input must reach its pin within the budget after that mean arrival and
+hold until it. An output is valid one period after the mean arrival less the
+budget and holds until the mean arrival. Every input is driven as by
+BUFx2_ASAP7_75t_R and every output drives 10 fF. Scan ports take 40% of
+their chain's clock period.
+
+=====================  ====================================  =====  ===============  ==========
+interface              ports                                 clock  functional mode  shift mode
+=====================  ====================================  =====  ===============  ==========
+carrier-recovery bus   cr_valid, cr_power, cr_phase          clk    input 400 ps     4.0 ns
+frame marker           frame_mark                            clk    input 550 ps     4.0 ns
+window-done interrupt  irq                                   clk    output 500 ps    4.0 ns
+APB inputs             paddr, psel, penable, pwrite, pwdata  pclk   input 2.5 ns     4.0 ns
+APB outputs            prdata, pready, pslverr               pclk   output 2.5 ns    4.0 ns
+scan, clk chains       scan_in and scan_out other than [8]   clk    400 ps each way  4.0 ns
+scan, pclk chain       scan_in[8], scan_out[8]               pclk   2.0 ns each way  4.0 ns
+=====================  ====================================  =====  ===============  ==========
+
+=====================  ================  ===============
+worst slack, func      setup at SS (ps)  hold at FF (ps)
+=====================  ================  ===============
+carrier-recovery bus   +193.1            +19.2
+frame marker           +198.6            +22.8
+window-done interrupt  +298.2            +68.2
+APB inputs             +1,844.3          +20.7
+APB outputs            +2,136.9          +50.2
+scan ports             +248.2            +17.0
+=====================  ================  ===============
+
+The slacks are those of the standalone constraints on the final netlist and
+SPEF of run five_margin, which agree with the sign-off run whole_fourth
+within 0.01 ps. In the shift mode every port has more than 5.3 ns of setup
+slack and the same hold slack as in the functional mode.
+
+Scan
 ----
 
-The shift mode runs both clocks at 10 ns with scan_en at 1. scan_in and
-scan_out are 16 chains, counted and ordered in the run record of the layout
-that stitched them.
+The shift mode holds scan_en at 1 and runs clk and pclk at 10 ns (100 MHz),
+and the clock gates pass the clock, since their test enable is scan_en.
+Every functional flop but the 14 synchronizer flops is a scan flop, 6,531 in
+all. Each chain holds the flops of one clock, cut by x into strips of equal
+count, and runs up the west half of its strip and back down the east half,
+so that both ends lie near its pins.
+
+==========================  =====  ==========  ======================
+chains                      clock  flops each  scan_out shows
+==========================  =====  ==========  ======================
+0, 1, 3, 5, 7, 10, 12, 14   clk    426         scan_in
+2, 4, 6, 9, 11, 13, 15      clk    427         scan_in inverted
+8                           pclk   134         scan_in
+==========================  =====  ==========  ======================
+
+ASAP7's scan flop SDFHx1 has only an inverted output, QN, and the stitch
+connects each QN straight to the next SI without an inverter, so the data
+inverts at every flop. The flop at position k from scan_in (k = 0 first)
+holds the bit shifted in inverted k times, and scan_out shows scan_in
+inverted on the chains of odd length. A tester inverts the bit meant for a
+flop at an odd position. The scan-stitch stage lists every flop in shift
+order in build/flow/reports/3_3_scan_chains.tsv.
 
 Hand-off views
 --------------
 
-The GDS comes from the layout flow (``make final``), and ``make views``
-writes the other views into build/views from the final database. Each view
-has a check that the target runs, and ``make views-fault`` shows each check
-failing on a bad input.
+``make views`` writes the views into build/views from the final database
+and runs a check on each, whose log is kept in build/views/logs only when it
+passes. ``make views-fault`` shows each check failing on a bad input.
 
-============================  ================================================
-file                          content
-============================  ================================================
-peace_lpe.lef                 abstract with the block's shapes as drawn on
-                              M7, so that the reserved M7 tracks stay free
-peace_lpe_slow.lib            timing model at SS, written in a session that
-                              loads only the SS libraries
-peace_lpe_fast.lib            timing model at FF, written alike
-peace_lpe.spef                extracted parasitics (one rule set serves both
-                              corners on ASAP7)
-peace_lpe.v                   netlist without fill and tap cells
-constraints/                  the SDC files of both modes, as committed
-peace_lpe_clock_arrival.txt   clock arrival at each macro clock pin against
-                              the flops that exchange data with it
-============================  ================================================
+=============================  ==================================================
+file                           content
+=============================  ==================================================
+peace_lpe.gds                  layout, the register files as empty cells
+peace_lpe.lef                  abstract with signal pins on M5, power pins on M8
+                               and M9 and obstructions on M1 to V9, with M7 as
+                               drawn and the reserved tracks free
+peace_lpe.v                    netlist without fill and tap cells
+peace_lpe.spef                 parasitics for both corners (one rule set)
+peace_lpe_slow.lib             timing model at SS, from SS libraries alone
+peace_lpe_fast.lib             timing model at FF, from FF libraries alone
+peace_lpe_MODE_CORNER.sdc      standalone constraints, MODE func or shift and
+                               CORNER slow or fast
+peace_lpe_clock_arrival.txt    clock-arrival report
+=============================  ==================================================
 
-The timing models are written without the input driving cell and carry no
-on-chip variation derate, neither the 5% on cells and nets nor the 10% on the
-register files, so the top applies its own. The constraints source the
-sign-off command's helper for the mean clock arrival (``at_mean_arrival``),
-so a top that reads them needs that helper or its own equivalent. The
-abstract's obstructions also list the implant layers of the cells, which a
-router ignores.
+Each timing model holds one cell, peace_lpe, in ps, written from the
+functional mode, so scan_en has no arc and the shift mode is timed flat with
+the netlist, SPEF and standalone constraints. The clock tree path arcs of
+clk and pclk give the block's insertion delay. Every other input has setup
+and hold arcs to its clock (the resets a recovery arc only) and every output
+a clock-to-output arc. The arcs start from an ideal edge at the pin, so the
+top times its own driver and wire into each input, and the output tables
+take the top's load.
+
+The models carry no on-chip variation derate, neither the 5% on cells and
+nets nor the 10% on the register files, because the model writer sets the
+constraints' derates aside. A setup or hold arc is a difference of delays,
+which a percentage derate cannot restore, so the top adds the margin below
+to every arc of each kind. It is the largest difference over the port groups
+between the block's derated timing and the model, and it includes the small
+shortfall of the output tables, which leave out what the port load adds to
+the wire between driver and pin.
+
+===============  =========================  =========================
+arc              margin at SS (ps)          margin at FF (ps)
+===============  =========================  =========================
+setup            31.0   16.3
+hold             24.8    13.6
+clock to output  23.7  13.6
+===============  =========================  =========================
+
+The margins are the largest over the ports of run five_margin
+(build/views/logs/timing_views.log). No path between a port and a register
+passes through a register file, so the 10% derate of the register files
+reaches no arc. The clock-to-output arcs hold only the latest arrival of
+each output. A hold check at a receiver of irq, prdata, pready or pslverr at
+the top would read the same late arrival and come out optimistic, so those
+receivers are timed flat, with the netlist, the SPEF and the standalone
+constraints.
+
+Each standalone constraints file is plain SDC that OpenSTA reads with the
+netlist, the SPEF, the kit's Liberty of its corner and the register files'
+typical view, and it sources no other file. It holds the clocks, case analysis,
+driving cell, load, derates and exceptions of the block's own constraints,
+and adds to the budgets the early and late arrival of the register nearest
+the mean, written as numbers that differ between SS and FF. Its check times
+it as sign-off does (on-chip variation, recovery, removal and clock gating
+checks) and requires every port slack within 2 ps of the block's own
+constraints. With scan_en at 1 OpenSTA takes the condition on the kit's
+clock gates' falling arc as met and stops the clock at every gate, so the
+shift mode needs the kit's SEQ libraries read without that ``when``
+condition, as sign-off reads them. The STA-1551 warnings on the pins that
+drive the APB outputs come from the presetn bound set there.
+
+Estimates
+---------
+
+The register files have a typical view only, which both corners read with
+a 10% derate on their own delays. Their power is that view's plus the 1.2 mW
+(history) and 1.8 mW (accumulator) per macro that sign-off adds for a sweep.
+Every figure resting on that view is an estimate: the timing of every path
+into and out of a register file, the clock figures that include their pins,
+the clock-arrival report, the block's power and its static drop.

@@ -124,6 +124,6 @@ from register-file outputs             +196 ps    +195 ps    engine[0].u_engine/
 =====================================  =========  =========  =================================================
 
 The worst hold path of the block is now one into a register file, so it
-rests on the macro's 50 ps typical hold time, derated by 10%. The hold
+rests on the 50 ps hold time of the macro's typical-only view. The hold
 buffers take 9.02% of the cell area against the 10% limit, which leaves
 little room for a larger margin at global route.

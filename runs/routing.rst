@@ -1,13 +1,14 @@
 Routing and final views
 =======================
 
-The layout that sign-off judges is run five_grid: the five-engine design
-with the pair engine's products kept as registers, built from a clean
-checkout through every stage of flow/flow.mk, with the strengthened supply
-grid. Timing is in the functional mode with the scan enable left free, at
+The layout that sign-off judges is run five_margin: the five-engine design
+with the pair engine's products kept as registers and the strengthened
+supply grid, built from a clean checkout through every stage of
+flow/flow.mk, with the hold margin taken at global route. Its stages up to
+the clock tree gave the same databases as run five_grid. Timing is in the functional mode with the scan enable left free, at
 the slow (SS) and fast (FF) corners with 5% OCV derates. The register files
 have a typical view only, so slack on their pins is an estimate. The run
-before it, five_clean, had the old grid and is described where it differs.
+five_grid and five_clean before it are described where they differ.
 
 Global route
 ------------
@@ -31,7 +32,9 @@ no overflow:
    M7              287843          1340            0.47%             0 /  0 /  0
    Total          2820968        547992           19.43%             0 /  0 /  0
 
-Setup and hold were met before repair, and the repair found nothing to do.
+Setup and hold were met before repair. The hold repair then worked to its
+20 ps margin and added 2,294 buffers, which the incremental global route
+took without overflow.
 The congestion map is peace_lpe_congestion.png in this folder (the GUI's
 routing heat map, white at 0% and red at 100%, macros outlined in grey). The
 lane-select band between the history and engine rows is the busiest area,
@@ -40,20 +43,20 @@ and the macros show as full because their obstructions block M1 to M4.
 Detailed route
 --------------
 
-The router converged in seven iterations with 8 threads, in 32 minutes and
-at most 21.0 GB:
+The router converged in seven iterations with 8 threads, in 35 minutes and
+at most 20.9 GB:
 
 ::
 
-   [INFO DRT-0199]   Number of violations = 14981.
-   [INFO DRT-0199]   Number of violations = 1790.
-   [INFO DRT-0199]   Number of violations = 1034.
-   [INFO DRT-0199]   Number of violations = 63.
+   [INFO DRT-0199]   Number of violations = 15251.
+   [INFO DRT-0199]   Number of violations = 1800.
+   [INFO DRT-0199]   Number of violations = 1065.
+   [INFO DRT-0199]   Number of violations = 19.
    [INFO DRT-0199]   Number of violations = 2.
    [INFO DRT-0199]   Number of violations = 2.
    [INFO DRT-0199]   Number of violations = 0.
-   Total wire length = 318316 um.
-   Total number of vias = 592955.
+   Total wire length = 324076 um.
+   Total number of vias = 606638.
 
 The stage writes the database first and then the extracted parasitics that
 the ECO stage reads, since extraction drops the router's patches from the
@@ -68,33 +71,37 @@ five_clean it worked to a margin of 10 ps, found three endpoints inside it
 (the worst at +7.3 ps at FF), inserted three buffers and routed them with no
 violation. On five_grid the same margin gave five buffers, and the router
 stopped twice with DRT-1231 on the scan enable pin of
-lane[1].u_ingress/phase[33], the second time after the nets of every cell
-within 3 um of the new buffers had been routed again as well. The stage now
-repairs only endpoints that miss, and on five_grid there were none: the
-worst hold slack was +4.0 ps at FF, from u_command.bin_read_index[7] to the
-accumulator macro of engine 0. That leaves less than the 4 to 6 ps that flat
-timing at the top can cost, and it is listed as a weakness in the README.
+lane[1].u_ingress/phase[33], so five_grid was finished with a margin of 0 ps
+and signed off at +4.0 ps of hold at FF.
+
+Run five_margin repairs hold to 20 ps at global route and to 10 ps in the
+ECO stage, which now routes again the net of a pin that DRT-1231 names.
+hold_margin.rst gives the diagnosis and the figures. On five_margin the ECO
+found no endpoint inside its margin and added nothing.
 
 Results
 -------
 
 The final stage extracts the routed database with the platform's rules and
-reads the parasitics for both corners.
+reads the parasitics for both corners. The figures are those of five_margin,
+with five_grid's in brackets where they differ.
 
-=====================  =========  ===========  ===========  ===========
-figure                 clock      global       final,       final,
-                       tree       route        SS           FF
-=====================  =========  ===========  ===========  ===========
-setup WNS (ns)         +0.152     +0.123       +0.163       +0.318
-setup TNS (ns)         0.000      0.000        0.000        0.000
-hold WNS (ns)          +0.025     +0.022       +0.015       +0.004
+=====================  =========  ============  ============  ============
+figure                 clock      global        final,        final,
+                       tree       route         SS            FF
+=====================  =========  ============  ============  ============
+setup WNS (ns)         +0.152     +0.123        +0.158        +0.318
+                                                (+0.163)
+setup TNS (ns)         0.000      0.000         0.000         0.000
+hold WNS (ns), FF      +0.014     +0.019        +0.029        +0.012
+                                  (+0.012)      (+0.015)      (+0.004)
 overflow                          0
-router violations                              0
-cell area (um2)        8,167.3    8,167.3      8,167.3
-=====================  =========  ===========  ===========  ===========
+router violations                               0
+cell area (um2)        8,167.3    8,401.4       8,401.4
+                                  (8,167.3)     (8,167.3)
+=====================  =========  ============  ============  ============
 
-The clock-tree and global-route hold columns are SS, and their FF hold was
-+0.014 and +0.012 ns. The fill stage placed 251,183 filler cells of the
+The hold row gives FF for the clock tree and global route, and each corner for the final columns. The fill stage placed 251,183 filler cells of the
 three threshold flavours, without decap cells. The final views are
 6_final.odb, 6_final.def, 6_final.v (without fill and tap cells),
 6_final.spef and 6_final.gds. The GDS is streamed by KLayout with the

@@ -34,3 +34,13 @@ five_grid,5_3_eco,5,n/a,0.163,0.000,0.004,n/a,0,8167.3,n/a
 five_grid,6_final,5,63412,0.163,0.000,0.004,0,0,8167.3,58.52
 whole_second,signoff,5,63412,0.163,n/a,0.004,n/a,0,8167.3,58.52
 whole_third,signoff,5,63412,0.163,n/a,0.004,n/a,0,8167.3,58.52
+five_margin,1_synth,5,57245,n/a,n/a,n/a,n/a,n/a,7000.4,n/a
+five_margin,2_1_floorplan,5,57245,n/a,n/a,n/a,n/a,n/a,7000.4,52.87
+five_margin,3_2_place,5,56811,0.206,0.000,0.011,n/a,n/a,7395.3,55.16
+five_margin,4_1_cts,5,n/a,0.152,0.000,0.014,n/a,n/a,8167.3,n/a
+five_margin,5_1_global_route,5,n/a,0.123,0.000,0.019,0,n/a,8401.4,n/a
+five_margin,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8401.4,n/a
+five_margin,5_3_eco,5,n/a,0.158,0.000,0.012,n/a,0,8401.4,n/a
+five_margin,6_final,5,65706,0.158,0.000,0.012,0,0,8401.4,59.54
+whole_fourth,signoff,5,65706,0.158,n/a,0.012,n/a,0,8401.4,59.54
+whole_seed2,signoff,5,65706,0.158,n/a,0.012,n/a,0,8401.4,59.54

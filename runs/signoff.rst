@@ -103,3 +103,68 @@ record check found the run's figures within 2% of runs/signoff.csv, and
 every figure in the table above came out the same. The project's own row
 planned_cells stays in ``signoff/pending``, because the locked limits plan
 98,000 cells where the requirements plan about 49,000.
+
+Fourth run (whole_fourth)
+-------------------------
+
+The locked limits changed: they plan 57,000 cells for the five-engine
+netlist and hold the die area to the outline frozen at RTL freeze. With
+them, ``signoff/pending`` is empty. Run whole_fourth judged run five_margin,
+rebuilt from a clean checkout with the hold margin taken at global route
+(hold_margin.rst), and was made with ``signoff_flags=--record``. Its verdict
+is SIGNOFF PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and
+record had nothing to judge (record, because the run wrote the figures).
+
+==================  ==========================================================
+check               result
+==================  ==========================================================
+bench, gatesim      every run passes on the RTL, the synthesized and the final
+                    netlist
+coverage            98.4% of lines, 97.3% of branches
+mutants             29 of 30, 17 of 20 in control logic
+size                57,245 cells, 53,447 without buffers and ties, against
+                    the 57,000 planned; 6,545 registers
+equiv, rtl          passed, compared with scan_en at 0; 41 of 23,210 compare
+                    points of the rtl check rest on 20,000 random cycles
+placement, macros   passed, 59.54% utilization, 65,706 placed cells
+routing             0 violations, 324,077 um of wire, 606,638 vias
+power               153.2 mW over 105.9 us of the bench workload
+ir                  VDD 1.28% (8.9 mV), VSS 1.42% (9.9 mV), each rail fed
+                    over its 20 M9 pin shapes
+drc                 0 violations in 49 of 242 windows, 30,379 markers in 16
+                    rules that stock blocks break too, not judged
+lvs                 passed, metal and vias traced to the cells' pins
+slack               setup +0.158 ns (func, SS), +0.309 ns (shift, SS); hold
+                    +0.012 ns (FF, both modes)
+clocks              port skew 11.4 ps, latency 275.4 ps, clock slew 24.5 ps
+goals               640 cycles a window, 5 pairs a window, die 23,914.8 um2
+everything else     passed
+==================  ==========================================================
+
+Power by the run's own split
+----------------------------
+
+The power check counts the cells' Liberty power from the bench workload's
+activity and adds to each register file the power that the configuration
+gives it under [power], which is the requirements' assumption of 1.2 mW for
+a history bank and 1.8 mW for an accumulator during a sweep. The split below reads the run's report and its
+instance power list (power/instances.tsv).
+
+==========================================  ==========
+part                                        power
+==========================================  ==========
+standard cells and clock tree               9.35 mW
+(clock 4.78, sequential 4.01,
+combinational 0.56)
+register files, their own Liberty power     115.70 mW
+(5.51 mW each)
+register files, the requirements'           28.2 mW
+sweep power added (16 x 1.2 + 5 x 1.8)
+total                                       153.2 mW
+==========================================  ==========
+
+The static drop was computed with all three parts: each register file
+carried its Liberty power and the added sweep power (7.31 mW for an
+accumulator), and the instance power of the drop run adds up to 153.2 mW.
+The register files' Liberty gives every macro the same 5.5 mW, whatever its
+size and activity, so the drop is an estimate on the high side.
