@@ -214,7 +214,10 @@ Hand-off views
 
 ``make views`` writes the views into build/views from the final database
 and runs a check on each, whose log is kept in build/views/logs only when it
-passes. ``make views-fault`` shows each check failing on a bad input.
+passes. ``make views-fault`` shows each check failing on a bad input. The
+text views (the abstract, both models, the four constraints files and the
+clock-arrival report) are also committed under views/, written by
+``make views-commit``, and the sign-off run holds them to the rebuilt ones.
 
 =============================  ==================================================
 file                           content

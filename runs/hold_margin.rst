@@ -11,8 +11,9 @@ stage's detailed route had stopped twice:
    [ERROR DRT-1231] Pin lane[1].u_ingress/phase[33]$_DFF_P_/SE does not have access point
 
 Run five_margin moves the hold margin ahead of detailed routing and gives
-the ECO stage its margin back. It was built from a clean checkout with
-build/ empty.
+the ECO stage its margin back. It was built with build/ empty from the
+flow of commit c762ca3, whose stage inputs are those of the release commit
+189a624.
 
 Where the margin went
 ---------------------

@@ -44,3 +44,4 @@ five_margin,5_3_eco,5,n/a,0.158,0.000,0.012,n/a,0,8401.4,n/a
 five_margin,6_final,5,65706,0.158,0.000,0.012,0,0,8401.4,59.54
 whole_fourth,signoff,5,65706,0.158,n/a,0.012,n/a,0,8401.4,59.54
 whole_seed2,signoff,5,65706,0.158,n/a,0.012,n/a,0,8401.4,59.54
+release_one,signoff,5,65706,0.158,n/a,0.012,n/a,0,8401.4,59.54

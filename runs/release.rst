@@ -1,0 +1,56 @@
+Release 1.0 (release_one)
+=========================
+
+Release 1.0 of Peace-LPE is commit 189a624. Its record was made from a clean
+checkout of that commit with build/ empty, and the commands below ran in
+order in that checkout on 8 cores.
+
+::
+
+   make signoff signoff_flags=--release
+   make views
+   make own-checks
+
+``make signoff`` rebuilt every stage from synthesis through the hold ECO,
+fill, the final database and the GDS, built and checked the hand-off views,
+and then ran ``signoff run signoff/peace_lpe.toml -j 8 --release``. The
+release bars leave nothing open, and the run ended:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe: 31 passed; not applicable: frozen, antenna, levels
+
+The rebuilt layout is run five_margin again. Its stage reports from the
+clock tree to the final database are identical to five_margin's, and every
+figure of the run equals that of the recorded run whole_fourth: setup
++0.158 ns at SS, hold +0.012 ns at FF in both modes, 324,077 um of wire, 0
+DRC violations in the 49 windows of the default draw, 153.2 mW, and a
+static drop of 1.42%. The committed views under views/ equal the rebuilt
+ones: the abstract, the four constraints files and the clock-arrival report
+byte for byte, and the two timing models entry for entry.
+
+``make views`` then ran the standalone constraints check once more against
+this sign-off run, and every port and endpoint agreed within 0.01 ps.
+``make own-checks`` passed every project check on the rebuilt database:
+
+=====================  ==============================================
+check                  result
+=====================  ==============================================
+clock tree             skew 63.8 ps, insertion 315.6 ps at SS
+hold buffers           9.02% of cell area (7,569 cells, 758.1 um2)
+SLVT share             22.62% of 64,353 logic cells
+reserved M7 tracks     0 of 10,078 M7 shapes on the 1,139 tracks
+clock-arrival report   42 macro clock pins at SS and FF
+four-state reset       no control output unknown after both resets
+scan shift             16 of 16 chains, 6,531 scan flops
+=====================  ==============================================
+
+The floorplan check (utilization, outline, macros, keep-outs, pin sides,
+layers, reserved tracks, scan) runs in CI on the globally placed database,
+and passed in the CI run at commit 44a0379, which adds only records to the
+release commit. The checks' failing
+demonstrations (``make check-scripts-fault`` and ``make views-fault``) were
+run on the identical layout of five_margin in the working checkout, and
+each check failed on its bad input as it must.
