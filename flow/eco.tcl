@@ -62,11 +62,9 @@ global_route -end_incremental
 proc route_eco {report} {
   global flow_dir block
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set failed [catch {
-      tee -variable route_log {
-        detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-      }
-    } message]
+    # tee runs its command as a list of words, without substitution.
+    set route [list detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    set failed [catch { tee -variable route_log $route } message]
     if {!$failed} { return }
     if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name pin_name]} {
       error "the ECO route stopped: $message"

@@ -77,8 +77,8 @@ The fix
   margin in.
 - 5_3_eco repairs to 10 ps again. If its route stops with DRT-1231, the
   stage takes the pin's name from the router's log, removes the wires of
-  that pin's net and routes again, up to four times. The net is then
-  routed from its pins, with access points that the worker sees.
+  that pin's net and routes again, up to four times. The test at the end
+  of this record shows what that recovery does on this block.
 - 6_final reports the worst hold slack into the register files and out of
   them apart, since both rest on the macros' typical-only view.
 
@@ -90,8 +90,8 @@ global-route stage changed. At global route the hold repair worked from
 +12.2 ps up to the 20 ps margin and added 2,294 buffers (234.1 um2), which
 left +19 ps at FF on the global-route estimate. On the extracted routed
 database the worst hold slack was +12 ps, so the ECO stage found no endpoint
-inside its 10 ps margin and added nothing. Its DRT-1231 recovery has
-therefore not run in this build.
+inside its 10 ps margin and added nothing, so its route did not run in
+this build.
 
 The whole sign-off of the result (run whole_fourth) gives +12.1 ps of hold
 at FF in both modes, beyond the 8 ps hold uncertainty. The figures below
@@ -128,3 +128,45 @@ The worst hold path of the block is now one into a register file, so it
 rests on the 50 ps hold time of the macro's typical-only view. The hold
 buffers take 9.02% of the cell area against the 10% limit, which leaves
 little room for a larger margin at global route.
+
+ECO route test at a 15 ps margin
+--------------------------------
+
+Since five_margin needed no ECO buffer, the ECO stage was run once more on
+its routed database with the margin raised to 15 ps, outside the flow, to
+exercise the route. The repair found seven endpoints and inserted two hold
+buffers. The router, at 8 threads and again at 4, stopped in its third
+iteration:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 204.
+   [INFO DRT-0199]   Number of violations = 169.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin engine\[0\].u_engine/victim_word1\[28\]$_DFFE_PP_/SE does not have access point
+
+The pin is again the scan enable of an SDFHx1. The stage caught the error,
+removed the wires of that pin's net and routed again. The second attempt
+began with 15,182 violations, as a route from the guides alone does, so the
+stop had left the block's wires out of the database and the whole block was
+routed again. It went from 15,182 violations to 169 in four iterations and then kept those
+169 through the 64th, the same count that the first attempt had held before
+it stopped. The stage then failed to write its marker file:
+
+::
+
+   [ERROR ODB-0269] Unable to open $flow_dir/reports/5_3_eco_drc.rpt to write markers
+
+tee passes its command on as a list of words without substitution, so the
+marker path kept its variable name. The stage now builds the command as a
+list with the path in it. This defect is in the release commit, where it
+did not act, because the ECO stage of five_margin and of release_one added
+no buffer and ran no route.
+
+So the ECO route is not shown to work on this block. The recovery from
+DRT-1231 does what it was written to do, but a route that starts from the
+routed block and two new buffers ends with 169 violations that the router
+does not clear, and the markers were not seen because of the defect above.
+What they are, and whether the new buffers' placement causes them, is open.
+Until it is known, hold is taken with its margin at global route, where the
+placement is still free.

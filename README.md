@@ -88,7 +88,7 @@ What is closed and what stays open, with where each is recorded:
 | item | state | record |
 |---|---|---|
 | sign-off under the locked limits | closed: SIGNOFF PASS, `signoff/pending` empty | runs/signoff.rst |
-| hold margin | closed: +12.1 ps at FF in both modes, repaired at global route, with the ECO stage ready to repair what routing takes | runs/hold_margin.rst |
+| hold margin | closed: +12.1 ps at FF in both modes, repaired at global route before detailed routing | runs/hold_margin.rst |
 | hand-off views | closed: GDS, abstract, SS and FF models, netlist, SPEF, standalone SDC of each mode and corner, clock-arrival report, each with its check | doc/integration.rst, views/ |
 | register files | open: judged from their LEF pins and a typical-only Liberty view, so every macro timing, power and drop figure is an estimate | doc/integration.rst |
 | timing models | open: write_timing_model drops the derates and keeps only the latest clock-to-output arrival, so the top adds the listed margins and times hold at the receivers of the block's outputs flat | doc/integration.rst |
@@ -96,7 +96,8 @@ What is closed and what stays open, with where each is recorded:
 | DRC coverage | open: 83 of 242 windows checked over two draws, none with a violation; the stock markers of the kit's cells are not judged | runs/review_draw.rst |
 | rtl equivalence | open: 41 of 23,210 compare points rest on 20,000 random cycles, not a proof | runs/signoff.rst |
 | mutant survivors | open: four of the default draw and four of the second change no port value, or only a command's latency within the allowed range | doc/verification.rst |
-| ECO recovery | open: the ECO stage's DRT-1231 recovery has not run, since five_margin needed no ECO buffer | runs/hold_margin.rst |
+| ECO route | open: five_margin needed no ECO buffer; a test at a 15 ps margin hit DRT-1231 again, and after the recovery the route kept 169 violations that the router does not clear | runs/hold_margin.rst |
+| ECO marker path | fixed after the release: at commit 189a624 the ECO route wrote its markers to an unsubstituted path, which did not act in release_one since no route ran | runs/hold_margin.rst |
 | hold-buffer area | open: 9.02% of cell area against the 10% limit leaves little room for a larger margin | runs/hold_margin.rst |
 | macro count | open: 21 register files instead of the customer's 22, with five engines instead of six | runs/synthesis.rst |
 | RECORD fields | open: read X before the first capture, which the interface allows | doc/interface.rst |
