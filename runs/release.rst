@@ -54,3 +54,8 @@ release commit. The checks' failing
 demonstrations (``make check-scripts-fault`` and ``make views-fault``) were
 run on the identical layout of five_margin in the working checkout, and
 each check failed on its bad input as it must.
+
+A defect of the ECO stage's route command was found after the release and
+is fixed on the main line (hold_margin.rst). It did not act in this run,
+since the ECO stage found no endpoint inside its margin, added no buffer
+and ran no route.
