@@ -59,3 +59,25 @@ A defect of the ECO stage's route command was found after the release and
 is fixed on the main line (hold_margin.rst). It did not act in this run,
 since the ECO stage found no endpoint inside its margin, added no buffer
 and ran no route.
+
+The same command on another machine of this kind, from a clean checkout of
+commit cdffa94 (layout identical to 189a624), reproduced every figure above
+and ended with one failure:
+
+::
+
+   FAIL  rebuilt      7 of 8 items passed, 1 s
+           fail views/peace_lpe_clock_arrival.txt: differs from build/views/peace_lpe_clock_arrival.txt
+   SIGNOFF FAIL peace_lpe (not signed off): 29 passed; failed: rebuilt
+
+The two reports differed in the derates line alone, where the two register
+files stood in the other order. The report generator took that order from
+write_sdc, which prints the library-cell derates in no fixed order, so a
+clean checkout of 189a624 passes only where the tool happens to print them
+as the committed copy has them. The generator now sorts them, after the
+derates on all cells and nets. The other view generators were read for the
+same hazard. The standalone SDC lists its register files by a fixed list and
+its ports sorted by name, its reference registers are chosen by signoff's
+own arrival procedure, which breaks ties by name, and the abstract and
+timing models are written by one tool call each from the database. None
+takes an order from a collection that the tools return unordered.

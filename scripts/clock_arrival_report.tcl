@@ -119,7 +119,11 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 file delete $written
-puts "derates [join [lmap {object sides} $derates { format "%s %s early and %s late" $object [dict get $sides early] [dict get $sides late] }] {, }]"
+# write_sdc prints the library-cell derates in no fixed order, so they are
+# sorted, after the derates on all cells and nets.
+set general [lmap object {{cells and nets} cells nets} { expr {[dict exists $derates $object] ? $object : [continue]} }]
+set objects [concat $general [lsort [lmap object [dict keys $derates] { expr {$object in $general ? [continue] : $object} }]]]
+puts "derates [join [lmap object $objects { format "%s %s early and %s late" $object [dict get $derates $object early] [dict get $derates $object late] }] {, }]"
 
 proc register_clock_pins {pins} {
   set clock_pins [list]

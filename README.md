@@ -25,7 +25,10 @@ and runs/peace_lpe_congestion.png.
 **Release 1.0.** This is release 1.0 of the block, commit 189a624. A clean
 checkout of that commit with build/ empty was rebuilt through every stage
 and gave SIGNOFF PASS in `make signoff` with the release bars
-(`--release`), with nothing open; `make views` built and checked every
+(`--release`), with nothing open, on the machine of run release_one. On
+another machine the clock-arrival view came out with two lines of its
+header in the other order, and the rebuilt check failed there. The report
+now sorts them (runs/release.rst); `make views` built and checked every
 hand-off view, and every project check passed (run release_one,
 runs/release.rst). The rebuilt layout equals run five_margin, whose figures
 are given below. The hand-off views are described in doc/integration.rst,
