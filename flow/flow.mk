@@ -26,10 +26,22 @@ sdc_files := $(wildcard constraints/*.sdc)
 setup_files := flow/setup.tcl flow/outline.tcl flow/synchronizers.tcl flow/reserved_tracks.tcl flow/layout_picture.tcl $(sdc_files)
 
 # synthesis
-$(eval $(call stamp,synth,$(rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
+# Release 1.0's layout is the base that later releases change by ECO, so it is
+# synthesised from release 1.0's RTL. That is the RTL of rtl/ with the one
+# file that release 1.1 changed taken from releases/1.0, in the same order.
+base_rtl_files := $(patsubst rtl/lpe_command.sv,releases/1.0/lpe_command.sv,$(rtl_files))
+$(eval $(call stamp,synth,$(base_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
 $(synth_dir)/1_synth.odb: $(stamp_dir)/synth.sha
-	$(orfs) clean_synth
-	$(orfs) synth
+	$(orfs) VERILOG_FILES="$(abspath $(base_rtl_files))" clean_synth
+	$(orfs) VERILOG_FILES="$(abspath $(base_rtl_files))" synth
+
+# The RTL of rtl/ synthesised alone, which the ECO'd netlist of release 1.1 is
+# proved equal to. No layout is made from it.
+release_synth_dir := $(flow_dir)/results/asap7/peace_lpe/release_1_1
+$(eval $(call stamp,synth_1_1,$(rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
+$(release_synth_dir)/1_synth.odb: $(stamp_dir)/synth_1_1.sha
+	$(orfs) FLOW_VARIANT=release_1_1 clean_synth
+	$(orfs) FLOW_VARIANT=release_1_1 synth
 
 # own stages, each reading the database before it
 stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1_global_place 3_2_place \
@@ -103,3 +115,39 @@ check-floorplan-fault: $(flow_dir)/3_1_global_place.odb
 	    > $(flow_dir)/check/rotated_macro.txt 2>&1; then echo "check_floorplan passed a rotated macro"; false; fi
 	grep -q "^FAIL  macros" $(flow_dir)/check/rotated_macro.txt
 	grep "^FAIL" -A1 $(flow_dir)/check/rotated_macro.txt
+
+# Release 1.1 is an ECO on release 1.0's final database. eco_change names the
+# change: record, the record read of release 1.1, or hold_margin, a hold
+# repair to eco_hold_margin ps at FF that tests the ECO stages.
+eco_change ?= record
+eco_hold_margin ?= 15
+eco_dir := $(flow_dir)/eco_$(eco_change)
+eco_env := ECO_CHANGE=$(eco_change) ECO_DIR=$(eco_dir) ECO_HOLD_MARGIN=$(eco_hold_margin)
+
+$(eval $(call stamp,7_1_edit_$(eco_change),$(flow_dir)/6_final.odb $(flow_dir)/6_final.spef flow/eco_edit.tcl $(setup_files) flow/corners.tcl,$(eco_env)))
+$(eco_dir)/7_1_edit.odb: $(stamp_dir)/7_1_edit_$(eco_change).sha
+	@mkdir -p $(eco_dir)/logs $(eco_dir)/reports
+	$(eco_env) $(openroad_run) flow/eco_edit.tcl > $(eco_dir)/logs/7_1_edit.log 2>&1 || { tail -5 $(eco_dir)/logs/7_1_edit.log; false; }
+
+$(eval $(call stamp,7_2_route_$(eco_change),$(eco_dir)/7_1_edit.odb flow/eco_route.tcl $(setup_files) flow/corners.tcl,$(eco_env)))
+$(eco_dir)/7_2_route.odb: $(stamp_dir)/7_2_route_$(eco_change).sha
+	$(eco_env) $(openroad_run) flow/eco_route.tcl > $(eco_dir)/logs/7_2_route.log 2>&1 || { tail -5 $(eco_dir)/logs/7_2_route.log; false; }
+
+$(eval $(call stamp,7_3_final_$(eco_change),$(eco_dir)/7_2_route.odb flow/final.tcl $(setup_files) flow/corners.tcl,$(eco_env)))
+$(eco_dir)/7_3_final.odb: $(stamp_dir)/7_3_final_$(eco_change).sha
+	FINAL_INPUT=$(eco_dir)/7_2_route.odb FINAL_OUTPUT=$(eco_dir)/7_3_final $(openroad_run) flow/final.tcl > $(eco_dir)/logs/7_3_final.log 2>&1 \
+	  || { tail -5 $(eco_dir)/logs/7_3_final.log; false; }
+
+$(eval $(call stamp,7_3_final_gds_$(eco_change),$(eco_dir)/7_3_final.odb flow/stream_gds.py,))
+$(eco_dir)/7_3_final.gds: $(stamp_dir)/7_3_final_gds_$(eco_change).sha
+	$(PYTHON_EXE) flow/stream_gds.py $(eco_dir)/7_3_final.def $@ > $(eco_dir)/logs/7_3_final_gds.log 2>&1 || { tail -5 $(eco_dir)/logs/7_3_final_gds.log; false; }
+
+$(eval $(call stamp,7_3_final_overview_$(eco_change),$(eco_dir)/7_3_final.odb flow/overview_picture.py flow/reserved_tracks.tcl,))
+$(eco_dir)/7_3_final_overview.png: $(stamp_dir)/7_3_final_overview_$(eco_change).sha
+	openroad -python -threads 4 -exit flow/overview_picture.py $(eco_dir)/7_3_final.odb $@ > $(eco_dir)/logs/7_3_final_overview.log 2>&1 \
+	  || { tail -5 $(eco_dir)/logs/7_3_final_overview.log; false; }
+
+.PHONY: eco_edit eco_route eco_final
+eco_edit: $(eco_dir)/7_1_edit.odb
+eco_route: $(eco_dir)/7_2_route.odb
+eco_final: $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds $(eco_dir)/7_3_final_overview.png $(release_synth_dir)/1_synth.odb

@@ -200,8 +200,9 @@ module lpe_command
 
         COMMAND_RECORD: begin
           command_response_refused <= 1'b0;
-          command_response_data <= {record_valid, record_index, record_frame_word};
-          command_response_markers <= record_markers;
+          // the record fields read as 0 until a capture makes them valid
+          command_response_data <= {record_valid, {31{record_valid}} & {record_index, record_frame_word}};
+          command_response_markers <= {16{record_valid}} & record_markers;
         end
 
         default: begin
