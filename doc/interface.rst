@@ -92,9 +92,11 @@ address                     name            access   reset                 field
                                                                            each 16 to 111
 0x0014                      MEAN_SHIFT      RW, L    4                     [3:0] mean shift k, 0 to 15
 0x0018                      MARKER_COUNT    RO, C    --                    [15:0] live marker count
-0x001C                      RECORD          RO, C    --                    [15:0] frame word, [30:16] capture index,
-                                                                           [31] record valid
-0x0020                      RECORD_MARKERS  RO       0                     [15:0] marker count of the last RECORD read
+0x001C                      RECORD          RO, C    0                     [15:0] frame word, [30:16] capture index,
+                                                                           [31] record valid, [30:0] read 0 while
+                                                                           [31] is 0
+0x0020                      RECORD_MARKERS  RO       0                     [15:0] marker count of the last RECORD read,
+                                                                           0 if its record was not valid
 0x0040 + 4e                 ENGINE_PAIR[e]  RW, L    see below             [2:0] aggressor lane, [6:4] victim lane
 0x1000 + 0x400e + 4b        BIN[e][b]       RO, C    undefined             [31:0] bin b of engine e
 ==========================  ==============  =======  ====================  =========================================
@@ -153,7 +155,10 @@ enters reset while a command waits, the access completes with PSLVERR
 within three pclk cycles, and the command may or may not have acted before
 the reset, which clears its effect in any case (bins aside).
 
-While the record-valid bit is 0 the other record fields carry no meaning.
+While the record-valid bit is 0, a RECORD read returns 0 in bits 30 to 0
+and loads 0 into RECORD_MARKERS. The bit is 0 from the power-up reset
+until the first capture, from an accepted START until that run's first
+capture, and after rst_n.
 
 The clk side judges a command against its own state in the cycle in which
 it acts, before that cycle's update. A DONE clear that meets the last cycle
@@ -195,7 +200,9 @@ copy of the configuration at the reset values of the registers. The
 history and accumulator keep their contents, and the bins of a run cut
 short are undefined. The pclk side sets ABORTED if STATUS.BUSY was 1 when
 the reset arrived, completes a waiting command with PSLVERR and refuses
-commands while STATUS.CLK_RESET is 1. The pclk registers keep their values.
+commands while STATUS.CLK_RESET is 1. The pclk registers keep their values,
+so RECORD_MARKERS keeps its count until the next RECORD read. A RECORD read
+before the next capture returns 0 and loads 0 into RECORD_MARKERS.
 
 presetn alone returns the pclk registers to their reset values (the
 configuration, ABORTED and RECORD_MARKERS) and ends a waiting access

@@ -204,7 +204,10 @@ the frame-word count and the marker count of word 0's pins cycle, the
 capture index (the window number within the run, 0 to WINDOWS - 1) and sets
 the record-valid bit. The clk-domain reset and an accepted START clear the
 record-valid bit. Firmware reads the record as one snapshot (interface
-specification, RECORD).
+specification, RECORD). The latched fields have no reset. While the
+record-valid bit is 0 the read returns 0 in their place and a marker count
+of 0, whether before the first capture, after a START or after the
+clk-domain reset.
 
 Pipeline
 --------

@@ -18,20 +18,27 @@ pclk domain. ``python3 model/make_cases.py`` runs it with fixed seeds and
 writes the cases into tests/cases: a pool of 1,024 carrier-recovery words,
 and for each run a stimulus stream (cr_valid, frame_mark, the pool word and
 both resets, one entry per clk cycle) and a script of APB accesses with their
-expected responses and data. The testbench reads them with $readmemh.
+expected responses and data. The testbench reads them with $readmemh from
+tests/cases, or from the folder given by ``+cases=``. The sign-off
+configuration of release 1.0 uses that plusarg to run the cases of release
+1.0, which are kept under releases/1.0 with the model that wrote them.
 
 Every APB access is checked against the interface specification. A local
 access must complete in the second cycle of its access phase, a command
 within 12 pclk cycles, and a command refused for CLK_RESET in its second
 cycle. pready, pslverr and prdata must be 0 outside the completing cycle,
 prdata must be 0 in a write or PSLVERR completion, and pready must stay 0
-while the pclk domain is in reset. irq may rise only after an accepted START,
-may fall only under an accepted DONE clear or rst_n, and must be 0 while
-rst_n is low. Every reset in the cases lasts the minimum of 20 ns, and the
-first access after a reset is set up in the first pclk cycle after its
-release, except in the reset_traffic cases that set one up in the cycle of
-the release. clk runs at +period_ns and pclk at 5 ns, with its edges 0.3 ns
-after those of clk.
+while the pclk domain is in reset. A RECORD read that finds no valid record
+must return exactly 0, and the RECORD_MARKERS read that follows it must
+return 0. The cases make such reads before the first capture, after START,
+after rst_n alone and after both resets, several of them over a previous
+record whose fields and marker count were not 0. irq may rise only after an
+accepted START, may fall only under an accepted DONE clear or rst_n, and must
+be 0 while rst_n is low. Every reset in the cases lasts the minimum of 20 ns,
+and the first access after a reset is set up in the first pclk cycle after
+its release, except in the reset_traffic cases that set one up in the cycle
+of the release. clk runs at +period_ns and pclk at 5 ns, with its edges 0.3
+ns after those of clk.
 
 Where the specification leaves an outcome open, the bench accepts each
 allowed outcome and checks what follows from the one that occurred. A
@@ -79,7 +86,7 @@ then checked for the values that the observed response and timing allow.
        gaps during sweeps and at the start of the next window. RECORD and
        RECORD_MARKERS are read throughout the run and must step through the
        model's records in order. A marker 3 and 14 cycles into the START
-       access, a record invalid after START, frame words 0x000, 0x280 and
+       access, a record that reads 0 after START, frame words 0x000, 0x280 and
        0x500 over three windows. A marker in each of 700 idle cycles before
        START and in most cycles of a sweep, so that the two records of a
        two-window run carry marker counts above 511 and above 1,023 in
@@ -126,6 +133,56 @@ then checked for the values that the observed response and timing allow.
        and the configuration are checked against the model, and the bins of
        every run that completes.
      - R3, S4
+
+Four-state simulation
+---------------------
+
+The four-state test, tests/four_state/four_state_tb.sv, runs in Icarus with
+every data input unknown, every qualifier low and scan_en at 0. It applies
+both resets from power-up, then rst_n alone and then presetn alone, each
+for the minimum of 20 ns. From the first pclk cycle after each release it
+reads every register but BIN, RECORD among them with a RECORD_MARKERS read
+before and after it, and the first access after rst_n alone is a RECORD
+read too. It fails on any unknown bit of irq, pready, pslverr or prdata at a
+clock edge or output change from the first release on, on a read that does
+not complete, and on a RECORD read of those sweeps that completes with
+PSLVERR.
+
+``make four-state`` runs it on the RTL of design.json with the behavioural
+clock-gate model in tests/four_state, and there scan_out, tied low in the
+RTL, must be known too. ``make four-state-gates`` runs it on the netlist
+given by the make variable final_netlist, with the kit's cell models written
+by scripts/gate_cells.py and the register-file models of tb/models. The
+netlist has no delays, so each flop model is given 10 ps from clock to
+output. Without it a flop behind a deeper branch of the clock tree could
+take data launched at the same edge. In a netlist scan_out carries the last
+flop of each chain in the functional mode, and most chains end in a data
+flop without reset, so scan_out is not checked there.
+
+Both variants fail on release 1.0, whose RECORD reads return unknown bits
+30 to 0 and load unknown bits into RECORD_MARKERS after each reset, in the
+RTL and in its final netlist (run record_read). The other 42 of the 50
+reads return known data in both. The RTL of release 1.1 passes all 50
+reads. Its netlist has not been simulated.
+
+Results
+-------
+
+The figures of release 1.1 come from run record_read, with sign-off's
+lock, design, bench, faults, coverage and mutants groups.
+
+=========================  =====================================================
+check                      result
+=========================  =====================================================
+bench                      9 of 9 runs pass, window_cycles 640,
+                           pairs_per_window 5, the planted fault caught
+coverage                   98.4% of lines, 97.3% of branches
+mutants                    29 of 30, 17 of 20 in control logic, with the four
+                           survivors of the default draw listed below
+four-state, RTL            50 reads after both resets, rst_n alone and presetn
+                           alone, none unknown
+release 1.0 configuration  9 of 9 runs pass on the RTL and cases of release 1.0
+=========================  =====================================================
 
 Mutants
 -------
@@ -199,11 +256,20 @@ from the specification can catch them.
        This is within the 12 pclk cycles that the interface allows, and the
        command still acts before its acknowledge.
 
-The three unreachable survivors of the second draw were each run, in a
-comparison bench outside the repository, in lockstep with the unchanged RTL over all nine runs, comparing irq, prdata,
-pready and pslverr at every clk edge, and no run showed a difference. The
-same comparison shows the one-cycle shift of the inverted
-command_request_seen_low. Three other survivors of that draw (a reset
+The three unreachable survivors of the second draw (the clock gate of
+engine 3 held open, align_valid of lane 2 stuck at 1 and the inverted
+arrival condition) are kept as patches to the RTL in tests/lockstep, each
+with its reason. ``make lockstep`` runs each patched copy beside the
+unchanged RTL over all nine runs, with both copies driven by the same
+inputs, and compares irq, prdata, pready, pslverr and scan_out at every
+falling clk edge. No run shows a difference. The inverted
+command_request_seen_low is run in the same way and listed as an expected
+difference, because the interface specification allows it. It passes only
+while its first difference is a command completion one pclk cycle (5 ns)
+later than the unchanged RTL's and the testbench still passes the patched
+copy, which holds in all nine runs. ``make lockstep-fault`` shows the
+comparison failing on a patch that inverts bit 0 of prdata. Neither target
+is part of CI. Three other survivors of that draw (a reset
 synchronizer stage left without reset, a stuck low bit of the lane 5 mean
 update and an inverted ABORTED clear condition) were caught once the
 windows, commands and reset_traffic runs gained the checks above.

@@ -80,7 +80,7 @@ RUN_END_MARGIN = 64
 # valid words before the marker in the runs that test the mean's fraction bits
 MEAN_LEAD = 4000
 
-RECORD_INVALID = (0, 0x80000000, None)
+RECORD_INVALID = (0, MASK32, 0)
 EDGE_BINS = [0, 1, 2, 3, 126, 127, 128, 129, 130, 252, 253, 254, 255]
 
 
@@ -175,11 +175,13 @@ class Case:
             assert value is not None, (self.name, "read of an undefined bin", hex(address))
         else:
             value = 0
-        if address == RECORD and not block.clk.record.valid:
-            mask &= 0x80000000
         flags |= (F_SLVERR if response == SLVERR else 0) | (F_COMMAND if command else 0)
         self.emit(OP_READ, flags, address, value, mask, gate)
         return value
+
+    def read_record(self):
+        self.read(RECORD)
+        self.read(RECORD_MARKERS)
 
     def read_one_of(self, address, values, flags=0, extra=0):
         if self.block.decode(address)[0] in ("MARKER_COUNT", "RECORD", "BIN"):
@@ -375,7 +377,7 @@ def test_registers(case):
 
     case.note("reset values")
     case.read(RECORD_MARKERS)
-    for address in (INFO, CONTROL, STATUS, WINDOWS, VICTIM_WORDS, MEAN_SHIFT, MARKER_COUNT, RECORD):
+    for address in (INFO, CONTROL, STATUS, WINDOWS, VICTIM_WORDS, MEAN_SHIFT, MARKER_COUNT, RECORD, RECORD_MARKERS):
         case.read(address)
     for engine in range(engines):
         case.read(engine_pair_address(engine))
@@ -439,7 +441,7 @@ def test_registers(case):
     case.configure(config)
     case.start()
     case.check_status(STATUS_BUSY)
-    case.read(RECORD)
+    case.read_record()
     case.read(MARKER_COUNT)
     for address, value in ((WINDOWS, 3), (VICTIM_WORDS, 0x00200020), (MEAN_SHIFT, 5),
                            (engine_pair_address(0), 0x12), (engine_pair_address(engines - 1), 0x21),
@@ -597,7 +599,7 @@ def test_capture(case):
     config = Config(engines, 3, (60, 61), 3, case.random_config().pairs)
     case.configure(config)
     case.start()
-    case.read(RECORD)
+    case.read_record()
     stream, _ = window_stream(case.pool_base(), 5, 3, tail=700)
     case.stream(stream, background=True)
     records = case.record_choices()
@@ -621,7 +623,7 @@ def test_capture(case):
     config = Config(engines, 2, (45, 84), 7, case.random_config().pairs)
     case.configure(config)
     case.start()
-    case.read(RECORD)
+    case.read_record()
     stream, mark = window_stream(case.pool_base(), 6, 2, tail=700)
     for position in range(mark + 140, mark + 620):
         valid, _, index, rst_low, presetn_low = stream.entries[position]
@@ -692,7 +694,7 @@ def test_commands(case):
     case.reset("rst_n")
     case.check_status(STATUS_ABORTED)
     case.emit(OP_CHECK_IRQ, data=0)
-    case.read(RECORD)
+    case.read_record()
     case.start()
     case.write(STATUS, STATUS_DONE | STATUS_ABORTED, expect=SLVERR)
     case.check_status(STATUS_BUSY)
@@ -709,7 +711,7 @@ def test_commands(case):
     case.configure(case.random_config(windows=2))
     case.start()
     case.read(bin_address(0, 0), expect=SLVERR)
-    case.read(RECORD)
+    case.read_record()
     stream, _ = window_stream(case.pool_base(), 12, 2)
     case.stream(stream)
     case.wait_irq(timeout=1000)
@@ -745,7 +747,7 @@ def test_commands(case):
     case.reset("rst_n")
     case.check_status(STATUS_ABORTED)
     case.read(MARKER_COUNT)
-    case.read(RECORD)
+    case.read_record()
     case.check_status(STATUS_ABORTED)
     case.write(STATUS, STATUS_DONE, expect=OKAY)
     case.check_status(STATUS_ABORTED)
@@ -896,7 +898,7 @@ def test_reset_traffic(case):
     case.reset("rst_n")
     case.check_status(0)
     case.emit(OP_CHECK_IRQ, data=0)
-    case.read(RECORD)
+    case.read_record()
     case.read(MARKER_COUNT)
     case.check_bins(4)
 
@@ -916,7 +918,7 @@ def test_reset_traffic(case):
         case.wait_stream()
         case.check_status(STATUS_ABORTED)
         case.emit(OP_CHECK_IRQ, data=0)
-        case.read(RECORD)
+        case.read_record()
         case.read(MARKER_COUNT)
         case.write(STATUS, STATUS_ABORTED, expect=OKAY)
         case.start()
@@ -924,7 +926,7 @@ def test_reset_traffic(case):
         case.stream(stream)
         case.wait_irq(timeout=1000)
         case.settle()
-        case.read(RECORD)
+        case.read_record()
         case.check_bins(12)
         case.done_clear()
 
@@ -939,7 +941,7 @@ def test_reset_traffic(case):
     case.check_status(0)
     case.emit(OP_CHECK_IRQ, data=0)
     check_configuration(case)
-    case.read(RECORD)
+    case.read_record()
     case.read(MARKER_COUNT)
 
     case.note("rst_n meets an ABORTED clear in each cycle")
@@ -1029,9 +1031,7 @@ def test_reset_random(case, iterations=10):
         assert not case.block.clk.busy, (iteration, phase, kind, case.block.clk.state)
         case.check_status(case.block.status())
         case.emit(OP_CHECK_IRQ, data=int(case.block.clk.done))
-        case.read(RECORD)
-        if case.block.clk.record.valid:
-            case.read(RECORD_MARKERS)
+        case.read_record()
         case.read(MARKER_COUNT)
         check_configuration(case)
         if case.block.clk.done:

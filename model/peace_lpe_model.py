@@ -368,7 +368,8 @@ class Block:
         if name == "MARKER_COUNT":
             return OKAY, self.clk.marker_count, True
         if name == "RECORD":
-            record = self.clk.record
+            # an invalid record reads as 0 and loads a marker count of 0
+            record = self.clk.record if self.clk.record.valid else Record()
             self.pclk.record_markers = record.markers
             return OKAY, record.value(), True
         if name == "RECORD_MARKERS":

@@ -103,6 +103,7 @@ module peace_lpe_tb;
   logic [895:0] pool [0:POOL_DEPTH-1];
 
   string test_name;
+  string cases_folder;
   int errors = 0;
   int pc = 0;
   int section = 0;
@@ -607,10 +608,11 @@ module peace_lpe_tb;
     logic [15:0] loop_flags;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_folder)) cases_folder = "tests/cases";
     for (int i = 0; i < OPS_DEPTH; i++) ops[i] = '0;
-    $readmemh({"tests/cases/", test_name, ".ops"}, ops);
-    $readmemh({"tests/cases/", test_name, ".stream"}, stream_memory);
-    $readmemh("tests/cases/pool.hex", pool);
+    $readmemh({cases_folder, "/", test_name, ".ops"}, ops);
+    $readmemh({cases_folder, "/", test_name, ".stream"}, stream_memory);
+    $readmemh({cases_folder, "/pool.hex"}, pool);
     for (int e = 0; e < 16; e++) begin
       engine_checked[e] = 0;
       engine_bad[e] = 1'b0;
@@ -622,7 +624,7 @@ module peace_lpe_tb;
     loop_flags = '0;
 
     if (ops[0][127:120] != OP_BEGIN) begin
-      fail($sformatf("tests/cases/%s.ops is missing or does not start with a BEGIN op", test_name));
+      fail($sformatf("%s/%s.ops is missing or does not start with a BEGIN op", cases_folder, test_name));
       $display("BENCH FAIL");
       $finish;
     end

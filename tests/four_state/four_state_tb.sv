@@ -21,13 +21,6 @@ module four_state_tb;
   localparam logic [15:0] UNMAPPED = 16'h0FFC;
   localparam int NUM_ENGINES = 5;
 
-  // The record's frame word and capture index carry no meaning while its
-  // valid bit is 0, so they may read as unknown before the first capture.
-  // A RECORD read then also loads RECORD_MARKERS with the invalid record's
-  // marker count, which has no meaning either.
-  localparam logic [31:0] RECORD_UNDEFINED = 32'h7FFF_FFFF;
-  localparam logic [31:0] RECORD_MARKERS_UNDEFINED = 32'h0000_FFFF;
-
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -85,8 +78,9 @@ module four_state_tb;
   end
 
   // unknown outputs
-  logic checking = 1'b0;
-  int   unknowns = 0;
+  logic  checking = 1'b0;
+  int    unknowns = 0;
+  string phase;
 
   task automatic report_unknown(input string where);
     unknowns++;
@@ -95,21 +89,27 @@ module four_state_tb;
                $time, where, irq, pready, pslverr, prdata, scan_out);
   endtask
 
-  logic [31:0] prdata_undefined = '0;
+  // In a netlist scan_out shows the last flop of each chain, and most chains
+  // end in a data flop that no reset clears, so the functional mode leaves
+  // scan_out unchecked there. The RTL ties it low.
+  bit netlist = 1'b0;
 
   // Icarus 13 finds an unknown in a concatenation of known outputs, so each
   // output is tested alone.
   always @(irq or pready or pslverr or prdata or scan_out or posedge clk or posedge pclk) begin
     if (checking && ($isunknown(irq) || $isunknown(pready) || $isunknown(pslverr) ||
-                     $isunknown(prdata & ~prdata_undefined) || $isunknown(scan_out)))
-      report_unknown("after reset");
+                     $isunknown(prdata) || ($isunknown(scan_out) && !netlist)))
+      report_unknown({"after ", phase});
   end
 
   // apb
-  task automatic apb_read(input logic [15:0] address, input logic [31:0] undefined = '0);
+  int reads = 0;
+  int record_reads = 0;
+  int refusals = 0;
+
+  task automatic apb_read(input logic [15:0] address, input string name, output logic error);
     int cycles;
     @(posedge pclk);
-    prdata_undefined <= undefined;
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= 1'b0;
@@ -121,21 +121,64 @@ module four_state_tb;
       @(posedge pclk);
       cycles++;
     end while (pready !== 1'b1 && cycles < ACCESS_TIMEOUT);
-    if (pready !== 1'b1)
-      report_unknown($sformatf("pready %b: read of %h not complete after %0d cycles", pready, address, cycles));
-    else
-      $display("%0t ps: read %h: prdata %h pslverr %b after %0d cycles", $time, address, prdata, pslverr, cycles);
+    error = pslverr;
+    if (pready !== 1'b1) begin
+      report_unknown($sformatf("after %s, pready %b: read of %s not complete after %0d cycles", phase, pready, name, cycles));
+    end else begin
+      reads++;
+      if (address == RECORD && pslverr === 1'b0)
+        record_reads++;
+      $display("%0t ps: %s: read %s: prdata %h pslverr %b after %0d cycles", $time, phase, name, prdata, pslverr, cycles);
+      if ($isunknown(prdata) || $isunknown(pslverr))
+        report_unknown($sformatf("after %s, in the read of %s", phase, name));
+    end
     psel <= 1'b0;
     penable <= 1'b0;
     paddr <= 'x;
-    prdata_undefined <= '0;
   endtask
 
-  // Both resets start at time zero and last exactly their minimum length. A
-  // plusarg skips one, to show that an unreset domain is caught.
+  task automatic read_registers();
+    logic error;
+    apb_read(INFO, "INFO", error);
+    apb_read(CONTROL, "CONTROL", error);
+    apb_read(STATUS, "STATUS", error);
+    apb_read(WINDOWS, "WINDOWS", error);
+    apb_read(VICTIM_WORDS, "VICTIM_WORDS", error);
+    apb_read(MEAN_SHIFT, "MEAN_SHIFT", error);
+    apb_read(MARKER_COUNT, "MARKER_COUNT", error);
+    apb_read(RECORD_MARKERS, "RECORD_MARKERS", error);
+    apb_read(RECORD, "RECORD", error);
+    if (error !== 1'b0) begin
+      refusals++;
+      $display("%0t ps: %s: the RECORD read was refused, so the record went unread", $time, phase);
+    end
+    apb_read(RECORD_MARKERS, "RECORD_MARKERS", error);
+    for (int engine = 0; engine < NUM_ENGINES; engine++)
+      apb_read(ENGINE_PAIR + 16'(4 * engine), $sformatf("ENGINE_PAIR[%0d]", engine), error);
+    apb_read(UNMAPPED, "an unmapped address", error);
+  endtask
+
+  // Each reset lasts exactly its minimum length, and the first access after
+  // it is set up in the first pclk cycle after the release. The edges of the
+  // later resets fall on falling edges of clk, clear of every pclk edge.
+  task automatic pulse_reset(input bit use_rst, input bit use_presetn);
+    @(negedge clk);
+    if (use_rst)
+      rst_n = 1'b0;
+    if (use_presetn)
+      presetn = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // A plusarg skips the power-up reset of one domain, to show that an
+  // unreset domain is caught.
   string skipped;
 
   initial begin
+    logic error;
+
     if ($value$plusargs("skip_reset=%s", skipped)) begin
       if (skipped == "rst_n")
         rst_n = 1'b1;
@@ -143,33 +186,37 @@ module four_state_tb;
         presetn = 1'b1;
       else
         $fatal(1, "skip_reset takes rst_n or presetn, not %s", skipped);
-      $display("%s is never asserted", skipped);
+      $display("%s is not asserted at power-up", skipped);
     end
 
+    netlist = $test$plusargs("netlist");
+    phase = "both resets";
     #(RESET_NS);
     rst_n = 1'b1;
     presetn = 1'b1;
     checking = 1'b1;
-
+    read_registers();
     repeat (4) @(posedge pclk);
-    apb_read(INFO);
-    apb_read(CONTROL);
-    apb_read(STATUS);
-    apb_read(WINDOWS);
-    apb_read(VICTIM_WORDS);
-    apb_read(MEAN_SHIFT);
-    apb_read(MARKER_COUNT);
-    apb_read(RECORD_MARKERS);
-    apb_read(RECORD, RECORD_UNDEFINED);
-    apb_read(RECORD_MARKERS, RECORD_MARKERS_UNDEFINED);
-    for (int engine = 0; engine < NUM_ENGINES; engine++)
-      apb_read(ENGINE_PAIR + 16'(4 * engine));
-    apb_read(UNMAPPED);
+
+    // The first access after rst_n meets the end of STATUS.CLK_RESET and may
+    // be refused, so the RECORD read of read_registers must complete instead.
+    phase = "rst_n alone";
+    pulse_reset(1'b1, 1'b0);
+    apb_read(RECORD, "RECORD", error);
+    read_registers();
+    repeat (4) @(posedge pclk);
+
+    phase = "presetn alone";
+    pulse_reset(1'b0, 1'b1);
+    apb_read(RECORD_MARKERS, "RECORD_MARKERS", error);
+    read_registers();
     repeat (40) @(posedge pclk);
 
-    if (unknowns != 0)
-      $fatal(1, "FOUR-STATE FAIL: %0d unknown control outputs after both resets", unknowns);
-    $display("FOUR-STATE PASS: irq, pready, pslverr, prdata and scan_out known from %0.1f ns to %0.1f ns", RESET_NS, $realtime);
+    if (unknowns != 0 || refusals != 0)
+      $fatal(1, "FOUR-STATE FAIL: an unknown output seen %0d times and %0d RECORD reads refused, after both resets, rst_n alone and presetn alone",
+             unknowns, refusals);
+    $display("FOUR-STATE PASS: irq, pready, pslverr, prdata%s known from %0.1f ns to %0.1f ns, %0d reads after both resets, rst_n alone and presetn alone, %0d of them RECORD reads with OKAY",
+             netlist ? "" : " and scan_out", RESET_NS, $realtime, reads, record_reads);
     $finish;
   end
 
