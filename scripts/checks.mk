@@ -6,10 +6,10 @@ check_openroad := openroad -threads 4 -exit -no_init
 
 # The final views are named by the stages that write them. Each can be set on
 # make's command line to run the checks on another database.
-final_db ?= $(flow_dir)/6_final.odb
-final_gds ?= $(flow_dir)/6_final.gds
-final_netlist ?= $(flow_dir)/6_final.v
-final_spef ?= $(flow_dir)/6_final.spef
+final_db ?= $(eco_dir)/7_3_final.odb
+final_gds ?= $(eco_dir)/7_3_final.gds
+final_netlist ?= $(eco_dir)/7_3_final.v
+final_spef ?= $(eco_dir)/7_3_final.spef
 scan_chain_list ?= $(flow_dir)/reports/3_3_scan_chains.tsv
 clock_arrival_report ?= $(flow_dir)/reports/clock_arrival.txt
 
@@ -26,7 +26,7 @@ define run_check
 endef
 
 .PHONY: own-checks check-clock-tree check-hold-buffers check-vt-mix check-reserved-tracks clock-arrival-report \
-        four-state scan-shift check-scripts-fault
+        four-state four-state-gates scan-shift check-scripts-fault
 
 check-clock-tree: $(final_db)
 	$(call run_check,clock_tree,CHECK_DATABASE=$(final_db) $(check_spef) $(check_openroad) scripts/check_clock_tree.tcl)
@@ -47,7 +47,7 @@ clock-arrival-report: $(final_db)
 scan-shift: $(final_netlist) $(scan_chain_list)
 	$(call run_check,scan_shift,SCAN_WORK=$(checks_dir)/scan python3 scripts/scan_shift.py $(final_netlist) $(scan_chain_list))
 
-# four-state simulation of the RTL after both resets
+# four-state simulation of the RTL after each reset
 four_state_sources = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   $(wildcard tb/models/*.v) tests/four_state/ICGx1_ASAP7_75t_R.v tests/four_state/four_state_tb.sv
 four_state_bench := $(checks_dir)/four_state/four_state.vvp
@@ -60,9 +60,46 @@ four-state: $(four_state_bench)
 	@vvp -n $(four_state_bench) > $(checks_dir)/four_state/run.log 2>&1; status=$$?; \
 	  grep -E 'FOUR-STATE|unknown output' $(checks_dir)/four_state/run.log | tail -6; exit $$status
 
+# The same bench on a netlist, with the kit's cell models and scan_en at 0.
+# The netlist has no rule here, so this never rebuilds the layout.
+four_state_gates_dir := $(checks_dir)/four_state_gates
+
+four-state-gates: $(final_netlist)
+	@mkdir -p $(four_state_gates_dir)
+	@python3 scripts/gate_cells.py $(final_netlist) $(four_state_gates_dir)/cells.v
+	@iverilog -g2012 -o $(four_state_gates_dir)/four_state.vvp -s four_state_tb $(four_state_gates_dir)/cells.v \
+	  $(wildcard tb/models/*.v) $(final_netlist) tests/four_state/four_state_tb.sv > $(four_state_gates_dir)/compile.log 2>&1 \
+	  || { tail -5 $(four_state_gates_dir)/compile.log; false; }
+	@vvp -n $(four_state_gates_dir)/four_state.vvp +netlist > $(four_state_gates_dir)/run.log 2>&1; status=$$?; \
+	  grep -E 'FOUR-STATE|unknown output' $(four_state_gates_dir)/run.log | tail -6; exit $$status
+
+# Survivors of the mutant draws, each run against the unchanged RTL over every
+# bench run and compared at the ports. These run outside CI.
+lockstep_dir := $(checks_dir)/lockstep
+lockstep_jobs ?= 6
+lockstep_run := python3 tests/lockstep/lockstep.py --jobs $(lockstep_jobs)
+
+.PHONY: lockstep lockstep-fault
+
+lockstep:
+	@mkdir -p $(lockstep_dir)
+	$(call run_check,lockstep/lockstep,$(lockstep_run) --expected tests/lockstep/expected_differences \
+	  $(lockstep_dir)/survivors tests/lockstep/*.patch)
+
+# the comparison must fail on a patch that changes prdata, in every bench run
+lockstep-fault:
+	@mkdir -p $(lockstep_dir)
+	@if $(lockstep_run) $(lockstep_dir)/fault tests/lockstep/faults/prdata_bit_inverted.patch > $(lockstep_dir)/fault.log 2>&1; then \
+	  echo "lockstep-fault: the comparison passed a prdata fault"; exit 1; fi
+	@grep -E '^(pass|FAIL)' $(lockstep_dir)/fault.log || { tail -5 $(lockstep_dir)/fault.log; exit 1; }
+	@runs=$$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	  if [ "$$(grep -c -E '^FAIL .* cycles differ \(.*prdata' $(lockstep_dir)/fault.log)" != "$$runs" ]; then \
+	  echo "lockstep-fault: the comparison did not fail on prdata in all $$runs runs"; exit 1; fi
+	@echo "lockstep-fault: the comparison fails on the prdata fault as it must"
+
 # Every check runs, and the target fails after the last one if any failed.
 own_checks := check-clock-tree check-hold-buffers check-vt-mix check-reserved-tracks clock-arrival-report \
-              four-state scan-shift
+              four-state four-state-gates scan-shift
 
 own-checks:
 	@failed=""; \
