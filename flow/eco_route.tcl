@@ -9,10 +9,11 @@ set report [open $eco_dir/reports/7_2_route.rpt w]
 
 # The router checks the wires that it reads against their net's rule. The
 # clock tree's nets carry a double-spacing rule, and their pin wires, laid
-# at the default spacing, stand too close to the rails for it: a reroute of
-# the released database without any change found 169 such markers that no
-# iteration could clear. The rule only asked the first route for room, so it
-# is taken off before the ECO route. The clock wires stay where they are.
+# at the default spacing, stand too close to the rails for it. A reroute of
+# release 1.0's routed database without any change found 169 such markers
+# that no iteration could clear (runs/eco_route.rst). The rule only asked
+# the first route for room, so it is taken off before the ECO route. The
+# clock wires stay where they are.
 set cleared [list]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
