@@ -37,13 +37,26 @@ ci: bench mutants early check-floorplan check-floorplan-fault check-supplies-fau
 
 # The whole sign-off, on a layout rebuilt from the committed sources. Set
 # signoff_flags=--record to write the run's figures to runs/signoff.csv.
+# release=1.0 signs off release 1.0, the base layout, with its own views.
 signoff_flags ?=
+release ?= 1.1
+release_config_1.1 := $(config)
+release_config_1.0 := signoff/peace_lpe_1_0.toml
+release_out_1.1 := $(signoff_dir)/peace_lpe
+release_out_1.0 := $(signoff_dir)/peace_lpe_1_0
+release_inputs_1.1 := $(release_synth_dir)/1_synth.odb $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds
+release_inputs_1.0 := $(synth_dir)/1_synth.odb $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
+release_views_1.0 := views_dir=build/views_1_0 view_db=$(flow_dir)/6_final.odb
+ifeq ($(release_config_$(release)),)
+$(error release must be 1.1 or 1.0)
+endif
+
 # The hand-off views are built first, since the run holds the committed ones
 # to them. Their standalone SDC check can then compare only with the block's
 # own timing, and `make views` afterwards compares it with this run too.
-signoff: $(synth_dir)/1_synth.odb $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
-	$(MAKE) --no-print-directory -j 3 views view_signoff=
-	signoff run $(config) -j 8 $(signoff_flags) --out $(signoff_dir)/peace_lpe
+signoff: $(release_inputs_$(release))
+	$(MAKE) --no-print-directory -j 3 views view_signoff= $(release_views_$(release))
+	signoff run $(release_config_$(release)) -j 8 $(signoff_flags) --out $(release_out_$(release))
 
 clean:
 	rm -rf build/*

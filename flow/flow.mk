@@ -151,3 +151,4 @@ $(eco_dir)/7_3_final_overview.png: $(stamp_dir)/7_3_final_overview_$(eco_change)
 eco_edit: $(eco_dir)/7_1_edit.odb
 eco_route: $(eco_dir)/7_2_route.odb
 eco_final: $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds $(eco_dir)/7_3_final_overview.png $(release_synth_dir)/1_synth.odb
+

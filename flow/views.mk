@@ -6,11 +6,12 @@
 # compares its port slacks with the sign-off run of the same netlist, and
 # with view_signoff left empty, with the block's own session alone.
 views_dir ?= build/views
-view_db ?= $(flow_dir)/6_final.odb
+view_db ?= $(eco_dir)/7_3_final.odb
 view_gds ?= $(basename $(view_db)).gds
 view_netlist ?= $(basename $(view_db)).v
 view_spef ?= $(basename $(view_db)).spef
 view_signoff ?= $(signoff_dir)/peace_lpe
+views_commit_dir ?= views
 view_openroad := openroad -threads 4 -exit -no_init
 view_logs := $(views_dir)/logs
 
@@ -30,8 +31,8 @@ views: $(view_files) $(view_checks)
 
 # the small text views, committed beside the sources
 views-commit: views
-	@mkdir -p views
-	cp $(text_views) views/
+	@mkdir -p $(views_commit_dir)
+	cp $(text_views) $(views_commit_dir)/
 
 # A check's log is kept only when the check passes, so that a view counts as
 # checked once its log exists.

@@ -1,11 +1,18 @@
+# Release 1.1, release 1.0's layout with the record read changed by ECO.
 include = "signoff/peace_lpe.limits.toml"
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/peace_lpe/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/flow/results/asap7/peace_lpe/release_1_1/1_2_yosys.v"
+odb = "build/flow/eco_record/7_3_final.odb"
+gds = "build/flow/eco_record/7_3_final.gds"
+
+# The comparison leaves fill out, so the fill that the new cells displaced
+# needs no exception. The edit stage's report lists it.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [timing]
 max_delay_ns = 1.0
