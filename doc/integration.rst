@@ -284,6 +284,41 @@ shift mode needs the kit's SEQ libraries read without that ``when``
 condition, as sign-off reads them. The STA-1551 warnings on the pins that
 drive the APB outputs come from the presetn bound set there.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the RECORD read by an ECO on release 1.0's final
+database (runs/eco_route.rst). It adds 47 gates and 4 buffers within
+x = 119 to 131 um and y = 1 to 14 um, beside the loads that they drive, and
+reroutes 165 nets. No port, pin, cell of the clock tree or start cell moved, which
+sign-off's frozen comparison with release 1.0 confirms. The figures of
+this document are release 1.0's where the table below gives no new one.
+
+=============================  ==================================================
+view                           change from release 1.0
+=============================  ==================================================
+peace_lpe.lef                  the same 1,023 pins, shapes and order; the
+                               obstructions change only around the new cells
+peace_lpe_slow.lib,            the same arcs; values move by 0.23 ps at most
+peace_lpe_fast.lib             (scan_in[10]), all others by 0.12 ps at most, and
+                               the area grows by 4.5 um2 to 13,454.7 um2
+peace_lpe_MODE_CORNER.sdc      the same constraints; the clk budgets count from
+                               another register nearest the unchanged mean
+                               arrival, lane[2].u_ingress/input_power[26] at SS
+                               (254.5 ps early and 296.3 ps late, from 251.7 and
+                               299.1) and input_power[52] at FF, and pclk's
+                               numbers move by 0.04 ps at most
+peace_lpe_clock_arrival.txt    arrivals and slacks move by 0.1 ps at most
+peace_lpe.gds, .v, .spef       the new cells and their wires
+=============================  ==================================================
+
+The model margins that the top adds are unchanged to 0.1 ps. With the new
+reference register, the worst setup slack at SS of the carrier-recovery
+bus becomes +195.9 ps, of the frame marker +201.4 ps, of the window-done
+interrupt +295.5 ps and of the scan ports +250.9 ps. The worst hold slack
+at FF of the scan ports becomes +16.9 ps and of irq +68.3 ps. The APB
+figures do not change. These come from the views of run eco_record.
+
 Estimates
 ---------
 

@@ -163,7 +163,7 @@ Both variants fail on release 1.0, whose RECORD reads return unknown bits
 30 to 0 and load unknown bits into RECORD_MARKERS after each reset, in the
 RTL and in its final netlist (run record_read). The other 42 of the 50
 reads return known data in both. The RTL of release 1.1 passes all 50
-reads. Its netlist has not been simulated.
+reads, and so does its final netlist, the ECO'd database of run eco_record.
 
 Results
 -------
@@ -181,6 +181,8 @@ mutants                    29 of 30, 17 of 20 in control logic, with the four
                            survivors of the default draw listed below
 four-state, RTL            50 reads after both resets, rst_n alone and presetn
                            alone, none unknown
+four-state, netlist        the same 50 reads on the final netlist of run
+                           eco_record, none unknown
 release 1.0 configuration  9 of 9 runs pass on the RTL and cases of release 1.0
 =========================  =====================================================
 

@@ -147,8 +147,14 @@ $(eco_dir)/7_3_final_overview.png: $(stamp_dir)/7_3_final_overview_$(eco_change)
 	openroad -python -threads 4 -exit flow/overview_picture.py $(eco_dir)/7_3_final.odb $@ > $(eco_dir)/logs/7_3_final_overview.log 2>&1 \
 	  || { tail -5 $(eco_dir)/logs/7_3_final_overview.log; false; }
 
+# the ECO's patch, drawn from the GDS around the cells that it added
+$(eco_dir)/7_3_final_patch.png: $(eco_dir)/7_3_final.gds flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py $< $(eco_dir)/reports/7_1_edit.rpt $@ > $(eco_dir)/logs/7_3_final_patch.log 2>&1 \
+	  || { tail -5 $(eco_dir)/logs/7_3_final_patch.log; false; }
+
 .PHONY: eco_edit eco_route eco_final
 eco_edit: $(eco_dir)/7_1_edit.odb
 eco_route: $(eco_dir)/7_2_route.odb
-eco_final: $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds $(eco_dir)/7_3_final_overview.png $(release_synth_dir)/1_synth.odb
+eco_final: $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds $(eco_dir)/7_3_final_overview.png $(eco_dir)/7_3_final_patch.png \
+           $(release_synth_dir)/1_synth.odb
 
