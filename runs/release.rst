@@ -81,3 +81,69 @@ its ports sorted by name, its reference registers are chosen by signoff's
 own arrival procedure, which breaks ties by name, and the abstract and
 timing models are written by one tool call each from the database. None
 takes an order from a collection that the tools return unordered.
+
+Release 1.1 (release_two)
+=========================
+
+Release 1.1 changes the RECORD read by an ECO on release 1.0's layout
+(runs/record_read.rst, runs/eco_route.rst). Its record was made in a clean
+clone with build/ empty, on 8 cores, in two steps, since the ECO stages were
+committed while release 1.0's layout was being rebuilt.
+
+``make final`` at commit a3eb375 rebuilt release 1.0's layout from
+release 1.0's RTL, kept under releases/1.0. Its final database, DEF,
+netlist and timing report are byte for byte those of run five_margin (324,076
+um of wire, +0.158 ns of setup at SS, +0.012 ns of hold at FF), so the base
+of release 1.1 equals release 1.0 as signed off in release_one. The clone
+was then brought to commit 5902e21, whose stage inputs of release 1.0's
+layout are the same apart from the ECO stage 5_3_eco, which reran, added no
+buffer and left its database unchanged. ``make signoff
+signoff_flags="--release --record"`` then ran the ECO stages, the
+resynthesis of rtl/, the final stage, the GDS and the views, and stopped at
+the sign-off command, which takes the two flags only in separate runs:
+
+::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The ECO's final DEF and every committed view of the clone equal those of
+run eco_record byte for byte. The figures were recorded by run eco_signoff
+on eco_record (``signoff run signoff/peace_lpe.toml -j 8 --record``,
+SIGNOFF PASS, 31 passed) and committed. The clone, brought to the commit
+with that record, then ran the release bars on its own build with
+``signoff run signoff/peace_lpe.toml -j 8 --release``, the last step of
+``make signoff``, since its views were already built:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       6 of 6 items passed, 241 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe: 32 passed; not applicable: antenna, levels
+
+Nothing is open. Every figure equals run eco_signoff's: setup +0.158 ns at
+SS, hold +0.012 ns at FF in both modes, 324,162 um of wire, 65,757 placed
+cells, 153.2 mW and a static drop of 1.42%, with the frozen figures 51
+cells added, none removed, resized or moved, and 165 nets rerouted. The
+equivalence proof with the resynthesised RTL of rtl/ passed, and the rtl
+check passed with 41 of 23,210 compare points on random cycles.
+
+Release 1.0 in the same clone
+-----------------------------
+
+``make signoff release=1.0`` built release 1.0's views under
+build/views_1_0 and signed off release 1.0's layout with
+signoff/peace_lpe_1_0.toml:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures are those of release_one (setup +0.158 ns, hold +0.012 ns,
+324,077 um of wire, 57,245 cells at synthesis and 65,706 placed). The
+committed views under releases/1.0/views were first written with the paths
+of build/views, and the rebuilt ones name build/views_1_0 in the header of
+the constraints and the clock-arrival report. They were rewritten from the
+clone's build before this run, and nothing else in them changed.

@@ -168,3 +168,7 @@ carried its Liberty power and the added sweep power (7.31 mW for an
 accumulator), and the instance power of the drop run adds up to 153.2 mW.
 The register files' Liberty gives every macro the same 5.5 mW, whatever its
 size and activity, so the drop is an estimate on the high side.
+
+The figures above are release 1.0's. Release 1.1's sign-off, run
+eco_signoff on the ECO'd layout, and its release run are recorded in
+runs/release.rst, and the ECO itself in runs/eco_route.rst.
