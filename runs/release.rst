@@ -147,3 +147,24 @@ committed views under releases/1.0/views were first written with the paths
 of build/views, and the rebuilt ones name build/views_1_0 in the header of
 the constraints and the clock-arrival report. They were rewritten from the
 clone's build before this run, and nothing else in them changed.
+
+Views and own checks of release 1.1
+-----------------------------------
+
+``make views`` then checked every view of release 1.1 in the clone against
+the release run, and every port and endpoint agreed within 0.005 ps.
+``make own-checks`` passed every project check on the clone's ECO'd
+database:
+
+=====================  ==============================================
+check                  result
+=====================  ==============================================
+clock tree             skew 63.8 ps, insertion 315.6 ps at SS
+hold buffers           9.02% of cell area (7,569 cells, 758.1 um2)
+SLVT share             22.60% of 64,404 logic cells
+reserved M7 tracks     0 of 10,078 M7 shapes on the 1,139 tracks
+clock-arrival report   42 macro clock pins at SS and FF
+four-state, RTL        50 reads after each reset, none unknown
+four-state, netlist    the same 50 reads on the final netlist
+scan shift             16 of 16 chains, 6,531 scan flops
+=====================  ==============================================
