@@ -168,3 +168,9 @@ four-state, RTL        50 reads after each reset, none unknown
 four-state, netlist    the same 50 reads on the final netlist
 scan shift             16 of 16 chains, 6,531 scan flops
 =====================  ==============================================
+
+The checks' failing demonstrations ran on release 1.1's build in the
+working checkout, identical to the clone's: ``make views-fault`` and ``make
+check-scripts-fault`` made each view check and each own check fail on its
+bad input, as they must. ``.ci/run`` with an empty HOME passed on a fresh
+clone of the landing commit.
