@@ -57,12 +57,30 @@ global_route -end_incremental
 # The router checks the wires that it reads against their net's rule, and the
 # clock tree's double-spacing rule can't be met by the pin wires that the
 # first route laid beside the rails (runs/eco_route.rst). The rule is taken
-# off before an ECO route, and the clock wires stay where they are.
+# off before an ECO route and put back on the same nets right after it, and
+# the clock wires stay where they are.
 if {[llength $added]} {
+  set cleared [dict create]
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set cleared [$net getName] [$rule getName]
+      $net setNonDefaultRule NULL
+    }
   }
   detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  set restored 0
+  dict for {name rule} $cleared {
+    set net [$block findNet $name]
+    $net setNonDefaultRule [$block findNonDefaultRule $rule]
+    if {[$net getNonDefaultRule] ne "NULL"} { incr restored }
+  }
+  puts $report "rule_restored       $restored of [dict size $cleared] nets"
+  if {$restored != [dict size $cleared]} {
+    close $report
+    error "the rule went back on $restored of [dict size $cleared] nets"
+  }
 
   set violations 0
   set in [open $flow_dir/reports/5_3_eco_drc.rpt r]

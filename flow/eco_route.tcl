@@ -12,22 +12,37 @@ set report [open $eco_dir/reports/7_2_route.rpt w]
 # at the default spacing, stand too close to the rails for it. A reroute of
 # release 1.0's routed database without any change found 169 such markers
 # that no iteration could clear (runs/eco_route.rst). The rule only asked
-# the first route for room, so it is taken off before the ECO route. The
-# clock wires stay where they are.
-set cleared [list]
+# the first route for room, so it is taken off before the ECO route and put
+# back on the same nets right after it, so that every database written keeps
+# it. The clock wires stay where they are.
+set cleared [dict create]
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set cleared [$net getName] [$rule getName]
     $net setNonDefaultRule NULL
-    lappend cleared [$net getName]
   }
 }
-puts $report "rule_cleared        [llength $cleared] nets"
+puts $report "rule_cleared        [dict size $cleared] nets"
 
 detailed_route \
   -output_drc $eco_dir/reports/7_2_route_drc.rpt \
   -drc_report_iter_step 1 \
   -droute_end_iter 64 \
   -verbose 1
+
+# the rule back on its nets
+set restored 0
+dict for {name rule} $cleared {
+  set net [$block findNet $name]
+  $net setNonDefaultRule [$block findNonDefaultRule $rule]
+  if {[$net getNonDefaultRule] ne "NULL"} { incr restored }
+}
+puts $report "rule_restored       $restored nets"
+if {$restored != [dict size $cleared]} {
+  close $report
+  error "the rule went back on $restored of [dict size $cleared] nets"
+}
 
 set violations 0
 set in [open $eco_dir/reports/7_2_route_drc.rpt r]

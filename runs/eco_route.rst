@@ -164,3 +164,136 @@ files, FF (ns)
 The hold repair aimed at 15 ps on release 1.0's extracted parasitics, and
 the extracted result reads 14 ps. Release 1.1 is case 1. Case 2 stays a
 test of the stages and is not part of any release.
+
+The clock rule kept through the ECO route
+-----------------------------------------
+
+Release 1.1's final database, as first built, carried no rule on the 52
+clock nets, since 7_2_route wrote its database with the rule still off, and
+any later ECO would have started from it that way. Both ECO routes,
+7_2_route in flow/eco_route.tcl and 5_3_eco in flow/eco.tcl when it adds
+cells, now note each net's rule by name when they take it off, and put the
+same rule back on the same nets right after detailed_route, before filler
+placement and write_db. A stage that cannot put the rule back on every net
+stops before it writes its database.
+
+Release 1.1's ECO was built again with these scripts on release 1.0's
+layout, at 8 threads. 7_1_edit did not run again, since none of its inputs
+changed. The route gave 62, 11, 5 and 0 violations by iteration, as before,
+and its report reads:
+
+::
+
+   rule_cleared        52 nets
+   rule_restored       52 nets
+   router_violations   0
+
+The 52 nets carry the same rules, CTS_NDR_0 to CTS_NDR_23, net for net, as
+in release 1.0's final DEF. The router writes the clock nets' wires again
+while the rule is off, so none of their pieces refers to the rule any more,
+and with the rule back on the nets the DEF marks each of their 2,060
+routing pieces TAPER. Release 1.0's DEF marks 830 of them, the pin pieces.
+The shapes are the same, since the rule keeps the default width on every
+layer.
+
+Release 1.0's 5_3_eco adds no cell, so the changed branch of
+flow/eco.tcl does not run in the build, and 5_3_eco.odb came out byte for
+byte as before. The branch was run once on 5_2_route.odb with the hold
+margin at 15 ps and the detailed route left out. It added six cells and put
+the rule back on 52 of 52 nets.
+
+Spacing of the new wires to the clock wires
+-------------------------------------------
+
+scripts/clock_spacing.tcl measures a routed database for a list of nets, one
+name a line:
+
+::
+
+   CHECK_DATABASE=build/flow/eco_record/7_3_final.odb CHECK_NETS=nets.txt \
+     openroad -threads 4 -exit -no_init scripts/clock_spacing.tcl
+
+The clock nets are the nets that carry a non-default rule, and each rule's
+spacing is read per routing layer from the database, with the layer's
+minimum spacing where the rule leaves a layer out. Each segment of a listed
+net, and each box of its vias on a routing layer, is a piece. A piece is
+closer than the rule when the Euclidean gap between its box and a clock
+wire's box on the same layer is less than that clock net's spacing. The
+script reports pieces, closer pieces and the nearest gap within twice the
+rule's spacing by layer and by net, and lists every closer piece with its
+box, gap and clock net. It stops with a FAIL line and exit code 1 on a
+missing file, on a listed net that the database lacks or that has no wires,
+and on a database in which no net carries a rule. Release 1.0's final
+database with the rerouted nets of release 1.1 gave:
+
+::
+
+   FAIL  input            51 listed nets are not in the database, first eco_record_frame_word_0 eco_record_frame_word_1 eco_record_frame_word_10
+
+The ECO's rerouted nets are the 108 nets whose wires 7_1_edit removed
+(nets_rerouted in its report), which are the nets of 7_1_edit.odb without
+wires. Against release 1.0's final DEF, 165 nets of release 1.1 have other
+wires. They are these 108, 51 of them new, five neighbours that the
+router's repair moved (_0077_, _1035_, _1126_, _1147_ and net9487), and the
+52 clock nets, whose pieces differ only in their TAPER marks. Both lists
+were measured on the rebuilt final database. The nearest gaps of the 165
+nets lie between two clock nets.
+
+======  ========  ========  ========  ======  ========  ======  ========
+layer   default   rule      pieces    closer  pieces    closer  nearest
+        (um)      (um)      108 nets          165 nets          (um)
+======  ========  ========  ========  ======  ========  ======  ========
+M1      0.018     0.036     335       0       591       0       --
+M2      0.018     0.036     1,134     0       1,816     0       0.048
+M3      0.018     0.036     859       0       1,707     0       0.054
+M4      0.024     0.048     158       0       939       0       0.072
+M5      0.024     0.048     6         0       361       0       --
+M6      0.032     0.064     0         0       6         0       --
+======  ========  ========  ========  ======  ========  ======  ========
+
+No piece lies closer to a clock wire than the rule, and no clock wire comes
+within twice the rule's spacing of any of the 2,492 pieces of the 108
+rerouted nets. Over all 67,478 routed nets without a rule, the measurement
+finds 17 M2 pieces of 14 nets at 18 to 20 nm from a clock wire. All of them
+come from release 1.0's first route, and its final database holds the same
+17.
+
+Release 1.1 built again
+-----------------------
+
+The rebuilt ECO and its views against those of the first build, where the
+standalone SDC check compared with the first build's sign-off run, whose
+netlist is the same:
+
+========================================  ======================================
+file                                      result
+========================================  ======================================
+7_3_final.gds, views/peace_lpe.gds        the same 99,135,068 bytes but for the
+                                          time stamps of the 183 library and
+                                          cell records
+7_3_final.def                             1,632,306 lines each, of which 52 net
+                                          headers gain their NONDEFAULTRULE and
+                                          2,060 routing lines of those nets
+                                          gain TAPER
+7_3_final.v, views/peace_lpe.v            identical
+7_3_final.spef, views/peace_lpe.spef      identical but for the date line
+7_3_final timing reports                  identical
+views/peace_lpe.lef                       identical
+views/peace_lpe_slow.lib, _fast.lib       identical
+views/peace_lpe_*.sdc, four files         identical
+views/peace_lpe_clock_arrival.txt         identical
+views/logs, 23 files                      identical, every check passes
+views/logs/port_slack_shift_fast.tsv      two equal-slack lines in another
+                                          order, and one endpoint's worst
+                                          startpoint swapped between two paths
+                                          1 fs apart
+views/logs/standalone_sdc.log             not written, since ``make views``
+                                          compares with the sign-off run and
+                                          writes standalone_sdc_signoff.log
+========================================  ======================================
+
+The port slack reference differs in the same way between two sessions on
+the same database, so the difference is the timer's order of equal paths.
+``make eco_final`` took 23 minutes, 16 minutes 20 s of it the detailed route
+at a peak of 20.9 GB beside another 8-thread job, and ``make views`` took 20
+minutes.
