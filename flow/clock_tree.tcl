@@ -102,26 +102,30 @@ read_sdc constraints/peace_lpe_func.sdc
 # Clock arrival at each register and macro clock pin at the slow corner,
 # rising edge, midway between the early and the late arrival as sign-off
 # counts it.
+proc pin_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set times [list]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]} continue
+      if {$scene eq "slow" && $name eq $clock} { lappend times [$path arrival] }
+    }
+    $paths finish
+  }
+  if {![llength $times]} { return "" }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
+}
+
 proc clock_arrivals {clock} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
   set pins [sta::all_registers -clock_pins]
   lappend pins {*}[get_pins -hierarchical {*/rclk */wclk}]
   foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    set times [list]
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]} continue
-        if {$scene eq "slow" && $name eq $clock} { lappend times [$path arrival] }
-      }
-      $paths finish
-    }
-    if {[llength $times]} {
-      dict set arrivals [get_full_name $pin] [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
-    }
+    set arrival [pin_arrival $pin $clock]
+    if {$arrival ne ""} { dict set arrivals [get_full_name $pin] $arrival }
   }
   return $arrivals
 }
@@ -151,6 +155,12 @@ proc report_clock_tree {report title} {
   }
 }
 
+# A release may schedule the macro clocks and restitch the scan chains on
+# the built tree, by the scripts that it names.
+if {[info exists ::env(CLOCK_TREE_SCRIPTS)]} {
+  foreach script $::env(CLOCK_TREE_SCRIPTS) { source $script }
+}
+
 set report [open $flow_dir/reports/4_1_cts.rpt w]
 report_clock_tree $report "tree as built, before timing repair"
 report_timing_summary $report "timing before repair"
@@ -161,7 +171,12 @@ report_timing_summary $report "timing before repair"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 set instances_before [dict create]
 foreach inst [$block getInsts] { dict set instances_before [$inst getName] 1 }
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 20 -verbose
+if {[info exists ::env(HOLD_MARGINS_CTS)]} {
+  source flow/hold_repair.tcl
+  repair_hold_by_class $::env(HOLD_MARGINS_CTS) -max_buffer_percent 20
+} else {
+  repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 20 -verbose
+}
 
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_dir build/flow
+source flow/stage_paths.tcl
 
 # slow and fast corner views
 # The register files have a typical view only, which both corners read. The

@@ -1,5 +1,6 @@
-read_db build/flow/5_3_eco.odb
-set flow_dir build/flow
+set input_db build/flow/5_3_eco.odb
+source flow/stage_paths.tcl
+read_db $input_db
 
 # Decap cells are left out, since placed after routing they can break the
 # spacing to wires that already pass over the rows. A gap takes the filler

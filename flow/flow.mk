@@ -23,7 +23,7 @@ endef
 
 rtl_files := $(sort $(wildcard rtl/*.sv))
 sdc_files := $(wildcard constraints/*.sdc)
-setup_files := flow/setup.tcl flow/outline.tcl flow/synchronizers.tcl flow/reserved_tracks.tcl flow/layout_picture.tcl $(sdc_files)
+setup_files := flow/setup.tcl flow/stage_paths.tcl flow/outline.tcl flow/synchronizers.tcl flow/reserved_tracks.tcl flow/layout_picture.tcl $(sdc_files)
 
 # synthesis
 # Release 1.0's layout is the base that later releases change by ECO, so it is
@@ -49,20 +49,7 @@ stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1
 stage_scripts := floorplan macros pins taps power scan_swap global_place place \
                  scan_stitch clock_tree global_route detail_route eco fill final
 previous_2_1_floorplan := $(synth_dir)/1_synth.odb
-previous_2_2_macros := $(flow_dir)/2_1_floorplan.odb
-previous_2_3_pins := $(flow_dir)/2_2_macros.odb
-previous_2_4_taps := $(flow_dir)/2_3_pins.odb
-previous_2_5_power := $(flow_dir)/2_4_taps.odb
-previous_2_6_scan := $(flow_dir)/2_5_power.odb
-previous_3_1_global_place := $(flow_dir)/2_6_scan.odb
-previous_3_2_place := $(flow_dir)/3_1_global_place.odb
-previous_3_3_scan_stitch := $(flow_dir)/3_2_place.odb
-previous_4_1_cts := $(flow_dir)/3_3_scan_stitch.odb
-previous_5_1_global_route := $(flow_dir)/4_1_cts.odb
-previous_5_2_route := $(flow_dir)/5_1_global_route.odb
-previous_5_3_eco := $(flow_dir)/5_2_route.odb
-previous_5_4_fill := $(flow_dir)/5_3_eco.odb
-previous_6_final := $(flow_dir)/5_4_fill.odb
+$(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_$(word $(n),$(stage_names)) := $(flow_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
 
 # The congestion map is read from the global router through the GUI's heat
 # map, which holds data only in a GUI session, so that stage runs in one
@@ -72,26 +59,31 @@ runner_5_1_global_route := QT_QPA_PLATFORM=offscreen openroad -gui -threads 8 -e
 # the stages after placement time both corners
 $(foreach n,4_1_cts 5_1_global_route 5_2_route 5_3_eco 6_final,$(eval extra_$(n) := flow/corners.tcl))
 
-define stage
-$(call stamp,$(1),$(previous_$(1)) flow/$(2).tcl $(setup_files) $(extra_$(1)),)
-$(flow_dir)/$(1).odb: $(stamp_dir)/$(1).sha
-	@mkdir -p $(flow_dir)/logs $(flow_dir)/reports
-	$(or $(runner_$(1)),$(openroad_run)) flow/$(2).tcl > $(flow_dir)/logs/$(1).log 2>&1 || { tail -5 $(flow_dir)/logs/$(1).log; false; }
+# A stage of a layout folder: folder, stage, script, input, stamp name, and
+# the environment that the script reads.
+define layout_stage
+$(call stamp,$(5),$(4) flow/$(3).tcl $(setup_files) $(extra_$(2)) $(stamp_extra_$(5)),$(6))
+$(1)/$(2).odb: $(stamp_dir)/$(5).sha
+	@mkdir -p $(1)/logs $(1)/reports
+	$(6) $(or $(runner_$(2)),$(openroad_run)) flow/$(3).tcl > $(1)/logs/$(2).log 2>&1 || { tail -5 $(1)/logs/$(2).log; false; }
 endef
-$(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call stage,$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)))))
+$(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(flow_dir),$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)),$(previous_$(word $(n),$(stage_names))),$(word $(n),$(stage_names)),)))
 
 # The layout is streamed by KLayout from the final DEF, with the platform's
-# layer map and the cells kept as instances.
-$(eval $(call stamp,6_final_gds,$(flow_dir)/6_final.odb flow/stream_gds.py,))
-$(flow_dir)/6_final.gds: $(stamp_dir)/6_final_gds.sha
-	$(PYTHON_EXE) flow/stream_gds.py $(flow_dir)/6_final.def $@ > $(flow_dir)/logs/6_final_gds.log 2>&1 || { tail -5 $(flow_dir)/logs/6_final_gds.log; false; }
+# layer map and the cells kept as instances. The overview picture for the
+# README is drawn from the final database by KLayout's renderer inside
+# OpenROAD's Python.
+define final_outputs
+$(call stamp,$(2)6_final_gds,$(1)/6_final.odb flow/stream_gds.py,)
+$(1)/6_final.gds: $(stamp_dir)/$(2)6_final_gds.sha
+	$(PYTHON_EXE) flow/stream_gds.py $(1)/6_final.def $$@ > $(1)/logs/6_final_gds.log 2>&1 || { tail -5 $(1)/logs/6_final_gds.log; false; }
 
-# The overview picture for the README is drawn from the final database by
-# KLayout's renderer inside OpenROAD's Python.
-$(eval $(call stamp,6_final_overview,$(flow_dir)/6_final.odb flow/overview_picture.py flow/reserved_tracks.tcl,))
-$(flow_dir)/6_final_overview.png: $(stamp_dir)/6_final_overview.sha
-	openroad -python -threads 4 -exit flow/overview_picture.py $(flow_dir)/6_final.odb $@ > $(flow_dir)/logs/6_final_overview.log 2>&1 \
-	  || { tail -5 $(flow_dir)/logs/6_final_overview.log; false; }
+$(call stamp,$(2)6_final_overview,$(1)/6_final.odb flow/overview_picture.py flow/reserved_tracks.tcl,)
+$(1)/6_final_overview.png: $(stamp_dir)/$(2)6_final_overview.sha
+	openroad -python -threads 4 -exit flow/overview_picture.py $(1)/6_final.odb $$@ > $(1)/logs/6_final_overview.log 2>&1 \
+	  || { tail -5 $(1)/logs/6_final_overview.log; false; }
+endef
+$(eval $(call final_outputs,$(flow_dir),))
 
 .PHONY: synth floorplan global_place place scan clock_tree global_route route eco final FORCE
 synth: $(synth_dir)/1_synth.odb
@@ -105,6 +97,8 @@ route: $(flow_dir)/5_2_route.odb
 eco: $(flow_dir)/5_3_eco.odb
 final: $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds $(flow_dir)/6_final_overview.png
 FORCE:
+
+include flow/release_1_2.mk
 
 # The floorplan check must fail on a database with one macro turned away
 # from its logic.

@@ -41,7 +41,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # routing. On five_grid the loss from here to the extracted database was
 # 0.8 ps at the median, 7 ps at the 1st percentile and 15 ps at worst, and
 # the margin of 20 ps leaves the worst case to the ECO stage.
-repair_timing -hold -hold_margin 20 -setup_margin 0 -verbose
+# A release may set the margin for each class of endpoint from the loss
+# that it measured for that class.
+if {[info exists ::env(HOLD_MARGINS_GR)]} {
+  source flow/hold_repair.tcl
+  repair_hold_by_class $::env(HOLD_MARGINS_GR)
+} else {
+  repair_timing -hold -hold_margin 20 -setup_margin 0 -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair_timing.rpt

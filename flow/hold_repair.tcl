@@ -1,0 +1,87 @@
+# Hold repair with a margin for each class of endpoint. The classes are
+# repaired from the largest margin down. While a class is repaired, the hold
+# checks of the classes with smaller margins are switched off, so that they
+# get no buffers for a margin that they don't need. Checks outside the
+# three classes, such as output ports, stay on in every pass.
+proc class_checks {class} {
+  switch $class {
+    scan { return {{SDFH* CLK SI}} }
+    macro { return {{fakeregfile* wclk wdata_in} {fakeregfile* wclk wmask_in} {fakeregfile* wclk waddr_in}
+                    {fakeregfile* wclk wen_in} {fakeregfile* rclk raddr_in} {fakeregfile* rclk ren_in}} }
+    data { return {{SDFH* CLK D} {SDFH* CLK SE} {DFF* CLK D} {ICG* CLK ENA} {ICG* CLK SE}} }
+  }
+  error "unknown hold class $class"
+}
+
+proc switch_checks {class state} {
+  foreach check [class_checks $class] {
+    lassign $check cells from to
+    set lib_cells [get_lib_cells */$cells]
+    if {$state eq "off"} {
+      set_disable_timing -from $from -to $to $lib_cells
+    } else {
+      unset_disable_timing -from $from -to $to $lib_cells
+    }
+  }
+}
+
+# The repair inserts one kind of delay cell, the one with the most delay per
+# area, even where a small part of its delay is needed. Each new cell is
+# swapped here for the smallest delay cell that keeps every path through it
+# at the margin.
+set ::hold_cell_ladder {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc hold_cell_area {cells} {
+  set area 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return $area
+}
+
+proc shrink_hold_cells {cells margin} {
+  set db [ord::get_db]
+  set shrunk 0
+  foreach inst $cells {
+    set original [$inst getMaster]
+    set output [get_pins [string map {\\ ""} [$inst getName]]/Y]
+    foreach name $::hold_cell_ladder {
+      set master [$db findMaster $name]
+      if {[$master getWidth] >= [$original getWidth]} break
+      $inst swapMaster $master
+      if {[get_property $output slack_min] >= $margin} { incr shrunk; break }
+      $inst swapMaster $original
+    }
+  }
+  return $shrunk
+}
+
+proc hold_cells_added {before} {
+  set added [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]] && [regexp {(^|/)hold[0-9]+$} [$inst getName]]} { lappend added $inst }
+  }
+  return $added
+}
+
+# The cells are made smaller once every class is repaired and every check
+# is on again, since a cell of one class may also carry a path of another.
+proc repair_hold_by_class {margins args} {
+  set order [lsort -real -decreasing -stride 2 -index 1 $margins]
+  foreach {class margin} $order { switch_checks $class off }
+  set passes [list]
+  foreach {class margin} $order {
+    switch_checks $class on
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
+    puts "hold repair of class $class at a margin of $margin ps"
+    repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose {*}$args
+    lappend passes $class $margin [hold_cells_added $before]
+  }
+  foreach {class margin added} $passes {
+    set area [hold_cell_area $added]
+    set shrunk [shrink_hold_cells $added $margin]
+    puts [format "hold cells of class %s: %d added, %.1f um2, %d made smaller, %.1f um2" $class [llength $added] $area $shrunk [hold_cell_area $added]]
+  }
+}

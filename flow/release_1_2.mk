@@ -1,0 +1,28 @@
+# included by flow/flow.mk
+
+# Release 1.2 lays the block out again from release 1.1's RTL, in the same
+# outline and with the same pins, in a folder of its own. Its stages run the
+# scripts of release 1.0's layout, with the settings below, which no stage of
+# build/flow reads.
+flow_1_2_dir := build/flow_1_2
+
+# clock tree: macro clocks ahead of their launching flops, chains restitched
+# along the tree, and hold margins by class of endpoint (ps)
+settings_1_2_4_1_cts := CLOCK_TREE_SCRIPTS="flow/clock_balance.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl" \
+                        MACRO_CLOCK_ADVANCE=20 CLOCK_SCHEDULE_STEPS=1 HOLD_MARGINS_CTS="macro 20 data 20 scan 19"
+stamp_extra_1_2_4_1_cts := flow/clock_balance.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl flow/hold_repair.tcl flow/release_1_2.mk
+
+# global route: hold margins by class of endpoint (ps)
+settings_1_2_5_1_global_route := HOLD_MARGINS_GR="macro 20 data 20 scan 19"
+stamp_extra_1_2_5_1_global_route := flow/hold_repair.tcl flow/release_1_2.mk
+
+previous_1_2_2_1_floorplan := $(release_synth_dir)/1_synth.odb
+$(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_1_2_$(word $(n),$(stage_names)) := $(flow_1_2_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
+
+$(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(flow_1_2_dir),$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)),$(previous_1_2_$(word $(n),$(stage_names))),1_2_$(word $(n),$(stage_names)),FLOW_DIR=$(flow_1_2_dir) STAGE_INPUT=$(previous_1_2_$(word $(n),$(stage_names))) $(settings_1_2_$(word $(n),$(stage_names))))))
+$(eval $(call final_outputs,$(flow_1_2_dir),1_2_))
+
+.PHONY: clock_tree_1_2 global_route_1_2 final_1_2
+clock_tree_1_2: $(flow_1_2_dir)/4_1_cts.odb
+global_route_1_2: $(flow_1_2_dir)/5_1_global_route.odb
+final_1_2: $(flow_1_2_dir)/6_final.odb $(flow_1_2_dir)/6_final.gds $(flow_1_2_dir)/6_final_overview.png
