@@ -37,18 +37,23 @@ ci: bench mutants early check-floorplan check-floorplan-fault check-supplies-fau
 
 # The whole sign-off, on a layout rebuilt from the committed sources. Set
 # signoff_flags=--record to write the run's figures to runs/signoff.csv.
-# release=1.0 signs off release 1.0, the base layout, with its own views.
+# release=1.1 and release=1.0 sign off the earlier releases with their own
+# views, kept under releases/.
 signoff_flags ?=
-release ?= 1.1
-release_config_1.1 := $(config)
+release ?= 1.2
+release_config_1.2 := $(config)
+release_config_1.1 := signoff/peace_lpe_1_1.toml
 release_config_1.0 := signoff/peace_lpe_1_0.toml
-release_out_1.1 := $(signoff_dir)/peace_lpe
+release_out_1.2 := $(signoff_dir)/peace_lpe
+release_out_1.1 := $(signoff_dir)/peace_lpe_1_1
 release_out_1.0 := $(signoff_dir)/peace_lpe_1_0
+release_inputs_1.2 := $(release_synth_dir)/1_synth.odb $(flow_1_2_dir)/6_final.odb $(flow_1_2_dir)/6_final.gds $(eco_dir)/7_3_final.odb
 release_inputs_1.1 := $(release_synth_dir)/1_synth.odb $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds
 release_inputs_1.0 := $(synth_dir)/1_synth.odb $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
+release_views_1.1 := views_dir=build/views_1_1 view_db=$(eco_dir)/7_3_final.odb
 release_views_1.0 := views_dir=build/views_1_0 view_db=$(flow_dir)/6_final.odb
 ifeq ($(release_config_$(release)),)
-$(error release must be 1.1 or 1.0)
+$(error release must be 1.2, 1.1 or 1.0)
 endif
 
 # The hand-off views are built first, since the run holds the committed ones

@@ -6,7 +6,7 @@
 # compares its port slacks with the sign-off run of the same netlist, and
 # with view_signoff left empty, with the block's own session alone.
 views_dir ?= build/views
-view_db ?= $(eco_dir)/7_3_final.odb
+view_db ?= $(flow_1_2_dir)/6_final.odb
 view_gds ?= $(basename $(view_db)).gds
 view_netlist ?= $(basename $(view_db)).v
 view_spef ?= $(basename $(view_db)).spef

@@ -6,12 +6,12 @@ check_openroad := openroad -threads 4 -exit -no_init
 
 # The final views are named by the stages that write them. Each can be set on
 # make's command line to run the checks on another database.
-final_db ?= $(eco_dir)/7_3_final.odb
-final_gds ?= $(eco_dir)/7_3_final.gds
-final_netlist ?= $(eco_dir)/7_3_final.v
-final_spef ?= $(eco_dir)/7_3_final.spef
-scan_chain_list ?= $(flow_dir)/reports/3_3_scan_chains.tsv
-clock_arrival_report ?= $(flow_dir)/reports/clock_arrival.txt
+final_db ?= $(flow_1_2_dir)/6_final.odb
+final_gds ?= $(flow_1_2_dir)/6_final.gds
+final_netlist ?= $(flow_1_2_dir)/6_final.v
+final_spef ?= $(flow_1_2_dir)/6_final.spef
+scan_chain_list ?= $(flow_1_2_dir)/reports/4_1_scan_chains.tsv
+clock_arrival_report ?= $(flow_1_2_dir)/reports/clock_arrival.txt
 
 # The timing checks read the final SPEF where it exists, and extract the
 # routed database themselves where it does not.

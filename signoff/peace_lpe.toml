@@ -1,18 +1,17 @@
-# Release 1.1, release 1.0's layout with the record read changed by ECO.
+# Release 1.2, laid out anew from release 1.1's RTL in release 1.1's outline,
+# with its ports, pin shapes and pin order.
 include = "signoff/peace_lpe.limits.toml"
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/results/asap7/peace_lpe/release_1_1/1_2_yosys.v"
-odb = "build/flow/eco_record/7_3_final.odb"
-gds = "build/flow/eco_record/7_3_final.gds"
+odb = "build/flow_1_2/6_final.odb"
+gds = "build/flow_1_2/6_final.gds"
 
-# The comparison leaves fill out, so the fill that the new cells displaced
-# needs no exception. The edit stage's report lists it.
 [frozen]
-start = "build/flow/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+start = "build/flow/eco_record/7_3_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [timing]
 max_delay_ns = 1.0
