@@ -16,13 +16,24 @@ report_checks -path_delay min -group_path_count 5 -corner fast -format full_cloc
 set names_before [dict create]
 foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 2 -verbose
+if {[info exists ::env(HOLD_MARGIN_ROUTED)]} {
+  set hold_margin $::env(HOLD_MARGIN_ROUTED)
+} else {
+  set hold_margin 10
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 2 -verbose
 
 set added [list]
 foreach inst [$block getInsts] {
   if {![dict exists $names_before [$inst getName]]} { lappend added $inst }
 }
 puts $report "hold_buffers_added  [llength $added]"
+
+# A release that sets its own margin also shrinks the new delay cells.
+if {[info exists ::env(HOLD_MARGIN_ROUTED)]} {
+  source flow/hold_repair.tcl
+  puts $report "hold_cells_shrunk   [shrink_hold_cells $added $hold_margin]"
+}
 
 # Only the new cells move, into the gaps that filler will later take, and
 # each keeps one site clear on either side.

@@ -3,18 +3,24 @@
 # Release 1.2 lays the block out again from release 1.1's RTL, in the same
 # outline and with the same pins, in a folder of its own. Its stages run the
 # scripts of release 1.0's layout, with the settings below, which no stage of
-# build/flow reads.
+# build/flow reads. A stage's stamp holds its settings, so a change of one
+# setting reruns only the stages that read it.
 flow_1_2_dir := build/flow_1_2
 
 # clock tree: macro clocks ahead of their launching flops, chains restitched
 # along the tree, and hold margins by class of endpoint (ps)
 settings_1_2_4_1_cts := CLOCK_TREE_SCRIPTS="flow/clock_balance.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl" \
-                        MACRO_CLOCK_ADVANCE=20 CLOCK_SCHEDULE_STEPS=1 HOLD_MARGINS_CTS="macro 20 data 20 scan 19"
-stamp_extra_1_2_4_1_cts := flow/clock_balance.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl flow/hold_repair.tcl flow/release_1_2.mk
+                        MACRO_CLOCK_ADVANCE=20 CLOCK_SCHEDULE_STEPS=1 HOLD_MARGINS_CTS="macro 15 data 15 scan 15"
+stamp_extra_1_2_4_1_cts := flow/clock_balance.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl flow/hold_repair.tcl
 
 # global route: hold margins by class of endpoint (ps)
-settings_1_2_5_1_global_route := HOLD_MARGINS_GR="macro 20 data 20 scan 19"
-stamp_extra_1_2_5_1_global_route := flow/hold_repair.tcl flow/release_1_2.mk
+settings_1_2_5_1_global_route := HOLD_MARGINS_GR="macro 15 data 15 scan 15"
+stamp_extra_1_2_5_1_global_route := flow/hold_repair.tcl
+
+# routed ECO: what routing took below the 12 ps target, on extracted wires,
+# with 3 ps for the ECO's own wires, which its repair can only estimate
+settings_1_2_5_3_eco := HOLD_MARGIN_ROUTED=15
+stamp_extra_1_2_5_3_eco := flow/hold_repair.tcl
 
 previous_1_2_2_1_floorplan := $(release_synth_dir)/1_synth.odb
 $(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_1_2_$(word $(n),$(stage_names)) := $(flow_1_2_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
