@@ -23,15 +23,22 @@ if {[info exists ::env(HOLD_MARGIN_ROUTED)]} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 2 -verbose
 
+# A release that sets its own margin mends what the repair left on the
+# extracted wires, and shrinks the new delay cells.
+if {[info exists ::env(HOLD_MARGIN_ROUTED)]} {
+  source flow/hold_repair.tcl
+  read_spef -corner slow $flow_dir/5_2_route.spef
+  read_spef -corner fast $flow_dir/5_2_route.spef
+  puts $report "hold_cells_mended   [llength [mend_hold_endpoints $hold_margin]]"
+}
+
 set added [list]
 foreach inst [$block getInsts] {
   if {![dict exists $names_before [$inst getName]]} { lappend added $inst }
 }
 puts $report "hold_buffers_added  [llength $added]"
 
-# A release that sets its own margin also shrinks the new delay cells.
 if {[info exists ::env(HOLD_MARGIN_ROUTED)]} {
-  source flow/hold_repair.tcl
   puts $report "hold_cells_shrunk   [shrink_hold_cells $added $hold_margin]"
 }
 

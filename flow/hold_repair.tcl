@@ -85,3 +85,33 @@ proc repair_hold_by_class {margins args} {
     puts [format "hold cells of class %s: %d added, %.1f um2, %d made smaller, %.1f um2" $class [llength $added] $area $shrunk [hold_cell_area $added]]
   }
 }
+
+# The repair sizes its cells on estimated wires, so an endpoint that the
+# extracted wires put below the margin can stay there. Each such endpoint
+# gets a delay cell of its own in front of the pin, grown until the margin
+# holds on the extracted wires.
+proc mend_hold_endpoints {margin} {
+  set db [ord::get_db]
+  set mended [list]
+  set pins [list]
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max [expr {$margin - 0.001}] \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} { lappend pins [get_full_name $pin] }
+  }
+
+  # A path found above goes stale once a cell is inserted, so the pins are
+  # taken by name first.
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set buffer [insert_buffer -buffer_cell [lindex $::hold_cell_ladder 0] -load_pins $pin -buffer_name hold -net_name hold_net]
+    set inst [sta::sta_to_db_inst $buffer]
+    set output [get_pins [get_full_name $buffer]/Y]
+    foreach master $::hold_cell_ladder {
+      $inst swapMaster [$db findMaster $master]
+      if {[get_property $output slack_min] >= $margin} break
+    }
+    lappend mended $inst
+  }
+  return $mended
+}
