@@ -349,14 +349,42 @@ Clock tree
 ----------
 
 clk enters at the middle of the south edge and pclk beside the APB pins. One
-tree serves the flops and the macro clock pins of the clk domain, with no
-intended offset at the macros. The limits are 80 ps of skew and 350 ps of
-insertion delay at any flop or macro clock pin, at the slow corner. The plan
-aims at 60 ps and 300 ps. The 50 ps hold time of each macro input is met by
-one or two hold buffers, and hold buffers stay under 10% of cell area. Port
-registers sit within 50 ps of the mean clock arrival. Clock gates (ICG
-cells with the test enable on scan_en) sit on each engine, on each lane
-aligner and on the capture registers.
+tree serves the flops and the macro clock pins of the clk domain. The
+limits are 80 ps of skew and 350 ps of insertion delay at any flop or macro
+clock pin, at the slow corner, and the plan aims at 60 ps and 300 ps. Clock
+gates (ICG cells with the test enable on scan_en) sit on each engine, on
+each lane aligner and on the capture registers. Port registers sit within
+50 ps of the mean clock arrival, and hold buffers stay under 10% of cell
+area.
+
+Release 1.2 schedules the tree. The tree builder balances a gated branch
+with delay buffers ahead of its gate. Where all the flops below such a
+buffer land more than half its delay after the median flop, the buffer is
+removed, and a gate whose flops all land that far before the median gets
+one more. Each register file is then clocked about 20 ps ahead of the mean
+arrival of the flops that launch into it, since every macro input has a
+50 ps hold time and its setup paths have over 400 ps to spare. Its clock
+buffer hangs one level above the leaves and is sized to that target. A
+higher level would load the upper nets and delay the flops below them,
+which the skew limit does not allow.
+
+=================================  ========================================
+figure                             plan of release 1.2, slow corner
+=================================  ========================================
+flop arrival                       the tree's own, about 293 to 330 ps
+macro clock pin                    20 ps before its launching flops' mean
+                                   arrival, within about 10 ps
+gated branch                       within half a delay buffer (about 11 ps)
+                                   of the median flop
+=================================  ========================================
+
+The hold repair works by class of endpoint: register-file inputs,
+functional flop inputs with the ports, and scan inputs. Each class is
+repaired at its margin with the others' checks off, and each new delay cell
+is then made the smallest of HB1xp67 to HB4xp67 that keeps its margin.
+Release 1.0 repaired all endpoints at 15 ps after the tree and at 20 ps
+after global route. Release 1.2 repairs at 15 ps at both stages, and the
+routed ECO stage repairs what extraction took below 12 ps.
 
 Scan
 ----
@@ -366,3 +394,10 @@ are kept per clock domain, hold at most about 600 flops, are stitched by
 location and never end on a synchronizer's first stage. In the shift mode
 scan_en is 1, both clocks run at 10 ns and the clock gates are transparent.
 Before stitching, scan_out is tied low.
+
+In release 1.2 each chain keeps the flops that the stitch by location gave
+it, and is ordered again once the tree is built. The flops of one leaf
+clock net follow one another, and the leaves follow one another from the
+latest mean arrival to the earliest. Every SI is then fed from a flop of its
+own leaf or from one clocked later, so a shift path meets hold through its
+clock-to-output delay alone.

@@ -174,3 +174,47 @@ working checkout, identical to the clone's: ``make views-fault`` and ``make
 check-scripts-fault`` made each view check and each own check fail on its
 bad input, as they must. ``.ci/run`` with an empty HOME passed on a fresh
 clone of the landing commit.
+
+Releases 1.0 and 1.1 rebuilt beside release 1.2 (release_three_base)
+====================================================================
+
+Release 1.2 changed scripts that releases 1.0 and 1.1 also run: the stage
+scripts take their folder from FLOW_DIR and STAGE_INPUT where release 1.2
+sets them, the clock-tree and global-route stages have hooks that only
+release 1.2's settings open, and both ECO routes put the clock rule back.
+So both earlier releases were rebuilt from a clean clone of commit 387d206
+with build/ empty, on the same machine while release 1.2's layout was
+being built beside it, in this order:
+
+::
+
+   make signoff release=1.0     90 min 36 s
+   make signoff release=1.1     46 min 21 s
+
+Release 1.0's layout came out identical to five_margin's: the final DEF, the
+final netlist and all 29 stage reports from the floorplan to the final
+stage are the same bytes. Release 1.1's ECO gave the DEF of the rebuild with
+the clock rule restored (runs/eco_route.rst) and the netlist of eco_record.
+Both sign-off runs passed:
+
+::
+
+   SIGNOFF PASS peace_lpe: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS peace_lpe: 32 passed; not applicable: antenna, levels
+
+=====================  =====================  =====================
+figure                 release 1.0            release 1.1
+=====================  =====================  =====================
+setup slack, SS        +0.158 ns              +0.158 ns
+hold slack, FF         +0.012 ns              +0.012 ns
+power                  153.24 mW              153.24 mW
+wire                   324,077 um             324,162 um
+placed cells           65,706                 65,757
+frozen                 not applicable         6 of 6, 51 cells added,
+                                              165 nets rerouted
+=====================  =====================  =====================
+
+Commit 387d206 is older than release 1.2's last scripts. The later commits
+change flow/eco.tcl and flow/hold_repair.tcl only where release 1.2's
+settings reach, and release 1.2's own release run below rebuilds both
+earlier layouts again as the start of its frozen comparison.
