@@ -74,6 +74,9 @@ $(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(
 # README is drawn from the final database by KLayout's renderer inside
 # OpenROAD's Python.
 define final_outputs
+# The final stage writes its DEF, SPEF and netlist beside the database.
+$(1)/6_final.def $(1)/6_final.spef $(1)/6_final.v: $(1)/6_final.odb ;
+
 $(call stamp,$(2)6_final_gds,$(1)/6_final.odb flow/stream_gds.py,)
 $(1)/6_final.gds: $(stamp_dir)/$(2)6_final_gds.sha
 	$(PYTHON_EXE) flow/stream_gds.py $(1)/6_final.def $$@ > $(1)/logs/6_final_gds.log 2>&1 || { tail -5 $(1)/logs/6_final_gds.log; false; }
