@@ -38,8 +38,40 @@ foreach inst [$block getInsts] {
 }
 puts $report "hold_buffers_added  [llength $added]"
 
+# A release may bring each output's port buffer back beside its pin. The
+# timing model's clock-to-output table leaves out what the port load adds
+# to the wire between that buffer and the pin, and release 1.2's placement
+# left irq's buffer 34 um from its pin, 3.2 ps beyond the model.
+if {[info exists ::env(PORT_BUFFER_REACH)]} {
+  set reach [ord::microns_to_dbu $::env(PORT_BUFFER_REACH)]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^output[0-9]+$} [[$driver getInst] getName]]} continue
+    set buffer [$driver getInst]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$buffer getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance <= $reach} continue
+    set y [expr {$pin_y < [$core yMin] ? [$core yMin] : [$core yMax] - [[$buffer getMaster] getHeight]}]
+    $buffer setLocation $pin_x $y
+    lappend added $buffer
+    puts $report [format "port_buffer_moved   %s of %s, %.1f um from its pin" [$buffer getName] [$bterm getName] [ord::dbu_to_microns $distance]]
+    incr moved
+  }
+  puts $report "port_buffers_moved  $moved"
+}
+
 if {[info exists ::env(HOLD_MARGIN_ROUTED)]} {
-  puts $report "hold_cells_shrunk   [shrink_hold_cells $added $hold_margin]"
+  set hold_cells [list]
+  foreach inst $added {
+    if {[regexp {hold[0-9]+$} [$inst getName]]} { lappend hold_cells $inst }
+  }
+  puts $report "hold_cells_shrunk   [shrink_hold_cells $hold_cells $hold_margin]"
 }
 
 # Only the new cells move, into the gaps that filler will later take, and

@@ -18,8 +18,9 @@ settings_1_2_5_1_global_route := HOLD_MARGINS_GR="macro 15 data 15 scan 15"
 stamp_extra_1_2_5_1_global_route := flow/hold_repair.tcl
 
 # routed ECO: what routing took below the 12 ps target, on extracted wires,
-# with 3 ps for the ECO's own wires, which its repair can only estimate
-settings_1_2_5_3_eco := HOLD_MARGIN_ROUTED=15
+# with 3 ps for the ECO's own wires, which its repair can only estimate, and
+# the output port buffers back within 10 um of their pins
+settings_1_2_5_3_eco := HOLD_MARGIN_ROUTED=15 PORT_BUFFER_REACH=10
 stamp_extra_1_2_5_3_eco := flow/hold_repair.tcl
 
 previous_1_2_2_1_floorplan := $(release_synth_dir)/1_synth.odb
