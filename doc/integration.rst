@@ -319,6 +319,54 @@ interrupt +295.5 ps and of the scan ports +250.9 ps. The worst hold slack
 at FF of the scan ports becomes +16.9 ps and of irq +68.3 ps. The APB
 figures do not change. These come from the views of run eco_record.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's RTL and lays the block out again, with the
+register files clocked ahead of their launching flops, the gated branches
+balanced, the scan chains ordered along the tree and fewer, smaller hold
+cells (runs/clock_schedule.rst). Sign-off holds its ports, pin shapes, pin
+order and outline to release 1.1's final database. For the top it changes
+the clock arrivals inside and the timing of every port, and nothing of the
+abstract's pins. The figures of this document above are release 1.0's
+where this section gives new ones.
+
+=============================  ==================================================
+view                           change from release 1.1
+=============================  ==================================================
+peace_lpe.lef                  the same 1,023 pins, with the same shapes and in
+                               the same order; the obstructions follow the new
+                               placement and routing
+peace_lpe_slow.lib,            the same 2,022 arcs with new values; the clk tree
+peace_lpe_fast.lib             path arcs move by -8.2 ps (latest) and +2.4 ps
+                               (earliest) at SS, and the area falls from
+                               13,454.7 to 13,061.0 um2
+peace_lpe_MODE_CORNER.sdc      the same constraints; the clk budgets count from
+                               lane[3].u_ingress/input_phase[24] at SS, 264.5 ps
+                               early and 307.3 ps late, about a mean arrival of
+                               285.9 ps
+peace_lpe_clock_arrival.txt    the register files' clock pins arrive 271.3 to
+                               283.2 ps after the port at SS and 155.1 to
+                               162.5 ps at FF, from 293.4 to 309.0 and 169.3 to
+                               185.4 ps
+peace_lpe.gds, .v, .spef       a new layout in the same outline
+=============================  ==================================================
+
+Each port's setup and hold arcs at SS move with its new data path and with
+the register it reaches. Against release 1.1 the carrier-recovery bus moves
+by -109 to +37 ps on setup and -31 to +101 ps on hold, the APB inputs by
+-93 to +152 ps on setup and -19 to +73 ps on hold, and the scan ports by up
+to 80 ps either way. The clock-to-output arcs move by -57 to +76 ps
+(irq +25 ps). The top should therefore read release 1.2's models and
+standalone constraints afresh rather than adjust release 1.1's. All of
+them are within the block's own port budgets, which sign-off checks, and
+the timing-view check holds every arc to the block's own timing within
+0.05 ps on setup and hold and 2.0 ps on clock-to-output (``make views``
+of run release_1_2). The largest margins that the top adds to the
+models become 30.9 ps on setup, 22.7 ps on hold and 24.2 ps on
+clock-to-output at SS, and 16.7, 13.0 and 14.2 ps at FF, against 31.0, 24.8 and 23.7 ps and
+16.3, 13.6 and 13.6 ps in release 1.1.
+
 Estimates
 ---------
 
