@@ -218,3 +218,55 @@ Commit 387d206 is older than release 1.2's last scripts. The later commits
 change flow/eco.tcl and flow/hold_repair.tcl only where release 1.2's
 settings reach, and release 1.2's own release run below rebuilds both
 earlier layouts again as the start of its frozen comparison.
+
+Release 1.2 (not yet released from a clean checkout)
+====================================================
+
+Release 1.2's layout was built in the working build from the committed
+scripts (build/flow_1_2, run release_1_2). Its stages after the clock tree
+were run again as their scripts changed. Twice a stage's stamp changed
+only through a file whose change could not reach that stage's output (the
+settings file, and the routed ECO's procedure added to flow/hold_repair.tcl),
+and the clock-tree, global-route and detailed-route databases were then
+dated after their stamps instead of rebuilt. The clock-tree stage, rerun
+once in between, gave the same report byte for byte. The sign-off run
+signoff_12 was recorded there:
+
+::
+
+   signoff run signoff/peace_lpe.toml -j 8 --record --out build/signoff/peace_lpe
+   PASS  frozen       4 of 4 items passed, 202 s
+   SIGNOFF PASS peace_lpe: 31 passed; not applicable: antenna, levels, record
+
+``make own-checks`` and ``make views`` passed on the same database. With
+release 1.2 recorded under the name peace_lpe, releases 1.1 and 1.0 sign
+off under the names peace_lpe_1_1 and peace_lpe_1_0, and their rows in
+runs/signoff.csv are eco_signoff's and release_three_base's figures. Only
+the lock, design and size checks of peace_lpe_1_1 were run after that
+rename; both earlier releases' whole sign-off runs are those of
+release_three_base above. Two clean clones were started for the
+release run, with build/ empty and in this order:
+
+::
+
+   c786d49  make -j2 signoff signoff_flags=--release
+   a0762e3  make -j2 signoff signoff_flags=--release
+
+The first stopped in its first second:
+
+::
+
+   make: *** No rule to make target 'build/flow/6_final.spef', needed by 'build/flow/stamps/7_1_edit_record.sha'.  Stop.
+
+The ECO's stamp hashes release 1.0's final SPEF, which only the final
+stage's recipe writes, and no earlier run had met this because release 1.0
+was always built before. Commit a0762e3 gives the final stage's DEF, SPEF
+and netlist a rule, and ``make -n signoff`` on an empty build then plans
+every stage. The second clone was stopped during synthesis by hand, once the
+timing-view check of the working build had failed on the clock-to-output
+arc of irq (2.7 ps at SS against the check's 2.0 ps), since its
+``make views`` step would have failed the same way. Commit b6c955f moves
+irq's port buffer back beside its pin in the routed ECO. A clean release
+run of that commit, which rebuilds release 1.0's layout and release 1.1's
+ECO as the start of the frozen comparison beside release 1.2's layout,
+takes about two hours on this machine and was not made in this session.

@@ -48,3 +48,5 @@ release_one,signoff,5,65706,0.158,n/a,0.012,n/a,0,8401.4,59.54
 eco_record,7_3_final,5,65757,0.158,0.000,0.012,0,0,8405.9,59.56
 eco_hold15,7_3_final,5,65712,0.158,0.000,0.014,0,0,8402.1,n/a
 eco_signoff,signoff,5,65757,0.158,n/a,0.012,n/a,0,8405.9,59.56
+release_1_2,6_final,5,62814,0.137,0.000,0.014,0,0,8014.3,n/a
+signoff_12,signoff,5,62814,0.137,n/a,0.0135,n/a,0,8014.3,57.86

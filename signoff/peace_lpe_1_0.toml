@@ -1,7 +1,7 @@
 # Release 1.0, the base layout of every later release, with its own RTL,
 # model, cases and views kept under releases/1.0.
 include = "signoff/peace_lpe.limits.toml"
-name = "peace_lpe"
+name = "peace_lpe_1_0"
 design = "releases/1.0/design.json"
 patience = 4
 

@@ -1,7 +1,7 @@
 # Release 1.1, release 1.0's layout with the record read changed by ECO, with
 # its views kept under releases/1.1.
 include = "signoff/peace_lpe.limits.toml"
-name = "peace_lpe"
+name = "peace_lpe_1_1"
 design = "design.json"
 patience = 4
 

@@ -12,38 +12,61 @@ third M7 track free for the DSP top.
 
 ![Peace-LPE overview](runs/peace_lpe_overview.png)
 
-The picture is drawn from the final database of release 1.1 (run
-eco_record) by
-flow/overview_picture.py: the outline, the register files (H for the history
-banks of each lane, A for the accumulators of the engines), the standard
-cells coloured by unit, the pins on the north and south edges by interface,
-and an inset with the reserved M7 tracks. Cells without a unit in their name
-(clock, hold and port buffers, and the flattened control logic) take the
-unit of the cells they drive. The routed metal, the placement and the
-congestion map are in runs/peace_lpe_routed.png, runs/peace_lpe_placed.png
-and runs/peace_lpe_congestion.png.
+The picture is drawn from the final database of release 1.2 (run
+release_1_2) by flow/overview_picture.py: the outline, the register files
+(H for the history banks of each lane, A for the accumulators of the
+engines), the standard cells coloured by unit, the pins on the north and
+south edges by interface, and an inset with the reserved M7 tracks. Cells
+without a unit in their name (clock, hold and port buffers, and the
+flattened control logic) take the unit of the cells they drive. The routed
+metal, the placement and the congestion map of release 1.0 are in
+runs/peace_lpe_routed.png, runs/peace_lpe_placed.png and
+runs/peace_lpe_congestion.png, and the hold cells of releases 1.0 and 1.2
+by class in runs/peace_lpe_hold_1_0.png and runs/peace_lpe_hold_1_2.png.
 
-**Release 1.1.** This is release 1.1 of the block. It changes one thing
-from release 1.0 (commit 189a624): while the record-valid bit is 0, a RECORD
-read returns 0 in bits 30 to 0 and loads 0 into RECORD_MARKERS, where
-release 1.0 returned the unknown or stale state of the record registers. A
-routine poll of RECORD by firmware therefore put unknown bits on prdata in
-the DSP top's gate-level simulation (runs/record_read.rst). The change was
-made as an ECO on release 1.0's routed layout: 47 gates and 4 buffers placed
-in fill sites beside their loads and routed incrementally, with no start
-cell moved and no re-placement (runs/eco_route.rst, picture in
-runs/peace_lpe_eco_patch.png). The ECO route, open in release 1.0, now
-converges: its 169 persistent violations were spacing markers of the clock
-tree's own rule, which the stages now take off before they route. Release
-1.1 is signed off against release 1.0's frozen layout. Its layout and views
-are those of commit 5902e21, its recorded figures come from run
-eco_signoff, and the release run release_two repeated them with the
-release bars on a clean clone at commit 909471c (runs/release.rst). Later
-commits change records, documents, the picture of the ECO patch and the
-headers of release 1.0's committed views. `make signoff release=1.0` still
-rebuilds and signs off release 1.0, whose changed files are kept under
-releases/1.0. The hand-off views of release 1.1 are committed under views/,
-and doc/integration.rst lists what changed in each.
+**Release 1.2.** This is release 1.2 of the block. It has release 1.1's RTL,
+outline, ports, pin shapes and pin order, and lays the block out again to
+take the hold-buffer area down at its causes. Release 1.1 closed hold at FF
+with 7,569 hold buffers, 9.02% of the cell area against the 10% limit, which
+left the block no room for a larger hold time of a register-file view or a
+larger margin asked by the top. The hold buffers of release 1.0's layout
+were sorted by the endpoints they serve (runs/hold_diagnosis.rst): scan
+inputs held 314 um2, mostly from the 20 ps margin at global route,
+register-file inputs 176 um2, clocked 44 ps after their launching flops,
+and the carrier port registers 172 um2. Release 1.2 changes four things in
+its clock-tree, global-route and routed ECO stages (runs/clock_schedule.rst,
+doc/spec.rst):
+
+- The gated branches are balanced, where the tree builder had left two lanes'
+  capture gates about 40 ps late, and each register file is clocked about
+  20 ps ahead of the flops that launch into it.
+- Each scan chain keeps its flops and is ordered along the tree, so that no SI
+  is fed from a flop clocked earlier than its own.
+- Hold is repaired at 15 ps by class of endpoint at the tree and at global
+  route, and the routed ECO repairs what extraction takes below the 12 ps
+  target, where release 1.0 repaired to 20 ps at global route.
+- Every new delay cell is the smallest of HB1xp67 to HB4xp67 that keeps its
+  margin, where the repair inserted HB4xp67 throughout.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| hold cells (project check) | 7,569, 758.1 um2, 9.02% of cell area | 4,011, 308.7 um2, 3.85% |
+| hold slack at FF, func and shift | +0.012 ns | +0.0135 ns |
+| setup slack at SS, func | +0.158 ns | +0.137 ns |
+| skew, insertion at SS (project check) | 63.8 ps, 315.6 ps | 53.8 ps, 315.3 ps |
+| SLVT share | 22.60% | 22.88% |
+| standard-cell and clock power (sign-off) | 9.35 mW | 9.37 mW, not lower (clock 4.81, flops 4.01, logic 0.55 mW) |
+| placed cells, wire | 65,757, 324,162 um | 62,814, 335,394 um |
+
+Release 1.2 is signed off against release 1.1's final database for the
+ports, the pin shapes, the pin order and the outline ([frozen] in
+signoff/peace_lpe.toml). Its layout figures come from run release_1_2, the
+build of commit c786d49 (build/flow_1_2), and its sign-off figures from run
+signoff_12 on it (runs/signoff.csv). `make signoff release=1.1` and
+`make signoff release=1.0` still rebuild and sign off the earlier releases,
+whose committed views are kept under releases/1.1 and releases/1.0. The
+hand-off views of release 1.2 are committed under views/, and
+doc/integration.rst says what changed in each for the top.
 
 The RTL is frozen at the commit that declares it in runs/freeze.rst, with
 the die outline 218.700 x 109.350 um (23,914.8 um2, core 214.380 x 107.190
@@ -55,37 +78,45 @@ six engines, and the trial synthesis put five engines nearest it
 
 ## Targets and results
 
-Layout figures come from run eco_record, release 1.1's ECO on release 1.0's
-layout (run five_margin), and sign-off figures from run eco_signoff on it,
-which the release run release_two repeated (runs/eco_route.rst,
-runs/release.rst). Release 1.0's figures are in runs/signoff.rst.
+Layout figures come from run release_1_2, release 1.2's layout in
+build/flow_1_2, and sign-off figures from run signoff_12 on it
+(`signoff run signoff/peace_lpe.toml -j 8 --record`, runs/signoff.csv).
+Release 1.1's figures are in runs/release.rst and release 1.0's in
+runs/signoff.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.158 ns (func SS), +0.309 ns (shift SS) | eco_signoff |
-| hold | closed at every corner, 8 ps uncertainty | +0.012 ns at FF in both modes, into a register file; +0.195 ns out of the register files | eco_signoff, eco_record 7_3_final |
-| window length | 640 cycles at most | 640 cycles | bench workload, eco_signoff |
-| pairs per window | 5 at least | 5 | bench workload, eco_signoff |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.137 ns (func SS), +0.394 ns (shift SS) | signoff_12 |
+| hold | closed at every corner, 8 ps uncertainty | +0.0135 ns at FF in both modes; +0.174 ns out of the register files | signoff_12, release_1_2 6_final |
+| window length | 640 cycles at most | 640 cycles | bench workload, signoff_12 |
+| pairs per window | 5 at least | 5 | bench workload, signoff_12 |
 | ingress latency | history by the fourth cycle | written at edge 4 | specification, bench |
-| cells | 57,000 planned | 57,245 standard cells in the synthesis of the layout (release 1.0's RTL), 57,758 in the resynthesis of release 1.1's RTL for the equivalence proof; 65,757 placed with the tree, hold buffers and the ECO's 51 cells | five_margin, eco_signoff |
-| ECO | no start cell moved or removed | 51 cells added, 0 removed, 0 resized, 0 moved, 165 nets rerouted; ports, pins, pin order, outline, clock tree and placement equal to release 1.0 | eco_signoff (frozen) |
-| macros | 22 at six engines | 21 (16 history, 5 accumulators) | five_margin |
-| utilization | 53% at the start | 52.87% at floorplan, 59.56% routed | five_margin 2_1_floorplan, eco_signoff |
-| outline | 2:1, frozen | die 218.700 x 109.350 um, core 214.380 x 107.190 um | eco_signoff |
-| power | from the workload | 153.2 mW, of which 143.9 mW the register files (their own Liberty power and the requirements' 28.2 mW of sweep power added to it) | eco_signoff |
-| static IR drop | 3% per rail | 1.42% (9.9 mV) on the worse rail, on all 153.2 mW, fed over the 20 M9 pin shapes of each rail | eco_signoff |
-| clock skew | 80 ps | 63.8 ps at SS, flops and macro pins | eco_record, check-clock-tree |
-| clock insertion | 350 ps at any flop or macro pin | 315.6 ps at SS | eco_record, check-clock-tree |
-| hold buffers | under 10% of cell area | 9.02% (7,569 buffers, 758.1 um2 of 8,405.9 um2) | eco_record, check-hold-buffers |
-| SLVT | at most 32% of cells | 22.60% of 64,404 logic cells | eco_record, check-vt-mix |
-| routing | no overflow, no violation | 0 router violations after the ECO route, 324,162 um of wire | eco_record, eco_signoff |
-| reserved M7 tracks | every third track free | 0 of 10,078 M7 shapes on the 1,139 reserved tracks of the GDS | eco_record, check-reserved-tracks |
-| scan chains | shift through every chain | 16 of 16 chains, 6,531 flops | eco_record, scan-shift |
-| reset and reads | no control output or read unknown | none unknown after both resets, rst_n alone and presetn alone, over 50 reads, in the RTL and the final netlist (Icarus) | eco_record, four-state, four-state-gates |
-| DRC, LVS | clean | 0 violations in the 49 windows of the default draw; LVS passed (register files as their LEF pins) | eco_signoff |
-| equivalence | the layout equals the RTL | equiv proved against the resynthesised RTL; rtl passed, with 41 of 23,210 compare points on 20,000 random cycles | eco_signoff |
-| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | eco_signoff |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | eco_signoff |
+| cells | 57,000 planned | 57,245 standard cells in release 1.0's synthesis, 57,758 in the synthesis of the current RTL that release 1.2 is laid out from; 62,814 placed with the tree and the hold cells | signoff_12 |
+| abstract | release 1.1's ports, pins, pin order and outline | frozen 4 of 4 against release 1.1's final database | signoff_12 |
+| macros | 22 at six engines | 21 (16 history, 5 accumulators) | release_1_2 |
+| utilization | 53% at the start | 57.86% routed | signoff_12 |
+| outline | 2:1, frozen | die 218.700 x 109.350 um, core 214.380 x 107.190 um | signoff_12 |
+| power | from the workload | 153.3 mW, of which 143.9 mW the register files (their own Liberty power and the requirements' 28.2 mW of sweep power added to it) | signoff_12 |
+| static IR drop | 3% per rail | 1.62% (11.3 mV) on the worse rail, fed over the 20 M9 pin shapes of each rail | signoff_12 |
+| clock skew | 80 ps | 53.8 ps at SS, flops and macro pins | release_1_2, check-clock-tree |
+| clock insertion | 350 ps at any flop or macro pin | 315.3 ps at SS | release_1_2, check-clock-tree |
+| hold buffers | under 10% of cell area | 3.85% (4,011 cells, 308.7 um2 of 8,014.3 um2) | release_1_2, check-hold-buffers |
+| SLVT | at most 32% of cells | 22.88% of 61,461 logic cells | release_1_2, check-vt-mix |
+| routing | no overflow, no violation | 0 global-route overflow, 0 router violations after the routed ECO, 335,394 um of wire | release_1_2, signoff_12 |
+| reserved M7 tracks | every third track free | 0 of 10,183 M7 shapes on the 1,139 reserved tracks of the GDS | release_1_2, check-reserved-tracks |
+| scan chains | shift through every chain | 16 of 16 chains, 6,531 flops | release_1_2, scan-shift |
+| reset and reads | no control output or read unknown | none unknown after both resets, rst_n alone and presetn alone, over 50 reads, in the RTL and the final netlist (Icarus) | release_1_2, four-state, four-state-gates |
+| DRC, LVS | clean | 0 violations in the 49 windows of the default draw; LVS passed (register files as their LEF pins) | signoff_12 |
+| equivalence | the layout equals the RTL | equiv proved against the synthesis of the current RTL; rtl passed | signoff_12 |
+| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | signoff_12 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | signoff_12 |
+
+One target of release 1.2 is missed: the standard-cell and clock power of
+sign-off's split is 9.37 mW against release 1.1's 9.35 mW. The hold cells
+sit on paths that rarely toggle, so removing 3,558 of them saved 0.015 mW
+of logic power, while the balance buffer and the larger macro clock
+buffers added 0.033 mW to the clock. No change was aimed at the tree's own
+power in this release.
 
 The macro timing and power rest on the register files' typical-only Liberty
 view, so every timing, power and drop figure that touches a macro is an
@@ -104,21 +135,22 @@ What is closed and what stays open, with where each is recorded:
 
 | item | state | record |
 |---|---|---|
-| sign-off under the locked limits | closed: SIGNOFF PASS for release 1.1 with the release bars, `signoff/pending` empty | runs/release.rst |
-| RECORD fields | closed in release 1.1: an invalid record reads 0 and loads 0 into RECORD_MARKERS, in the RTL and in the final netlist | runs/record_read.rst |
-| ECO route | closed: the record change and a 15 ps hold repair of release 1.0 both routed to 0 violations at 8 threads, after the clock tree's spacing rule is taken off | runs/eco_route.rst |
-| hold margin | closed: +12.1 ps at FF in both modes, unchanged by the ECO | runs/hold_margin.rst |
-| hand-off views | closed: GDS, abstract, SS and FF models, netlist, SPEF, standalone SDC of each mode and corner, clock-arrival report, each with its check, rebuilt for release 1.1 | doc/integration.rst, views/ |
-| lockstep comparison | closed: the survivors of the second mutant draw are compared with the RTL by `make lockstep`, which fails on a prdata fault (`make lockstep-fault`) | doc/verification.rst |
+| sign-off under the locked limits | closed for release 1.2 in the working build: SIGNOFF PASS with `--record`, `signoff/pending` empty | runs/signoff.csv |
+| release run of release 1.2 | open: a clean clone of c786d49 stopped in its first second on a missing rule for the final SPEF, fixed in a0762e3; a clean `make signoff` of a0762e3 was stopped during synthesis once the timing-view check had failed on irq in the working build, and a clean run that includes the port-buffer fix was not made in this session | runs/release.rst |
+| releases 1.0 and 1.1 | closed: rebuilt and signed off from a clean clone of 387d206, release 1.0's layout identical to five_margin's | runs/release.rst |
+| hold-buffer area | closed in release 1.2: 3.85% of cell area, from 9.02% | runs/clock_schedule.rst |
+| clock rule after an ECO route | closed: put back on its nets after each ECO route; release 1.1's GDS and views unchanged | runs/eco_route.rst |
+| ECO wires beside clock wires | open: 16 of the 15,705 wire pieces that release 1.2's routed ECO laid lie at the default spacing from a clock wire, where the clock rule asks for twice that; listed, not rerouted | runs/clock_schedule.rst |
+| port register hold | open: the carrier port registers keep 1,643 hold cells (133.5 um2), since their minimum input delay counts from the mean arrival and moving their leaves earlier loaded the tree | runs/clock_schedule.rst |
+| scan chain wire | open: ordering the chains along the tree doubled their estimated wire, from 13,446 to 25,795 um | runs/clock_schedule.rst |
 | register files | open: judged from their LEF pins and a typical-only Liberty view, so every macro timing, power and drop figure is an estimate | doc/integration.rst |
 | timing models | open: write_timing_model drops the derates and keeps only the latest clock-to-output arrival, so the top adds the listed margins and times hold at the receivers of the block's outputs flat | doc/integration.rst |
 | standalone SDC in OpenSTA | open: the shift mode needs the kit's SEQ Liberty read without the `when` condition on the clock gates' falling arc, as sign-off reads it | doc/integration.rst |
-| DRC coverage | open: each run checks 49 of 242 windows, none with a violation so far; the stock markers of the kit's cells are not judged | runs/review_draw.rst |
+| DRC coverage | open: each run checks 49 of 242 windows; the stock markers of the kit's cells are not judged | runs/review_draw.rst |
 | rtl equivalence | open: sign-off's rtl check leaves a few compare points to random cycles rather than a proof; equiv with the resynthesised RTL is a proof | runs/signoff.rst |
 | mutant survivors | open: four of each draw change no port value, or only a command's latency within the allowed range | doc/verification.rst |
 | netlist scan_out | open: in the functional mode scan_out shows the last flop of each chain, most without reset, so the netlist's four-state run does not check it | doc/verification.rst |
-| release 1.0 bench | open: release 1.0's sign-off runs the current bench on its own RTL and cases, so a later bench change reaches it too | releases/1.0/README.rst |
-| hold-buffer area | open: 9.02% of cell area against the 10% limit leaves little room for a larger margin | runs/hold_margin.rst |
+| release 1.0 bench | open: releases 1.0 and 1.1 run the current bench, so a later bench change reaches them too | releases/1.0/README.rst |
 | macro count | open: 21 register files instead of the customer's 22, with five engines instead of six | runs/synthesis.rst |
 
 ## Layout of the repository
@@ -136,7 +168,7 @@ What is closed and what stays open, with where each is recorded:
 | doc/ | specification, interface, integration notes, design review, verification |
 | runs/ | run table, run records, layout pictures and report excerpts |
 | views/ | the committed text views of the hand-off, generated by `make views-commit` |
-| releases/ | what release 1.0 needs beside the newest sources: its changed RTL file, model, cases, design list and views |
+| releases/ | what releases 1.0 and 1.1 need beside the newest sources: release 1.0's changed RTL file, model, cases and design list, and the views of both |
 
 ## Tools
 
@@ -166,11 +198,12 @@ demonstration).
 | `make bench` | lock, design, bench and planted faults in sign-off |
 | `make mutants` | mutants and coverage |
 | `make synth`, `make place` | synthesis, stages through detailed placement |
-| `make final` | release 1.0's layout: every stage through the hold ECO, fill, the final database, the GDS and the overview picture |
+| `make final_1_2` | release 1.2's layout in build/flow_1_2, from the resynthesis of rtl/: every stage through the routed ECO, fill, the final database, the GDS and the overview picture |
+| `make final` | release 1.0's layout in build/flow: every stage through the hold ECO, fill, the final database, the GDS and the overview picture |
 | `make eco_final` | release 1.1's ECO on that layout, through its final database, GDS and pictures, and the resynthesis of rtl/ for the equivalence proof; `eco_change=hold_margin` runs the hold-repair test case instead |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make signoff` | rebuilds release 1.1 where its inputs changed, builds and checks the views, then runs the whole sign-off; `release=1.0` does the same for release 1.0 |
-| `make own-checks` | the project's own checks on release 1.1's final database, among them the four-state run on the RTL and on the final netlist |
+| `make signoff` | rebuilds release 1.2, and release 1.1 as the start of its frozen comparison, where their inputs changed, builds and checks the views, then runs the whole sign-off; `release=1.1` and `release=1.0` do the same for the earlier releases with their own views |
+| `make own-checks` | the project's own checks on release 1.2's final database, among them the four-state run on the RTL and on the final netlist |
 | `make lockstep`, `make lockstep-fault` | the mutant survivors against the RTL, and the comparison on a prdata fault (outside CI) |
 | `make check-scripts-fault` | each own check on a bad input made from the final views |
 | `make views` | hand-off views in build/views, each with its check; the standalone SDC check also compares with the last sign-off run |
