@@ -238,7 +238,9 @@ signoff_12 was recorded there:
    PASS  frozen       4 of 4 items passed, 202 s
    SIGNOFF PASS peace_lpe: 31 passed; not applicable: antenna, levels, record
 
-``make own-checks`` and ``make views`` passed on the same database. With
+``make own-checks`` and ``make views`` passed on the same database, and
+``make check-scripts-fault`` showed each own check failing on its bad input
+made from it (the hold-buffer check at 11.00% of cell area). With
 release 1.2 recorded under the name peace_lpe, releases 1.1 and 1.0 sign
 off under the names peace_lpe_1_1 and peace_lpe_1_0, and their rows in
 runs/signoff.csv are eco_signoff's and release_three_base's figures. Only
