@@ -23,8 +23,16 @@ stamp_extra_1_2_5_1_global_route := flow/hold_repair.tcl
 settings_1_2_5_3_eco := HOLD_MARGIN_ROUTED=15 PORT_BUFFER_REACH=10
 stamp_extra_1_2_5_3_eco := flow/hold_repair.tcl
 
+# leakage recovery: SLVT logic cells with more than 200 ps of setup slack at
+# the slow corner go to their LVT twins after the routed ECO and ahead of fill,
+# and the slow corner's setup must stay at 125 ps or more
+settings_1_2_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=200 LEAKAGE_SETUP_FLOOR=125
+extra_5_3_leakage := flow/corners.tcl
+
 previous_1_2_2_1_floorplan := $(release_synth_dir)/1_synth.odb
 $(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_1_2_$(word $(n),$(stage_names)) := $(flow_1_2_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
+previous_1_2_5_4_fill := $(flow_1_2_dir)/5_3_leakage.odb
+$(eval $(call layout_stage,$(flow_1_2_dir),5_3_leakage,leakage_recovery,$(flow_1_2_dir)/5_3_eco.odb,1_2_5_3_leakage,FLOW_DIR=$(flow_1_2_dir) STAGE_INPUT=$(flow_1_2_dir)/5_3_eco.odb $(settings_1_2_5_3_leakage)))
 
 $(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(flow_1_2_dir),$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)),$(previous_1_2_$(word $(n),$(stage_names))),1_2_$(word $(n),$(stage_names)),FLOW_DIR=$(flow_1_2_dir) STAGE_INPUT=$(previous_1_2_$(word $(n),$(stage_names))) $(settings_1_2_$(word $(n),$(stage_names))))))
 $(eval $(call final_outputs,$(flow_1_2_dir),1_2_))

@@ -8,31 +8,14 @@ peace_lpe,core_area_um2,22979.4
 peace_lpe,die_area_um2,23914.8
 peace_lpe,excepted_endpoints,2696
 peace_lpe,exceptions,9
-peace_lpe,hold_slack_ns,0.013512
+peace_lpe,hold_slack_ns,0.01399
 peace_lpe,max_delays_ns,1
 peace_lpe,period_ns,1
-peace_lpe,power_mw,153.264
-peace_lpe,setup_slack_ns,0.136561
+peace_lpe,power_mw,153.11
+peace_lpe,setup_slack_ns,0.138877
 peace_lpe,synth_cells,57758
 peace_lpe,timed_endpoints,29666
 peace_lpe,wire_length_um,335394
-peace_lpe_1_1,bench_pairs_per_window,5
-peace_lpe_1_1,bench_window_cycles,640
-peace_lpe_1_1,bench_workload_from_ns,52485
-peace_lpe_1_1,bench_workload_to_ns,54439
-peace_lpe_1_1,cell_area_um2,8405.94
-peace_lpe_1_1,core_area_um2,22979.4
-peace_lpe_1_1,die_area_um2,23914.8
-peace_lpe_1_1,excepted_endpoints,2696
-peace_lpe_1_1,exceptions,9
-peace_lpe_1_1,hold_slack_ns,0.012103
-peace_lpe_1_1,max_delays_ns,1
-peace_lpe_1_1,period_ns,1
-peace_lpe_1_1,power_mw,153.242
-peace_lpe_1_1,setup_slack_ns,0.15765
-peace_lpe_1_1,synth_cells,57758
-peace_lpe_1_1,timed_endpoints,29666
-peace_lpe_1_1,wire_length_um,324162
 peace_lpe_1_0,bench_pairs_per_window,5
 peace_lpe_1_0,bench_window_cycles,640
 peace_lpe_1_0,bench_workload_from_ns,52485
@@ -50,3 +33,20 @@ peace_lpe_1_0,setup_slack_ns,0.157634
 peace_lpe_1_0,synth_cells,57245
 peace_lpe_1_0,timed_endpoints,29666
 peace_lpe_1_0,wire_length_um,324077
+peace_lpe_1_1,bench_pairs_per_window,5
+peace_lpe_1_1,bench_window_cycles,640
+peace_lpe_1_1,bench_workload_from_ns,52485
+peace_lpe_1_1,bench_workload_to_ns,54439
+peace_lpe_1_1,cell_area_um2,8405.94
+peace_lpe_1_1,core_area_um2,22979.4
+peace_lpe_1_1,die_area_um2,23914.8
+peace_lpe_1_1,excepted_endpoints,2696
+peace_lpe_1_1,exceptions,9
+peace_lpe_1_1,hold_slack_ns,0.012103
+peace_lpe_1_1,max_delays_ns,1
+peace_lpe_1_1,period_ns,1
+peace_lpe_1_1,power_mw,153.242
+peace_lpe_1_1,setup_slack_ns,0.15765
+peace_lpe_1_1,synth_cells,57758
+peace_lpe_1_1,timed_endpoints,29666
+peace_lpe_1_1,wire_length_um,324162
