@@ -325,8 +325,9 @@ Release 1.2
 Release 1.2 has release 1.1's RTL and lays the block out again, with the
 register files clocked ahead of their launching flops, the gated branches
 balanced, the scan chains ordered along the tree and fewer, smaller hold
-cells (runs/clock_schedule.rst). Sign-off holds its ports, pin shapes, pin
-order and outline to release 1.1's final database. For the top it changes
+cells (runs/clock_schedule.rst), and with the SLVT logic cells that have
+time to spare moved to LVT (runs/leakage_recovery.rst). Sign-off holds its
+ports, pin shapes, pin order and outline to release 1.1's final database. For the top it changes
 the clock arrivals inside and the timing of every port, and nothing of the
 abstract's pins. The figures of this document above are release 1.0's
 where this section gives new ones.
@@ -352,20 +353,38 @@ peace_lpe_clock_arrival.txt    the register files' clock pins arrive 271.3 to
 peace_lpe.gds, .v, .spef       a new layout in the same outline
 =============================  ==================================================
 
-Each port's setup and hold arcs at SS move with its new data path and with
-the register it reaches. Against release 1.1 the carrier-recovery bus moves
-by -109 to +37 ps on setup and -31 to +101 ps on hold, the APB inputs by
--93 to +152 ps on setup and -19 to +73 ps on hold, and the scan ports by up
-to 80 ps either way. The clock-to-output arcs move by -57 to +76 ps
-(irq +25 ps). The top should therefore read release 1.2's models and
-standalone constraints afresh rather than adjust release 1.1's. All of
-them are within the block's own port budgets, which sign-off checks, and
-the timing-view check holds every arc to the block's own timing within
-0.05 ps on setup and hold and 2.0 ps on clock-to-output (``make views``
-of run release_1_2). The largest margins that the top adds to the
-models become 30.9 ps on setup, 22.7 ps on hold and 24.2 ps on
-clock-to-output at SS, and 16.7, 13.0 and 14.2 ps at FF, against 31.0, 24.8 and 23.7 ps and
-16.3, 13.6 and 13.6 ps in release 1.1.
+Each port's setup and hold arcs move with its new data path and with the
+register it reaches. The table gives the change of every table entry of
+the SS models against release 1.1's, as scripts/compare_timing_views.py
+reports it for the views of run signoff_13.
+
+==============================  ====================  ====================
+ports                           setup or output (ps)  hold (ps)
+==============================  ====================  ====================
+cr_power, cr_phase              -136 to +37           -31 to +134
+cr_valid, frame_mark            -107 to +23           -18 to +86
+paddr, pwdata                   -109 to +172          -62 to +96
+psel, penable, pwrite           +16 to +33            -9 to +23
+scan_in                         -93 to +77            -80 to +98
+irq (clock to output)           +29 to +37
+prdata, pready, pslverr         -57 to +30
+scan_out (clock to output)      -24 to +76
+rst_n, presetn (recovery)       -89 to +32
+==============================  ====================  ====================
+
+The leakage swap of release 1.2 (runs/leakage_recovery.rst) moved the APB
+inputs with presetn, rst_n's pclk arcs and irq, and no other arc by more
+than 1 ps: at SS it adds 15 to 57 ps to the APB setup arcs, up to 25 ps to
+rst_n's recovery at pclk and 8.7 to 10.9 ps to irq's clock-to-output. The
+top should read release 1.2's models and standalone constraints afresh
+rather than adjust release 1.1's. All of them are within the block's own
+port budgets, which sign-off checks, and the timing-view check holds every
+arc to the block's own timing within 0.05 ps on setup and hold and 2.0 ps
+on clock-to-output (``make views`` on the layout of run leakage_swap). The
+largest margins that the top adds to the models become 31.9 ps on setup,
+22.7 ps on hold and 24.2 ps on clock-to-output at SS, and 17.0, 13.0 and
+14.2 ps at FF, against 31.0, 24.8 and 23.7 ps and 16.3, 13.6 and 13.6 ps in
+release 1.1.
 
 Estimates
 ---------

@@ -50,3 +50,6 @@ eco_hold15,7_3_final,5,65712,0.158,0.000,0.014,0,0,8402.1,n/a
 eco_signoff,signoff,5,65757,0.158,n/a,0.012,n/a,0,8405.9,59.56
 release_1_2,6_final,5,62814,0.137,0.000,0.014,0,0,8014.3,n/a
 signoff_12,signoff,5,62814,0.137,n/a,0.0135,n/a,0,8014.3,57.86
+leakage_swap,5_3_leakage,5,62814,0.139,0.000,0.015,n/a,n/a,8014.3,n/a
+leakage_swap,6_final,5,62814,0.139,0.000,0.014,0,0,8014.3,n/a
+signoff_13,signoff,5,62814,0.139,n/a,0.0140,n/a,0,8014.3,57.86

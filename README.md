@@ -13,7 +13,7 @@ third M7 track free for the DSP top.
 ![Peace-LPE overview](runs/peace_lpe_overview.png)
 
 The picture is drawn from the final database of release 1.2 (run
-release_1_2) by flow/overview_picture.py: the outline, the register files
+leakage_swap) by flow/overview_picture.py: the outline, the register files
 (H for the history banks of each lane, A for the accumulators of the
 engines), the standard cells coloured by unit, the pins on the north and
 south edges by interface, and an inset with the reserved M7 tracks. Cells
@@ -33,9 +33,9 @@ larger margin asked by the top. The hold buffers of release 1.0's layout
 were sorted by the endpoints they serve (runs/hold_diagnosis.rst): scan
 inputs held 314 um2, mostly from the 20 ps margin at global route,
 register-file inputs 176 um2, clocked 44 ps after their launching flops,
-and the carrier port registers 172 um2. Release 1.2 changes four things in
-its clock-tree, global-route and routed ECO stages (runs/clock_schedule.rst,
-doc/spec.rst):
+and the carrier port registers 172 um2. Release 1.2 changes five things in
+its clock-tree, global-route and routed ECO stages and one stage of its own
+(runs/clock_schedule.rst, runs/leakage_recovery.rst, doc/spec.rst):
 
 - The gated branches are balanced, where the tree builder had left two lanes'
   capture gates about 40 ps late, and each register file is clocked about
@@ -47,22 +47,27 @@ doc/spec.rst):
   target, where release 1.0 repaired to 20 ps at global route.
 - Every new delay cell is the smallest of HB1xp67 to HB4xp67 that keeps its
   margin, where the repair inserted HB4xp67 throughout.
+- After the routed ECO, each SLVT logic cell with more than 200 ps of setup
+  slack at SS goes to its LVT twin, which has the same footprint and pins.
+  The first layout of release 1.2 (run release_1_2, sign-off run signoff_12)
+  drew 9.37 mW of standard-cell and clock power, more than release 1.1, and
+  0.155 mW of it was the leakage of SLVT cells on paths with time to spare.
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
 | hold cells (project check) | 7,569, 758.1 um2, 9.02% of cell area | 4,011, 308.7 um2, 3.85% |
-| hold slack at FF, func and shift | +0.012 ns | +0.0135 ns |
-| setup slack at SS, func | +0.158 ns | +0.137 ns |
+| hold slack at FF, func and shift | +0.012 ns | +0.014 ns |
+| setup slack at SS, func | +0.158 ns | +0.139 ns |
 | skew, insertion at SS (project check) | 63.8 ps, 315.6 ps | 53.8 ps, 315.3 ps |
-| SLVT share | 22.60% | 22.88% |
-| standard-cell and clock power (sign-off) | 9.35 mW | 9.37 mW, not lower (clock 4.81, flops 4.01, logic 0.55 mW) |
+| SLVT share | 22.60% | 1.54% |
+| standard-cell and clock power (sign-off) | 9.35 mW | 9.21 mW (clock 4.81, flops 4.01, other cells 0.39 mW) |
 | placed cells, wire | 65,757, 324,162 um | 62,814, 335,394 um |
 
 Release 1.2 is signed off against release 1.1's final database for the
 ports, the pin shapes, the pin order and the outline ([frozen] in
-signoff/peace_lpe.toml). Its layout figures come from run release_1_2, the
-build of commit c786d49 (build/flow_1_2), and its sign-off figures from run
-signoff_12 on it (runs/signoff.csv). `make signoff release=1.1` and
+signoff/peace_lpe.toml). Its layout figures come from run leakage_swap, the
+build of commit a4b5b24 (build/flow_1_2), and its sign-off figures from run
+signoff_13 on it (runs/signoff.csv). `make signoff release=1.1` and
 `make signoff release=1.0` still rebuild and sign off the earlier releases,
 whose committed views are kept under releases/1.1 and releases/1.0. The
 hand-off views of release 1.2 are committed under views/, and
@@ -78,45 +83,46 @@ six engines, and the trial synthesis put five engines nearest it
 
 ## Targets and results
 
-Layout figures come from run release_1_2, release 1.2's layout in
-build/flow_1_2, and sign-off figures from run signoff_12 on it
+Layout figures come from run leakage_swap, release 1.2's layout in
+build/flow_1_2, and sign-off figures from run signoff_13 on it
 (`signoff run signoff/peace_lpe.toml -j 8 --record`, runs/signoff.csv).
 Release 1.1's figures are in runs/release.rst and release 1.0's in
 runs/signoff.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.137 ns (func SS), +0.394 ns (shift SS) | signoff_12 |
-| hold | closed at every corner, 8 ps uncertainty | +0.0135 ns at FF in both modes; +0.174 ns out of the register files | signoff_12, release_1_2 6_final |
-| window length | 640 cycles at most | 640 cycles | bench workload, signoff_12 |
-| pairs per window | 5 at least | 5 | bench workload, signoff_12 |
+| clock | 1.0 GHz at SS, 30 ps setup uncertainty | setup slack +0.139 ns (func SS), +0.394 ns (shift SS) | signoff_13 |
+| hold | closed at every corner, 8 ps uncertainty | +0.014 ns at FF in both modes; +0.174 ns out of the register files | signoff_13, leakage_swap 6_final |
+| window length | 640 cycles at most | 640 cycles | bench workload, signoff_13 |
+| pairs per window | 5 at least | 5 | bench workload, signoff_13 |
 | ingress latency | history by the fourth cycle | written at edge 4 | specification, bench |
-| cells | 57,000 planned | 57,245 standard cells in release 1.0's synthesis, 57,758 in the synthesis of the current RTL that release 1.2 is laid out from; 62,814 placed with the tree and the hold cells | signoff_12 |
-| abstract | release 1.1's ports, pins, pin order and outline | frozen 4 of 4 against release 1.1's final database | signoff_12 |
-| macros | 22 at six engines | 21 (16 history, 5 accumulators) | release_1_2 |
-| utilization | 53% at the start | 57.86% routed | signoff_12 |
-| outline | 2:1, frozen | die 218.700 x 109.350 um, core 214.380 x 107.190 um | signoff_12 |
-| power | from the workload | 153.3 mW, of which 143.9 mW the register files (their own Liberty power and the requirements' 28.2 mW of sweep power added to it) | signoff_12 |
-| static IR drop | 3% per rail | 1.62% (11.3 mV) on the worse rail, fed over the 20 M9 pin shapes of each rail | signoff_12 |
-| clock skew | 80 ps | 53.8 ps at SS, flops and macro pins | release_1_2, check-clock-tree |
-| clock insertion | 350 ps at any flop or macro pin | 315.3 ps at SS | release_1_2, check-clock-tree |
-| hold buffers | under 10% of cell area | 3.85% (4,011 cells, 308.7 um2 of 8,014.3 um2) | release_1_2, check-hold-buffers |
-| SLVT | at most 32% of cells | 22.88% of 61,461 logic cells | release_1_2, check-vt-mix |
-| routing | no overflow, no violation | 0 global-route overflow, 0 router violations after the routed ECO, 335,394 um of wire | release_1_2, signoff_12 |
-| reserved M7 tracks | every third track free | 0 of 10,183 M7 shapes on the 1,139 reserved tracks of the GDS | release_1_2, check-reserved-tracks |
-| scan chains | shift through every chain | 16 of 16 chains, 6,531 flops | release_1_2, scan-shift |
-| reset and reads | no control output or read unknown | none unknown after both resets, rst_n alone and presetn alone, over 50 reads, in the RTL and the final netlist (Icarus) | release_1_2, four-state, four-state-gates |
-| DRC, LVS | clean | 0 violations in the 49 windows of the default draw; LVS passed (register files as their LEF pins) | signoff_12 |
-| equivalence | the layout equals the RTL | equiv proved against the synthesis of the current RTL; rtl passed | signoff_12 |
-| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | signoff_12 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | signoff_12 |
+| cells | 57,000 planned | 57,245 standard cells in release 1.0's synthesis, 57,758 in the synthesis of the current RTL that release 1.2 is laid out from; 62,814 placed with the tree and the hold cells | signoff_13 |
+| abstract | release 1.1's ports, pins, pin order and outline | frozen 4 of 4 against release 1.1's final database | signoff_13 |
+| macros | 22 at six engines | 21 (16 history, 5 accumulators) | leakage_swap |
+| utilization | 53% at the start | 57.86% routed | signoff_13 |
+| outline | 2:1, frozen | die 218.700 x 109.350 um, core 214.380 x 107.190 um | signoff_13 |
+| power | from the workload | 153.1 mW, of which 143.9 mW the register files (their own Liberty power and the requirements' 28.2 mW of sweep power added to it) | signoff_13 |
+| static IR drop | 3% per rail | 1.62% (11.3 mV) on the worse rail, fed over the 20 M9 pin shapes of each rail | signoff_13 |
+| clock skew | 80 ps | 53.8 ps at SS, flops and macro pins | leakage_swap, check-clock-tree |
+| clock insertion | 350 ps at any flop or macro pin | 315.3 ps at SS | leakage_swap, check-clock-tree |
+| hold buffers | under 10% of cell area | 3.85% (4,011 cells, 308.7 um2 of 8,014.3 um2) | leakage_swap, check-hold-buffers |
+| SLVT | at most 32% of cells | 1.54% of 61,461 logic cells | leakage_swap, check-vt-mix |
+| routing | no overflow, no violation | 0 global-route overflow, 0 router violations after the routed ECO, 335,394 um of wire | leakage_swap, signoff_13 |
+| reserved M7 tracks | every third track free | 0 of 10,183 M7 shapes on the 1,139 reserved tracks of the GDS | leakage_swap, check-reserved-tracks |
+| scan chains | shift through every chain | 16 of 16 chains, 6,531 flops | leakage_swap, scan-shift |
+| reset and reads | no control output or read unknown | none unknown after both resets, rst_n alone and presetn alone, over 50 reads, in the RTL and the final netlist (Icarus) | leakage_swap, four-state, four-state-gates |
+| DRC, LVS | clean | 0 violations in the 49 windows of the default draw; LVS passed (register files as their LEF pins) | signoff_13 |
+| equivalence | the layout equals the RTL | equiv proved against the synthesis of the current RTL; rtl passed | signoff_13 |
+| coverage | 90% lines and branches | 98.4% lines, 97.3% branches | signoff_13 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | signoff_13 |
 
-One target of release 1.2 is missed: the standard-cell and clock power of
-sign-off's split is 9.37 mW against release 1.1's 9.35 mW. The hold cells
-sit on paths that rarely toggle, so removing 3,558 of them saved 0.015 mW
-of logic power, while the balance buffer and the larger macro clock
-buffers added 0.033 mW to the clock. No change was aimed at the tree's own
-power in this release.
+Release 1.2's standard-cell and clock power of sign-off's split is 9.21 mW
+against release 1.1's 9.35 mW. The hold cells sit on paths that rarely
+toggle, so removing 3,558 of them saved only 0.015 mW, while the balance
+buffer and the larger macro clock buffers added 0.033 mW to the clock. The
+saving comes from the leakage swap, which took the standard cells' leakage
+from 0.189 to 0.058 mW and left the clock and the flops as they were
+(runs/leakage_recovery.rst).
 
 The macro timing and power rest on the register files' typical-only Liberty
 view, so every timing, power and drop figure that touches a macro is an
@@ -135,10 +141,12 @@ What is closed and what stays open, with where each is recorded:
 
 | item | state | record |
 |---|---|---|
-| sign-off under the locked limits | closed for release 1.2 in the working build: SIGNOFF PASS with `--record`, `signoff/pending` empty | runs/signoff.csv |
+| sign-off under the locked limits | closed for release 1.2 in the working build: SIGNOFF PASS with `--record` (run signoff_13), `signoff/pending` empty | runs/signoff.csv |
 | release run of release 1.2 | open: a clean clone of c786d49 stopped in its first second on a missing rule for the final SPEF, fixed in a0762e3; a clean `make signoff` of a0762e3 was stopped during synthesis once the timing-view check had failed on irq in the working build, and a clean run that includes the port-buffer fix was not made in this session | runs/release.rst |
 | releases 1.0 and 1.1 | closed: rebuilt and signed off from a clean clone of 387d206, release 1.0's layout identical to five_margin's | runs/release.rst |
 | hold-buffer area | closed in release 1.2: 3.85% of cell area, from 9.02% | runs/clock_schedule.rst |
+| standard-cell and clock power | closed in release 1.2: 9.21 mW against release 1.1's 9.35 mW, by the leakage swap | runs/leakage_recovery.rst |
+| incremental slack after a swap | open: OpenSTA's slacks read between cell swaps showed a false 462 ps miss; the hold-cell shrink reads them so and was checked only by the final timing and sign-off | runs/leakage_recovery.rst |
 | clock rule after an ECO route | closed: put back on its nets after each ECO route; release 1.1's GDS and views unchanged | runs/eco_route.rst |
 | ECO wires beside clock wires | open: 16 of the 15,705 wire pieces that release 1.2's routed ECO laid lie at the default spacing from a clock wire, where the clock rule asks for twice that; listed, not rerouted | runs/clock_schedule.rst |
 | port register hold | open: the carrier port registers keep 1,643 hold cells (133.5 um2), since their minimum input delay counts from the mean arrival and moving their leaves earlier loaded the tree | runs/clock_schedule.rst |
