@@ -230,3 +230,27 @@ lane 0's aligner. runs/hold/release_1_2_clock_spacing.txt lists each piece
 with its box. They are left as routed and listed here: a reroute with the
 rule on stalls on the rule's own markers of the first route, and the
 spacing they keep is the kit's minimum, which DRC judges clean.
+
+Shared fan-outs
+---------------
+
+The repair puts a delay cell in front of each load that needs one, and a
+net whose loads all need delay then gets one chain for each load.
+scripts/hold_fanout.tcl counts such nets on the final database of run
+leakage_swap:
+
+::
+
+   hold cells        4011, chain heads 3220
+   shared fan-outs   303 nets, 606 heads, at most 17.9 um2 to save
+      302 nets  INVx1/A and SDFHx1/SI
+        2 nets  NAND2x1/B and SDFHx1/SI
+        1 nets  fakeregfile_64x64/wdata_in[56] and fakeregfile_64x64/wdata_in[56]
+
+Every net with more than one chain head has two of them, and the listing
+above sorts all 305 such nets by where their chains end. Most carry a
+flop's output to the next flop's SI and, through a chain of their own, to
+an inverter of the functional path. One carries a write-data bit to the
+same pin of two register files. 303 of them have no other load. One cell
+ahead of each such fan-out could save at most the area of the smaller head,
+17.9 um2 or 0.22% of the cell area, so the repair was left as it is.

@@ -149,6 +149,7 @@ What is closed and what stays open, with where each is recorded:
 | incremental slack after a swap | open: OpenSTA's slacks read between cell swaps showed a false 462 ps miss; the hold-cell shrink reads them so and was checked only by the final timing and sign-off | runs/leakage_recovery.rst |
 | clock rule after an ECO route | closed: put back on its nets after each ECO route; release 1.1's GDS and views unchanged | runs/eco_route.rst |
 | ECO wires beside clock wires | open: 16 of the 15,705 wire pieces that release 1.2's routed ECO laid lie at the default spacing from a clock wire, where the clock rule asks for twice that; listed, not rerouted | runs/clock_schedule.rst |
+| one hold cell before a fan-out | open, not done: 303 nets feed two hold chains each, and a shared cell could save at most 17.9 um2 (0.22% of cell area) | runs/clock_schedule.rst |
 | port register hold | open: the carrier port registers keep 1,643 hold cells (133.5 um2), since their minimum input delay counts from the mean arrival and moving their leaves earlier loaded the tree | runs/clock_schedule.rst |
 | scan chain wire | open: ordering the chains along the tree doubled their estimated wire, from 13,446 to 25,795 um | runs/clock_schedule.rst |
 | register files | open: judged from their LEF pins and a typical-only Liberty view, so every macro timing, power and drop figure is an estimate | doc/integration.rst |
