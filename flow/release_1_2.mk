@@ -41,3 +41,12 @@ $(eval $(call final_outputs,$(flow_1_2_dir),1_2_))
 clock_tree_1_2: $(flow_1_2_dir)/4_1_cts.odb
 global_route_1_2: $(flow_1_2_dir)/5_1_global_route.odb
 final_1_2: $(flow_1_2_dir)/6_final.odb $(flow_1_2_dir)/6_final.gds $(flow_1_2_dir)/6_final_overview.png
+
+# The leakage stage must stop where its swaps would take the slow corner's
+# setup below the floor, as it must with every candidate swapped.
+.PHONY: leakage-fault
+leakage-fault: $(flow_1_2_dir)/5_3_eco.odb
+	@mkdir -p $(fault_dir)/leakage/reports
+	ln -sf $(abspath $(flow_1_2_dir))/5_2_route.spef $(fault_dir)/leakage/5_2_route.spef
+	$(call expect_failure,leakage_floor,FLOW_DIR=$(fault_dir)/leakage STAGE_INPUT=$(flow_1_2_dir)/5_3_eco.odb \
+	  LEAKAGE_SLACK_THRESHOLD=-1000000 LEAKAGE_SETUP_FLOOR=125 $(openroad_run) flow/leakage_recovery.tcl,setup at the slow corner fell to)

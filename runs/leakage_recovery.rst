@@ -78,6 +78,13 @@ The stage's report (build/flow_1_2/reports/5_3_leakage.rpt):
      slow  setup_wns_ns   0.139  setup_tns_ns     0.000  hold_wns_ns   0.031  hold_tns_ns     0.000
      fast  setup_wns_ns   0.310  setup_tns_ns     0.000  hold_wns_ns   0.015  hold_tns_ns     0.000
 
+``make leakage-fault`` runs the stage with every candidate swapped, and
+the stage stops on its floor as it must:
+
+::
+
+   leakage_floor fails as it must: Error: leakage_recovery.tcl, 85 setup at the slow corner fell to 53.15148321471952 ps, below 125 ps
+
 The result
 ----------
 

@@ -218,6 +218,7 @@ demonstration).
 | `make views` | hand-off views in build/views, each with its check; the standalone SDC check also compares with the last sign-off run |
 | `make views-commit` | copies the small text views into views/ |
 | `make views-fault` | the view checks on bad inputs |
+| `make leakage-fault` | release 1.2's leakage stage with every SLVT logic cell swapped, which must stop on its setup floor |
 
 Build output goes to `build/`. Each stage is rerun when the content of its
 inputs changes.
