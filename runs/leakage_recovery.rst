@@ -109,6 +109,15 @@ wire, placed cells                     335,394 um, 62,814 (both)
 DRC                                    0            0
 =====================================  ===========  ===========
 
+.. image:: peace_lpe_threshold_1_2.png
+
+The picture (scripts/threshold_picture.py on the final database of run
+leakage_swap) shows the logic cells by threshold: RVT grey, LVT blue and the
+949 SLVT cells that stay, the 702 kept by the stage and 247 clock cells,
+enlarged in red. The register files are dark. Most of the SLVT cells left
+sit in the ingress lanes under the carrier-recovery pins on the north edge,
+whose paths from the ports are the block's tightest.
+
 The worst setup path keeps its SLVT cells. The timing views change only on
 the APB inputs and on irq, whose paths hold swapped cells: at SS the APB
 setup arcs grow by 15 to 57 ps within pclk's 5 ns period, and irq's
