@@ -116,7 +116,7 @@ leakage_swap) shows the logic cells by threshold: RVT grey, LVT blue and the
 949 SLVT cells that stay, the 702 kept by the stage and 247 clock cells,
 enlarged in red. The register files are dark. Most of the SLVT cells left
 sit in the ingress lanes under the carrier-recovery pins on the north edge,
-whose paths from the ports are the block's tightest.
+so that is where most paths with under 200 ps of setup slack run.
 
 The worst setup path keeps its SLVT cells. The timing views change only on
 the APB inputs and on irq, whose paths hold swapped cells: at SS the APB
