@@ -219,8 +219,8 @@ change flow/eco.tcl and flow/hold_repair.tcl only where release 1.2's
 settings reach, and release 1.2's own release run below rebuilds both
 earlier layouts again as the start of its frozen comparison.
 
-Release 1.2 (not yet released from a clean checkout)
-====================================================
+Release 1.2 in the working build
+=================================
 
 Release 1.2's layout was built in the working build from the committed
 scripts (build/flow_1_2, run release_1_2). Its stages after the clock tree
@@ -271,4 +271,112 @@ arc of irq (2.7 ps at SS against the check's 2.0 ps), since its
 irq's port buffer back beside its pin in the routed ECO. A clean release
 run of that commit, which rebuilds release 1.0's layout and release 1.1's
 ECO as the start of the frozen comparison beside release 1.2's layout,
-takes about two hours on this machine and was not made in this session.
+takes about two hours on this machine and was not made then.
+
+The leakage swap (runs/leakage_recovery.rst) then added stage 5_3_leakage
+to release 1.2's layout. The working build reran that stage, fill, the
+final stage and the GDS on release_1_2's routed ECO database (run
+leakage_swap), and run signoff_13 recorded the new figures with the views
+committed first:
+
+::
+
+   signoff run signoff/peace_lpe.toml -j 8 --record --out build/signoff/peace_lpe
+   SIGNOFF PASS peace_lpe: 31 passed; not applicable: antenna, levels, record
+
+Release 1.2 (release_three)
+===========================
+
+Release 1.2 was released from a clean clone of commit a4b5b24 with build/
+empty, beside the locked files, on this machine's 15 cores and 47 GB. The
+commands below ran in order in that clone:
+
+::
+
+   make -j2 signoff signoff_flags=--release     1 h 39 min
+   make views
+   make own-checks
+   make signoff release=1.1
+   make signoff release=1.0
+
+The first command synthesised release 1.0's RTL and the RTL of rtl/, and
+built release 1.0's layout and release 1.2's layout side by side, two
+stages at 8 threads each. Their detailed routes ran at the same time and
+held 21.0 and 21.3 GB when read half an hour in, with 6 GB of the machine
+still available. Release
+1.1's ECO followed release 1.0's final stage, release 1.2's leakage
+stage, fill and final stage followed its routed ECO, and the views were
+built and checked before the sign-off run:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 178 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe: 32 passed; not applicable: antenna, levels
+
+The release bars leave nothing open. Every figure equals signoff_13's:
+setup +0.139 ns at SS in the functional mode and +0.394 ns in shift, hold
++0.014 ns at FF in both modes, 153.11 mW with 9.21 mW of standard cells
+and clock, 335,394 um of wire, 62,814 placed cells, a static drop of 1.62%
+and 0 DRC violations. Release 1.2's final DEF and netlist equal those of
+run leakage_swap byte for byte, and all 37 of its stage reports too. Its
+SPEF differs only in the date line and its GDS only in the timestamps of
+its library and cell records. Release 1.0's final DEF and netlist equal
+five_margin's, and release 1.1's ECO gave the DEF and netlist of the
+release_three_base rebuild.
+
+
+``make views`` then checked every view of release 1.2 against this run, and
+every port and endpoint agreed within 0.005 ps. ``make own-checks`` passed
+every project check on the clone's final database:
+
+=====================  ==============================================
+check                  result
+=====================  ==============================================
+clock tree             skew 53.8 ps, insertion 315.3 ps at SS
+hold buffers           3.85% of cell area (4,011 cells, 308.7 um2)
+SLVT share             1.54% of 61,461 logic cells
+reserved M7 tracks     0 of 10,183 M7 shapes on the 1,139 tracks
+clock-arrival report   42 macro clock pins at SS and FF
+four-state, RTL        50 reads after each reset, none unknown
+four-state, netlist    the same 50 reads on the final netlist
+scan shift             16 of 16 chains, 6,531 scan flops
+=====================  ==============================================
+
+``make signoff release=1.1`` built release 1.1's GDS and views under
+build/views_1_1 from the ECO that the first command had run, and signed it
+off under its own name:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 175 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe_1_1: 32 passed; not applicable: antenna, levels
+
+Its figures are eco_signoff's: setup +0.158 ns, hold +0.012 ns, 153.24 mW,
+324,162 um of wire and 65,757 placed cells, with 51 cells added and 165
+nets rerouted against release 1.0. Its GDS equals release_three_base's
+apart from the timestamps of its records.
+
+``make signoff release=1.0`` did the same for release 1.0 under
+build/views_1_0:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe_1_0: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures are release_one's: setup +0.158 ns, hold +0.012 ns, 153.24 mW,
+324,077 um of wire, 57,245 cells at synthesis and 65,706 placed. Release
+1.0's final DEF, netlist and all 30 report files equal those of the
+release_three_base rebuild.
+
+The four later commands took 2, 3, 19 and 18 minutes, so the whole release
+ran in 2 h 21 min. The checks' failing demonstrations ran on the same
+layout in the working checkout: ``make check-scripts-fault``, ``make
+views-fault`` and ``make leakage-fault`` made each own check, each view
+check and the leakage stage's floor fail on its bad input, as they must.

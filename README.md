@@ -70,8 +70,9 @@ build of commit a4b5b24 (build/flow_1_2), and its sign-off figures from run
 signoff_13 on it (runs/signoff.csv). `make signoff release=1.1` and
 `make signoff release=1.0` still rebuild and sign off the earlier releases,
 whose committed views are kept under releases/1.1 and releases/1.0. The
-hand-off views of release 1.2 are committed under views/, and
-doc/integration.rst says what changed in each for the top.
+release of 1.2 from a clean checkout is recorded in runs/release.rst
+(run release_three). The hand-off views of release 1.2 are committed under
+views/, and doc/integration.rst says what changed in each for the top.
 
 The RTL is frozen at the commit that declares it in runs/freeze.rst, with
 the die outline 218.700 x 109.350 um (23,914.8 um2, core 214.380 x 107.190
@@ -142,8 +143,8 @@ What is closed and what stays open, with where each is recorded:
 | item | state | record |
 |---|---|---|
 | sign-off under the locked limits | closed for release 1.2 in the working build: SIGNOFF PASS with `--record` (run signoff_13), `signoff/pending` empty | runs/signoff.csv |
-| release run of release 1.2 | open: a clean clone of c786d49 stopped in its first second on a missing rule for the final SPEF, fixed in a0762e3; a clean `make signoff` of a0762e3 was stopped during synthesis once the timing-view check had failed on irq in the working build, and a clean run that includes the port-buffer fix was not made in this session | runs/release.rst |
-| releases 1.0 and 1.1 | closed: rebuilt and signed off from a clean clone of 387d206, release 1.0's layout identical to five_margin's | runs/release.rst |
+| release run of release 1.2 | closed: from a clean clone of a4b5b24 with build/ empty, `make -j2 signoff signoff_flags=--release` passed with nothing open (32 passed, record 19 of 19), then `make views`, `make own-checks`, `make signoff release=1.1` and `make signoff release=1.0` passed | runs/release.rst |
+| releases 1.0 and 1.1 | closed: rebuilt and signed off in the same clean clone, release 1.0's layout identical to five_margin's | runs/release.rst |
 | hold-buffer area | closed in release 1.2: 3.85% of cell area, from 9.02% | runs/clock_schedule.rst |
 | standard-cell and clock power | closed in release 1.2: 9.21 mW against release 1.1's 9.35 mW, by the leakage swap | runs/leakage_recovery.rst |
 | incremental slack after a swap | open: OpenSTA's slacks read between cell swaps showed a false 462 ps miss; the hold-cell shrink reads them so and was checked only by the final timing and sign-off | runs/leakage_recovery.rst |
