@@ -165,9 +165,9 @@ cell of its own, grown from HB1xp67 until the margin holds:
 The worst endpoints before the ECO were the heads of the restitched chains,
 whose scan_in wires run to the latest leaf of each chain (scan_in[4] to
 lane[2].u_ingress/word_power[12] at -2.3 ps). The route went from 331
-violations to 0 in four iterations. No rerouted net lies closer to a clock
-wire than the rule (scripts/clock_spacing.tcl, section below). The final
-database reads:
+violations to 0 in four iterations. 16 of the rerouted nets' wire pieces
+lie closer to a clock wire than the rule (scripts/clock_spacing.tcl, section
+below). The final database reads:
 
 ::
 
@@ -254,3 +254,34 @@ an inverter of the functional path. One carries a write-data bit to the
 same pin of two register files. 303 of them have no other load. One cell
 ahead of each such fan-out could save at most the area of the smaller head,
 17.9 um2 or 0.22% of the cell area, so the repair was left as it is.
+
+Setup against release 1.1
+-------------------------
+
+Release 1.2's worst setup path at SS is not release 1.1's.
+scripts/path_compare.tcl timed both worst paths on both final databases of
+run release_three, at SS with the functional constraints and each layout's
+own SPEF:
+
+::
+
+   release 1.1 (build/flow/eco_record/7_3_final.odb)
+   path  lane[7].u_ingress/remainder_mask[7]$_DFF_P_ to lane[7].u_ingress/mean[22]$_SDFFE_PN0P_  slack 307.49 ps
+   path  lane[3].u_ingress/mean[16]$_SDFFE_PN0P_ to lane[3].u_history/write_data[48]$_DFF_P_  slack 157.65 ps
+   release 1.2 (build/flow_1_2/6_final.odb)
+   path  lane[7].u_ingress/remainder_mask[7]$_DFF_P_ to lane[7].u_ingress/mean[22]$_SDFFE_PN0P_  slack 138.88 ps
+   path  lane[3].u_ingress/mean[16]$_SDFFE_PN0P_ to lane[3].u_history/write_data[48]$_DFF_P_  slack 190.66 ps
+
+On release 1.2's worst path the clock takes 7.6 ps more than in release
+1.1: the launching flop is clocked at 304.2 ps against 287.4 ps and the
+capturing one at 263.0 ps against 255.0 ps, with 27.1 and 25.9 ps of
+reconvergence credit. The data path takes 791.2 ps against 637.1 ps, and
+its first four stages take 398.5 ps against 272.6 ps: the flop's QN drives
+for 122.5 ps against 74.3 ps, a placement buffer adds 102.1 ps that release
+1.1's path does not have, and the synthesis of the same ingress RTL gave a
+cone of AND gates where release 1.1's netlist has an inverter and an
+OA211. So the
+19 ps by which setup fell from +0.158 to +0.139 ns comes from release 1.2's
+own synthesis and placement of lane 7's ingress, and no more than 7.6 ps
+of it from the clock tree. The macro schedule does not act on this path,
+which neither starts nor ends at a register file.

@@ -57,7 +57,7 @@ its clock-tree, global-route and routed ECO stages and one stage of its own
 |---|---|---|
 | hold cells (project check) | 7,569, 758.1 um2, 9.02% of cell area | 4,011, 308.7 um2, 3.85% |
 | hold slack at FF, func and shift | +0.012 ns | +0.014 ns |
-| setup slack at SS, func | +0.158 ns | +0.139 ns |
+| setup slack at SS, func | +0.158 ns | +0.139 ns, the 19 ps given back by the synthesis and placement of lane 7's ingress, at most 7.6 ps of it by the clock tree |
 | skew, insertion at SS (project check) | 63.8 ps, 315.6 ps | 53.8 ps, 315.3 ps |
 | SLVT share | 22.60% | 1.54% |
 | standard-cell and clock power (sign-off) | 9.35 mW | 9.21 mW (clock 4.81, flops 4.01, other cells 0.39 mW) |
@@ -150,6 +150,7 @@ What is closed and what stays open, with where each is recorded:
 | incremental slack after a swap | open: OpenSTA's slacks read between cell swaps showed a false 462 ps miss; the hold-cell shrink reads them so and was checked only by the final timing and sign-off | runs/leakage_recovery.rst |
 | clock rule after an ECO route | closed: put back on its nets after each ECO route; release 1.1's GDS and views unchanged | runs/eco_route.rst |
 | ECO wires beside clock wires | open: 16 of the 15,705 wire pieces that release 1.2's routed ECO laid lie at the default spacing from a clock wire, where the clock rule asks for twice that; listed, not rerouted | runs/clock_schedule.rst |
+| setup give-back | open: release 1.2 gives back 19 ps of setup at SS on a lane 7 ingress path that the macro schedule does not reach, through its new synthesis and placement; not recovered | runs/clock_schedule.rst |
 | one hold cell before a fan-out | open, not done: 303 nets feed two hold chains each, and a shared cell could save at most 17.9 um2 (0.22% of cell area) | runs/clock_schedule.rst |
 | port register hold | open: the carrier port registers keep 1,643 hold cells (133.5 um2), since their minimum input delay counts from the mean arrival and moving their leaves earlier loaded the tree | runs/clock_schedule.rst |
 | scan chain wire | open: ordering the chains along the tree doubled their estimated wire, from 13,446 to 25,795 um | runs/clock_schedule.rst |
