@@ -380,3 +380,8 @@ ran in 2 h 21 min. The checks' failing demonstrations ran on the same
 layout in the working checkout: ``make check-scripts-fault``, ``make
 views-fault`` and ``make leakage-fault`` made each own check, each view
 check and the leakage stage's floor fail on its bad input, as they must.
+
+The commits after a4b5b24 add records, the analysis scripts
+scripts/hold_fanout.tcl, scripts/threshold_picture.py and
+scripts/path_compare.tcl, and the target ``make leakage-fault``. None of
+them is an input of a stage, a view or a sign-off check.
