@@ -135,3 +135,140 @@ Second review
      - A marker acts whatever cr_valid is, the frame-word counter advances
        every cycle, and a waiting capture starts at the next valid word.
      - bench run capture
+
+Six-engine derivative
+---------------------
+
+The plan of the six-engine derivative was reviewed against the
+requirements before its layout began. D1 to D4 are faults found in the
+plan itself. D5 to D16 come from an independent reading of the
+requirements and of the derivative's sections of this specification and
+the interface specification alone, which worked concrete cases through
+them. A run that has not been made yet names the stage that will make it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Lane 7's aligner at about x = 208 um feeds engine 0 at about 23 um,
+       about 205 um of wire with six loads against 195 um at five engines.
+       The plan allowed no RTL change, so a miss found at placement had no
+       fix.
+     - low
+     - Closed by placement and buffering. A register stage only with a
+       reason from the derivative's placed timing, only above five engines,
+       with the model and the sweep latency changed to match.
+     - the derivative's placed and routed timing at SS, lane-select paths
+       listed in its layout record
+   * - D2
+     - NUM_ENGINES defaulting to six would give the released block six
+       engines and 22 macros, and its netlists would change.
+     - low
+     - Default 5. The define LPE_ENGINES=6 is set only by the derivative's
+       design list and synthesis.
+     - release 1.2's synthesis netlists of releases 1.0 and 1.1 rebuilt byte
+       for byte, and release 1.2's final outputs in the release run
+   * - D3
+     - A lane column of 26.5 um at a 27.8 um pitch leaves seven gaps of
+       about 1.3 um by 28 um where a placed cell routes only vertically.
+     - low
+     - Lane columns stand back to back, the odd bank of one lane against
+       the even bank of the next, and the channel inside each lane takes
+       the spare width (11.09 um). A gap narrower than a channel must lie
+       under the facing halos.
+     - floorplan check history-gaps on the derivative's placed database,
+       seen to fail on a bank moved 5 um (make check-floorplan-fault)
+   * - D4
+     - Both designs hand off a cell named peace_lpe, at 218.7 x 109.35 um
+       and at 226.8 x 113.4 um. A library holding both takes whichever
+       loads last.
+     - low
+     - The derivative's views are renamed peace_lpe6 at hand-off, with a
+       check that they differ from the signed-off views in the name alone.
+     - the derivative's view checks, integration notes
+   * - D5
+     - The reading took the requirements to ask for one design at full
+       size and found two designs with five engines as the default.
+     - note
+     - No change. The requirements accept five to seven engines, the
+       five-engine block is the released design, and the derivative is a
+       second design at the planned six.
+     - none needed
+   * - D6
+     - The derivative's core is 4.05 um (15 rows) taller, and the section
+       kept the five-engine band heights without saying where the rows go.
+     - medium
+     - Band origins are given from the core's south edge. The accumulators
+       and the history banks keep theirs, and the ingress band at the
+       north takes the 15 rows.
+     - the derivative's macro placement report and floorplan check
+   * - D7
+     - If only synthesis set the engine count, the RTL bench would simulate
+       five engines, INFO would read 5 and ENGINE_PAIR[5] would answer
+       PSLVERR.
+     - medium
+     - The design list gives LPE_ENGINES=6 to every simulation and proof of
+       the RTL and its netlists, and synthesis gives the same value.
+     - bench run workload of the derivative: six pairs a window, 640
+       cycles, and bench run registers: INFO reads 6
+   * - D8
+     - A conditional register stage left the sweep latency open, since 640
+       cycles leave no slack.
+     - medium
+     - No register stage. The latency is the five-engine block's, and the
+       section says it would change with a stage.
+     - bench runs of the derivative, window length 640
+   * - D9
+     - Both hand-offs carry one cell name at two sizes.
+     - medium
+     - As D4.
+     - as D4
+   * - D10
+     - Clocking a register file 20 ps early costs 20 ps of hold on the
+       paths from its read data into the engine's flops, and the section
+       did not say how the advance counts against skew.
+     - medium
+     - The data class of the hold repair covers those paths at FF, and the
+       clock check counts macro pins and flops together against 80 ps.
+     - the derivative's hold at FF in sign-off and its clock-tree check
+   * - D11
+     - 412 rows give 53.07%, not 53%.
+     - low
+     - Whole rows. The floorplan check accepts 53% within one point.
+     - floorplan check utilization on the derivative
+   * - D12
+     - The first reserved M7 track, the ingress pin layer and its pitch were
+       not given.
+     - low
+     - Track index 0, 3, 6 from the die's west edge, M5 pins at 0.24 um.
+     - floorplan check reserved-m7 and pin-sides, reserved-track view check
+   * - D13
+     - cr_valid had no place and lane order had no direction.
+     - low
+     - cr_valid between lanes 3 and 4, lane 0 at the west end.
+     - floorplan check pin-sides
+   * - D14
+     - Skew and insertion are limited only at the slow corner.
+     - low
+     - No change. The limits are the block's, judged at the slow corner,
+       and hold is closed at FF.
+     - sign-off clocks and the clock-tree check
+   * - D15
+     - Engine 5's BIN read during a run, a pair write with equal lanes or a
+       repeated pair, the reset pairs and the last window's spare slots
+       were not stated.
+     - low
+     - The interface section states each: PSLVERR during a run, any pair
+       accepted, reset pairs all different, spare slots chosen by firmware.
+     - bench runs registers and commands of the derivative
+   * - D16
+     - 63,302 cells against the requirements' estimate of about 49,000.
+     - note
+     - The planned size of the derivative is 63,000 cells, in its limits.
+     - size check of the derivative's sign-off

@@ -226,3 +226,43 @@ scan_out pin shows its chain's last flop. The scan flops of ASAP7 have only
 an inverted output, so a chain may invert its data. The chain lengths,
 inversions and order are given in the run record of the layout that
 stitched them. scan_en must be 0 in the functional mode.
+
+Six-engine derivative
+---------------------
+
+The six-engine derivative peace_lpe6 has the ports, pin sides, timing
+budgets and register map of the block. INFO reads 6, and engine 5 gets its
+pair register and its bins at the addresses that the map gives for e = 5.
+The table lists the engine addresses that differ between the two designs.
+
+================  =========================  ========================  ==============================
+address           register                   five-engine block         six-engine derivative
+================  =========================  ========================  ==============================
+0x0000            INFO                       reads 5                   reads 6
+0x0054            ENGINE_PAIR[5]             PSLVERR, nothing changes  resets to aggressor 6, victim 5
+0x0058            ENGINE_PAIR[6]             PSLVERR, nothing changes  PSLVERR, nothing changes
+0x005C            ENGINE_PAIR[7]             PSLVERR, nothing changes  PSLVERR, nothing changes
+0x2400 to 0x27FC  BIN[5][0] to BIN[5][255]   PSLVERR, nothing sent     bin b of engine 5
+0x2800 to 0x2BFC  BIN[6][0] to BIN[6][255]   PSLVERR, nothing sent     PSLVERR, nothing sent
+0x2C00 to 0x2FFC  BIN[7][0] to BIN[7][255]   PSLVERR, nothing sent     PSLVERR, nothing sent
+================  =========================  ========================  ==============================
+
+An access to an engine that the design does not have is an access to an
+address not in the map. It completes with PSLVERR in its second access
+cycle, changes nothing and sends no command to the clk domain, whether it
+is a read or a write and whether a run is active or not. The derivative has
+no seventh engine, and the addresses of a seventh (e = 6) and an eighth
+(e = 7, the last that the three-bit field of the pair address can name)
+behave the same in both designs.
+
+Engine 5 follows the rules of every engine. Its pair register resets to
+aggressor lane 6 and victim lane 5, so the six reset pairs are all
+different. Any pair may be written, an aggressor equal to the victim and a
+pair that another engine also holds included, and a write while BUSY
+completes with PSLVERR. A read of BIN[5][b] during a run completes with
+PSLVERR and does not touch the accumulator, as for every engine.
+
+A START measures the six pairs of ENGINE_PAIR[0] to ENGINE_PAIR[5] in each
+window of 640 clk cycles, and the bins of all six engines are valid once
+DONE is set. The 56 ordered lane pairs take 10 windows of six, and firmware
+chooses what the four spare engine slots of the last window measure.

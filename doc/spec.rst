@@ -401,3 +401,109 @@ clock net follow one another, and the leaves follow one another from the
 latest mean arrival to the earliest. Every SI is then fed from a flop of its
 own leaf or from one clocked later, so a shift path meets hold through its
 clock-to-output delay alone.
+
+Six-engine derivative
+---------------------
+
+peace_lpe6 is the block at the requirements' planned size: six pair
+engines, 22 register files (16 history banks and 6 accumulators) and six
+lane pairs a window, so firmware covers the 56 ordered lane pairs in 10
+windows instead of 12. It is built from the RTL and the flow scripts of the
+five-engine block, laid out in an outline of its own and signed off beside
+it. The five-engine block stays the default and is built as before.
+
+The top module stays peace_lpe, so one testbench serves both designs. The
+engine count reaches the RTL as the define LPE_ENGINES=6, which gives
+NUM_ENGINES its value. The derivative's design list sets it for every
+simulation and proof of the RTL and its netlists, and its synthesis sets
+the same value. Without the define NUM_ENGINES is 5, and the five-engine
+netlists are those of release 1.2. The window length, the pipeline and the
+sweep latency are those of the five-engine block, with no register stage
+added, and ports, pin sides, clocks, resets and modes keep their names. The
+hand-off views carry the cell name peace_lpe6, so that a library holding
+both designs keeps them apart (integration notes).
+
+=====================================  ==========================================
+figure                                 six-engine derivative
+=====================================  ==========================================
+NUM_ENGINES                            6
+pairs per window                       6
+window length                          640 clk cycles
+macros                                 16 fakeregfile_64x64, 6 fakeregfile_128x64
+macro area                             5,430.7 um2
+standard cells at first synthesis      63,302 cells, 7,702.6 um2
+die                                    226.800 x 113.400 um (25,719.1 um2)
+core                                   222.480 x 111.240 um, 412 rows
+utilization at the floorplan           53.07%
+=====================================  ==========================================
+
+The outline is sized once from the derivative's first synthesis, with the
+lane and engine modules kept, by the block's sizing script. The standard
+cells and macros take 7,702.6 + 5,430.7 = 13,133.3 um2, which at 53% asks
+for a core of 24,780 um2. A 2:1 core of that area is 111.31 um high, which
+rounds to 412 rows of 0.27 um, 111.240 um, and the core is twice that wide.
+The die adds four rows above and below and twice that on each side. The
+outline is frozen at its first floorplan and written to the flow as
+flow/outline_6.tcl. Whole rows leave the utilization at 53.07%, and the
+floorplan check accepts 53% within one point.
+
+Floorplan. The bands keep their order and their origins above the core's
+south edge. The accumulators stand 8.0 um above it and the history banks
+64.0 um above it, as in the five-engine block, so the south band, the
+engine band and the lane-select band keep their heights. The core is
+4.05 um (15 rows) taller than the five-engine core, and all of that goes to
+the ingress band at the north edge, which grows from 15.2 to 19.2 um.
+
+=====================  ===================  ========================================
+band                   from the core's      content
+                       south edge
+=====================  ===================  ========================================
+south                  0 to 8.0 um          APB unit, crossings, port registers
+engines                8.0 to 41.6 um       six accumulators, 33.6 um tall, and
+                                            their engines' logic
+lane select            41.6 to 64.0 um      the 512-bit distribution, aligners
+history                64.0 to 92.0 um      16 history banks, 28.0 um tall
+ingress                92.0 to 111.24 um    input registers under their pins
+=====================  ===================  ========================================
+
+The engine band holds six columns of 37.08 um, each with its accumulator at
+the column's west side and its pins facing east into the engine's logic.
+The history band holds the eight lane columns of 27.81 um in lane order.
+The even bank of each lane stands at the west edge of its column with its
+pins east, the odd bank at the east edge with its pins west, so the lane's
+channel is 11.09 um wide. Neighbouring lane columns therefore stand back to
+back, an odd bank against the next lane's even bank, with no gap beyond the
+snap of the macros onto the M5 tracks, which their 2 um halos cover. The
+ingress pins are M5 stubs on the north edge in lane order, lane 0 at the
+west end, 112 to a lane column at 0.24 um (five M5 tracks), the widest
+whole-track pitch that fits 113 pitches into 27.81 um. cr_valid sits
+between lanes 3 and 4. APB, frame_mark, irq, the clocks, the resets and
+scan stay on the south edge. The reserved M7 tracks are counted from the
+die's west edge as in the five-engine block (track index 0, 3, 6 and so
+on) and are free over the full height. M8 and M9 carry power and its pins.
+
+Lane select. Each lane's 64 aligned bits now reach six engines. The longest
+path runs from lane 7's aligner near the east end of the lane-select band
+to engine 0 at the west end, about 205 um against 195 um at five engines.
+It is closed by placement and buffering, with no register stage. A stage
+would lengthen the sweep by one cycle and change the model, and would be
+added only where the derivative's placed timing shows a miss on these
+paths that buffering cannot close. This section then changes with it.
+
+Clock tree. The clock structure of release 1.2 carries over unchanged: one
+tree for the flops and the 22 macro clock pins, gated branches balanced,
+each register file clocked about 20 ps ahead of the flops that launch into
+it, scan chains ordered along the tree, and hold repaired by class of
+endpoint. The die is 8.1 um wider, and clk still enters at the middle of
+the south edge. The limits stay 80 ps of skew and 350 ps of insertion at
+the slow corner, as the block's clock check counts them, and the hold
+cells aim at 5% of cell area. The 20 ps advance of a register file's clock
+helps the hold of the paths into it and costs the same 20 ps on the paths
+from its read data into the engine's flops. The hold repair's data class
+covers those at FF. The block's clock check counts the macro clock pins
+and the flops together against the 80 ps, so the advance lies inside it.
+
+Power. The grid keeps the five-engine block's pitches and layers. The
+macros draw 16 x 1.2 + 6 x 1.8 = 30.0 mW during a sweep on top of the
+logic's own power, against 28.2 mW at five engines. The static drop limit
+stays 3% on each rail.

@@ -29,9 +29,16 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+# The six-engine derivative gives ENGINE_COUNT=6, which reaches the RTL as a
+# define. The five-engine block sets no define, so its netlists stay as they were.
+ENGINE_COUNT ?= 5
+ifneq ($(ENGINE_COUNT),5)
+export VERILOG_DEFINES = -D LPE_ENGINES=$(ENGINE_COUNT)
+endif
+engine_count := $(ENGINE_COUNT)
+
 # Flat synthesis merges the copies of registers that each lane and engine keeps on purpose.
 # slang names the module of every instance after its path, so each copy is listed.
-engine_count := $(shell sed -n 's/^ *parameter int NUM_ENGINES = \([0-9]*\).*/\1/p' $(project_dir)/rtl/peace_lpe.sv)
 export SYNTH_KEEP_MODULES = \
   $(foreach l,0 1 2 3 4 5 6 7,lpe_ingress_lane$$peace_lpe.lane[$(l)].u_ingress lpe_history_lane$$peace_lpe.lane[$(l)].u_history lpe_lane_aligner$$peace_lpe.lane[$(l)].u_aligner) \
   $(foreach e,$(shell seq 0 $$(($(engine_count) - 1))),lpe_pair_engine$$peace_lpe.engine[$(e)].u_engine)

@@ -1,6 +1,6 @@
 set input_db build/flow/results/asap7/peace_lpe/base/1_synth.odb
 source flow/setup.tcl
-source flow/outline.tcl
+source [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "flow/outline.tcl"}]
 
 initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

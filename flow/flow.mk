@@ -43,6 +43,15 @@ $(release_synth_dir)/1_synth.odb: $(stamp_dir)/synth_1_1.sha
 	$(orfs) FLOW_VARIANT=release_1_1 clean_synth
 	$(orfs) FLOW_VARIANT=release_1_1 synth
 
+# The six-engine derivative, synthesised from the RTL of rtl/ with the engine
+# count given as a define.
+synth_6_dir := $(flow_dir)/results/asap7/peace_lpe/engines_6
+orfs_6 := $(orfs) FLOW_VARIANT=engines_6 ENGINE_COUNT=6
+$(eval $(call stamp,synth_6,$(rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use) ENGINE_COUNT=6))
+$(synth_6_dir)/1_synth.odb: $(stamp_dir)/synth_6.sha
+	$(orfs_6) clean_synth
+	$(orfs_6) synth
+
 # own stages, each reading the database before it
 stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1_global_place 3_2_place \
                3_3_scan_stitch 4_1_cts 5_1_global_route 5_2_route 5_3_eco 5_4_fill 6_final
@@ -102,9 +111,10 @@ final: $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds $(flow_dir)/6_final_overv
 FORCE:
 
 include flow/release_1_2.mk
+include flow/peace_lpe6.mk
 
 # The floorplan check must fail on a database with one macro turned away
-# from its logic.
+# from its logic, and on one with a narrow gap opened between lane columns.
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(flow_dir)/3_1_global_place.odb
 	openroad -exit -no_init tests/check_floorplan/rotate_macro.tcl > $(flow_dir)/logs/check_rotated_macro.log 2>&1
@@ -112,6 +122,12 @@ check-floorplan-fault: $(flow_dir)/3_1_global_place.odb
 	    > $(flow_dir)/check/rotated_macro.txt 2>&1; then echo "check_floorplan passed a rotated macro"; false; fi
 	grep -q "^FAIL  macros" $(flow_dir)/check/rotated_macro.txt
 	grep "^FAIL" -A1 $(flow_dir)/check/rotated_macro.txt
+	FAULT_INPUT=$< FAULT_OUTPUT=$(flow_dir)/check/open_gap.odb openroad -exit -no_init tests/check_floorplan/open_gap.tcl \
+	  > $(flow_dir)/logs/check_open_gap.log 2>&1
+	if CHECK_DATABASE=$(flow_dir)/check/open_gap.odb openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl \
+	    > $(flow_dir)/check/open_gap.txt 2>&1; then echo "check_floorplan passed a gap between lane columns"; false; fi
+	grep -q "^FAIL  history-gaps" $(flow_dir)/check/open_gap.txt
+	grep "^FAIL  history-gaps" -A1 $(flow_dir)/check/open_gap.txt
 
 # Release 1.1 is an ECO on release 1.0's final database. eco_change names the
 # change: record, the record read of release 1.1, or hold_margin, a hold

@@ -1,7 +1,7 @@
 # Sizes the 2:1 core for 53% utilization from the synthesized netlist and
 # writes flow/outline.tcl. Run once at the first synthesis; the outline is
 # frozen at RTL freeze.
-set input_db build/flow/results/asap7/peace_lpe/base/1_synth.odb
+set input_db [expr {[info exists ::env(SIZE_INPUT)] ? $::env(SIZE_INPUT) : "build/flow/results/asap7/peace_lpe/base/1_synth.odb"}]
 read_db $input_db
 
 set cell_area 0.0
@@ -27,7 +27,8 @@ set margin_x [expr {2 * $margin_y}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-set out [open flow/outline.tcl w]
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "flow/outline.tcl"}]
+set out [open $outline w]
 puts $out "# written by flow/size_outline.tcl from the synthesized netlist"
 puts $out [format "# standard cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
   $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

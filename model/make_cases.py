@@ -1060,6 +1060,12 @@ def main():
     parser.add_argument("--seed", type=int, default=20261)
     arguments = parser.parse_args()
 
+    # the derivative's cases name their own command line
+    global COMMAND_LINE
+    if arguments.engines != 5:
+        folder = os.path.relpath(arguments.out, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+        COMMAND_LINE += f" --engines {arguments.engines} --out {folder}"
+
     os.makedirs(arguments.out, exist_ok=True)
     rng = random.Random(arguments.seed)
     pool = make_pool(rng)

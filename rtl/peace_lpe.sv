@@ -1,5 +1,5 @@
 module peace_lpe #(
-  parameter int NUM_ENGINES = 5,
+  parameter int NUM_ENGINES = `ifdef LPE_ENGINES `LPE_ENGINES `else 5 `endif,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   clk,

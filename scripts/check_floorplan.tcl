@@ -1,9 +1,10 @@
 # Holds a placed database and the flow's settings to the floorplan and scan
 # targets. Exits with 1 when any check fails.
 set placed_db [expr {[info exists ::env(CHECK_DATABASE)] ? $::env(CHECK_DATABASE) : "build/flow/3_1_global_place.odb"}]
-set synthesized_db build/flow/results/asap7/peace_lpe/base/1_synth.odb
+set synthesized_db [expr {[info exists ::env(CHECK_SYNTHESIS)] ? $::env(CHECK_SYNTHESIS) : "build/flow/results/asap7/peace_lpe/base/1_synth.odb"}]
 
-source flow/outline.tcl
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "flow/outline.tcl"}]
+source $outline
 source flow/reserved_tracks.tcl
 source flow/synchronizers.tcl
 
@@ -58,8 +59,8 @@ if {[$die dx] != 2 * [$die dy]} { lappend faults "die [ord::dbu_to_microns [$die
 if {[$core dx] != 2 * [$core dy]} { lappend faults "core [ord::dbu_to_microns [$core dx]] x [ord::dbu_to_microns [$core dy]] is not 2:1" }
 set frozen_die [lmap value $die_area { ord::microns_to_dbu $value }]
 set frozen_core [lmap value $core_area { ord::microns_to_dbu $value }]
-if {$frozen_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} { lappend faults "die differs from flow/outline.tcl" }
-if {$frozen_core ne [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]} { lappend faults "core differs from flow/outline.tcl" }
+if {$frozen_die ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} { lappend faults "die differs from $outline" }
+if {$frozen_core ne [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]} { lappend faults "core differs from $outline" }
 verdict outline $faults "die $die_area, core $core_area"
 
 # macros: legal orientation, pins on M4 tracks, pin edge facing its logic
@@ -106,6 +107,7 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $history] != 8} { lappend faults "[dict size $history] lanes of history macros" }
 set previous_x -1
+set gaps [list]
 foreach lane [lsort -integer [dict keys $history]] {
   if {![dict exists $history $lane even] || ![dict exists $history $lane odd]} {
     lappend faults "lane $lane lacks a bank"
@@ -119,7 +121,9 @@ foreach lane [lsort -integer [dict keys $history]] {
   if {$even_side ne "east"} { lappend faults "lane $lane: even bank pins face $even_side, away from the channel" }
   if {$odd_side ne "west"} { lappend faults "lane $lane: odd bank pins face $odd_side, away from the channel" }
   if {[$even_box xMin] < $previous_x} { lappend faults "lane $lane is out of lane order" }
+  if {$previous_x >= 0} { lappend gaps [list [expr {$lane - 1}] $lane $previous_odd $even] }
   set previous_x [$odd_box xMax]
+  set previous_odd $odd
 }
 set engine_count [dict size $accumulators]
 if {$engine_count < 5 || $engine_count > 7} { lappend faults "$engine_count accumulator macros" }
@@ -139,6 +143,38 @@ foreach engine [lsort -integer [dict keys $accumulators]] {
   if {$side ne $logic_side} { lappend faults "engine $engine: accumulator pins face $side, its logic lies $logic_side" }
 }
 verdict macros $faults "[dict size $history] history lanes, $engine_count accumulators"
+
+# Gaps between neighbouring lane columns: one narrower than a lane channel
+# would hold cells that reach their pins only vertically, so each must lie
+# under the two facing halos or be at least a channel wide, and hold no cell.
+set faults [list]
+set channel [ord::microns_to_dbu 9.8]
+set widest 0
+foreach gap $gaps {
+  lassign $gap west_lane east_lane west east
+  set x1 [[$west getBBox] xMax]
+  set x2 [[$east getBBox] xMin]
+  set y1 [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+  set y2 [expr {min([[$west getBBox] yMax], [[$east getBBox] yMax])}]
+  set width [expr {$x2 - $x1}]
+  set widest [expr {max($widest, $width)}]
+  set halo_west [$west getHalo]
+  set halo_east [$east getHalo]
+  set covered [expr {$halo_west ne "NULL" && $halo_east ne "NULL" && [$halo_west xMax] + [$halo_east xMin] >= $width}]
+  if {$width > 0 && $width < $channel && !$covered} {
+    lappend faults [format "lanes %d and %d: %.3f um gap, narrower than a channel and not under the halos" \
+      $west_lane $east_lane [ord::dbu_to_microns $width]]
+  }
+  if {$width <= 0} continue
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      lappend faults "lanes $west_lane and $east_lane: [$inst getName] in the gap"
+    }
+  }
+}
+verdict history-gaps $faults [format "%d gaps, widest %.3f um" [llength $gaps] [ord::dbu_to_microns $widest]]
 
 # keep-outs: a halo on each macro and no row inside it
 set faults [list]

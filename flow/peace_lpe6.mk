@@ -1,0 +1,45 @@
+# included by flow/flow.mk
+
+# The six-engine derivative is laid out from its own synthesis in an outline
+# of its own, in build/flow_6, by the stages and settings of release 1.2. Its
+# settings below are read by no stage of the five-engine layouts.
+flow_6_dir := build/flow_6
+outline_6 := flow/outline_6.tcl
+
+# outline, sized once from the first synthesis and then frozen
+.PHONY: outline_6
+outline_6: $(synth_6_dir)/1_synth.odb
+	SIZE_INPUT=$(synth_6_dir)/1_synth.odb OUTLINE=$(outline_6) openroad -threads 4 -exit -no_init flow/size_outline.tcl
+
+settings_6_2_1_floorplan := OUTLINE=$(outline_6)
+stamp_extra_6_2_1_floorplan := $(outline_6)
+
+settings_6_4_1_cts := $(settings_1_2_4_1_cts)
+stamp_extra_6_4_1_cts := $(stamp_extra_1_2_4_1_cts)
+settings_6_5_1_global_route := $(settings_1_2_5_1_global_route)
+stamp_extra_6_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
+settings_6_5_3_eco := $(settings_1_2_5_3_eco)
+stamp_extra_6_5_3_eco := $(stamp_extra_1_2_5_3_eco)
+settings_6_5_3_leakage := $(settings_1_2_5_3_leakage)
+
+previous_6_2_1_floorplan := $(synth_6_dir)/1_synth.odb
+$(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_6_$(word $(n),$(stage_names)) := $(flow_6_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
+previous_6_5_4_fill := $(flow_6_dir)/5_3_leakage.odb
+$(eval $(call layout_stage,$(flow_6_dir),5_3_leakage,leakage_recovery,$(flow_6_dir)/5_3_eco.odb,6_5_3_leakage,FLOW_DIR=$(flow_6_dir) STAGE_INPUT=$(flow_6_dir)/5_3_eco.odb $(settings_6_5_3_leakage)))
+
+$(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(flow_6_dir),$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)),$(previous_6_$(word $(n),$(stage_names))),6_$(word $(n),$(stage_names)),FLOW_DIR=$(flow_6_dir) STAGE_INPUT=$(previous_6_$(word $(n),$(stage_names))) $(settings_6_$(word $(n),$(stage_names))))))
+$(eval $(call final_outputs,$(flow_6_dir),6_))
+
+.PHONY: synth_6 floorplan_6 global_place_6 place_6 clock_tree_6 global_route_6 route_6 final_6 check-floorplan-6
+synth_6: $(synth_6_dir)/1_synth.odb
+floorplan_6: $(flow_6_dir)/2_6_scan.odb
+global_place_6: $(flow_6_dir)/3_1_global_place.odb
+place_6: $(flow_6_dir)/3_3_scan_stitch.odb
+clock_tree_6: $(flow_6_dir)/4_1_cts.odb
+global_route_6: $(flow_6_dir)/5_1_global_route.odb
+route_6: $(flow_6_dir)/5_2_route.odb
+final_6: $(flow_6_dir)/6_final.odb $(flow_6_dir)/6_final.gds $(flow_6_dir)/6_final_overview.png
+
+check-floorplan-6: $(flow_6_dir)/3_1_global_place.odb
+	CHECK_DATABASE=$< CHECK_SYNTHESIS=$(synth_6_dir)/1_synth.odb OUTLINE=$(outline_6) \
+	  openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl

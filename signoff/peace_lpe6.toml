@@ -1,0 +1,75 @@
+# The six-engine derivative, laid out from release 1.1's RTL with six pair
+# engines and 22 register files in an outline of its own.
+include = "signoff/peace_lpe6.limits.toml"
+design = "designs/peace_lpe6.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/peace_lpe/engines_6/1_2_yosys.v"
+odb = "build/flow_6/6_final.odb"
+gds = "build/flow_6/6_final.gds"
+
+[frozen]
+start = "build/flow_6/2_1_floorplan.odb"
+keep = ["outline"]
+
+[timing]
+max_delay_ns = 1.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/peace_lpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/peace_lpe_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.command_request"]
+reason = "four-phase command request from the pclk side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command.command_acknowledge", "u_sequencer.busy", "u_sequencer.done"]
+reason = "command acknowledge, BUSY and DONE returned to the pclk side, each an independent bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*command_payload*"]
+reason = "command payload held stable from the request until the acknowledge, sampled by the clk side when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*command_response*"]
+reason = "command response held stable while the acknowledge is high, sampled by the pclk side when the synchronized acknowledge rises"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+[[fault]]
+patch = "tests/faults/first_window_writes_twice.patch"
+fails = "bench"
