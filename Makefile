@@ -8,11 +8,12 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/views.mk
 
-.PHONY: cases bench mutants early check-floorplan check-supplies-fault ci signoff clean
+.PHONY: cases bench mutants early check-floorplan check-supplies-fault bench-6 early-6 ci signoff signoff-6 clean
 
 # test cases from the reference model
 cases:
 	python3 model/make_cases.py
+	python3 model/make_cases.py --engines 6 --out tests/cases/engines_6
 
 # sign-off groups that need only the sources
 bench:
@@ -32,8 +33,17 @@ check-floorplan: $(flow_dir)/3_1_global_place.odb
 check-supplies-fault: $(flow_dir)/3_1_global_place.odb
 	openroad -threads 4 -exit -no_init tests/check_supplies/loose_pin.tcl
 
+# the six-engine derivative's sources, constraints and floorplan
+config_6 := signoff/peace_lpe6.toml
+
+bench-6:
+	signoff run $(config_6) --only lock,design,bench,faults --out $(signoff_dir)/bench_6
+
+early-6: $(synth_6_dir)/1_synth.odb
+	signoff run $(config_6) --early $(synth_6_dir)/1_2_yosys.v --out $(signoff_dir)/early_6
+
 # what CI runs on every landing
-ci: bench mutants early check-floorplan check-floorplan-fault check-supplies-fault
+ci: bench mutants early check-floorplan check-floorplan-fault check-supplies-fault bench-6 early-6 check-floorplan-6
 
 # The whole sign-off, on a layout rebuilt from the committed sources. Set
 # signoff_flags=--record to write the run's figures to runs/signoff.csv.
@@ -62,6 +72,12 @@ endif
 signoff: $(release_inputs_$(release))
 	$(MAKE) --no-print-directory -j 3 views view_signoff= $(release_views_$(release))
 	signoff run $(release_config_$(release)) -j 8 $(signoff_flags) --out $(release_out_$(release))
+
+# The six-engine derivative's whole sign-off, on its layout rebuilt from the
+# committed sources, with its hand-off views built first.
+signoff-6: $(synth_6_dir)/1_synth.odb $(flow_6_dir)/6_final.odb $(flow_6_dir)/6_final.gds
+	$(MAKE) --no-print-directory -j 3 views-6 view_6_signoff=
+	signoff run $(config_6) -j 8 $(signoff_flags) --out $(signoff_dir)/peace_lpe6
 
 clean:
 	rm -rf build/*

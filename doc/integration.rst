@@ -386,6 +386,118 @@ largest margins that the top adds to the models become 31.9 ps on setup,
 14.2 ps at FF, against 31.0, 24.8 and 23.7 ps and 16.3, 13.6 and 13.6 ps in
 release 1.1.
 
+Six-engine derivative
+---------------------
+
+The derivative is the block at six pair engines, with 22 register files and
+six lane pairs measured in each window. It is built from the same RTL with
+the define LPE_ENGINES=6 and laid out in an outline of its own, and is
+handed off under the cell name peace_lpe6. Its clocks, resets, modes, ports,
+port budgets and pin sides are those of the block, and the sections above
+hold for it where this one gives nothing new.
+
+The die is 226.800 x 113.400 um (25,719.1 um2), exactly 2:1, with a core of
+222.480 x 111.240 um inset 2.160 um east and west and 1.080 um north and
+south. It is placed in R0 with its north edge against carrier recovery, and
+its x origin must be a multiple of 0.192 um, as for the block. The 16
+history banks stand in a row at y = 65.040 um and the 6 accumulators in a
+row at y = 9.072 um. The reserved M7 tracks are the 1,182 tracks at
+x = 0.016 + 0.192k um for k = 0 to 1,181.
+
+Every pin keeps its side and its order within the block's groups. The
+ingress pins are spread over the wider north edge, each lane over its own
+lane column of 27.810 um, at the widest pitch of whole M5 tracks at which a
+lane's 112 pins fit its column, 0.240 um (five tracks). The same pitch
+spaces the APB group and the control pins on the south edge, and each
+scan_out lies 0.480 um east of its scan_in. The positions below are pin
+centres in um from the die's west edge, as placed by flow/pins.tcl in the
+derivative's outline (build/flow_6).
+
+============  =======  =======  =======  =======  =======  =======  =======  =======
+north lane    0        1        2        3        4        5        6        7
+============  =======  =======  =======  =======  =======  =======  =======  =======
+first pin     2.412    30.204   58.044   85.836   113.628  141.468  169.260  197.052
+last pin      29.052   56.844   84.684   112.476  140.268  168.108  195.900  223.692
+============  =======  =======  =======  =======  =======  =======  =======  =======
+
+cr_valid stands alone at x = 113.388, between lanes 3 and 4.
+
+=====================  ============================================================================
+x of the pin centres   south edge, west to east
+=====================  ============================================================================
+7.260 to 78.780        scan_in[c] and scan_out[c] for c = 0 to 7, a pair every 10.128 to 10.176 um
+89.532 to 110.172      presetn, pclk, psel, penable, pwrite, paddr, pwdata, prdata, pready, pslverr
+113.388                clk
+116.412 to 117.132     rst_n, frame_mark, irq, scan_en
+129.708 to 218.796     scan_in[c] and scan_out[c] for c = 8 to 15, a pair every 12.624 to 12.672 um
+=====================  ============================================================================
+
+The scan pairs are spaced in whole M5 tracks, so their spacing alternates
+within one track. The power pins follow the block's grid over the larger
+core.
+
+=====  ==========  ========  ===========  ===============  =================================
+layer  direction   width     pitch        shapes VDD, VSS  extent
+=====  ==========  ========  ===========  ===============  =================================
+M9     vertical    1.600 um  10.800 um    20, 21           core height, y = 1.071 to 112.329
+M8     horizontal  1.600 um  10.800 um    10, 11           core width, x = 2.160 to 224.640
+=====  ==========  ========  ===========  ===============  =================================
+
+The first VSS and VDD straps start at x = 5.360 and 8.560 um on M9 and at
+y = 2.280 and 5.480 um on M8, as in the block.
+
+The clock and power figures below come from the derivative's sign-off run
+signoff_6 and its own checks (``make own-checks-6``). The clock-arrival
+report has a row for each of the 44 clock pins (rclk and wclk) of the 22
+register files at SS and at FF.
+
+===================================================  ==================  ==================
+figure                                               SS                  FF
+===================================================  ==================  ==================
+mean clk arrival at the registers (ps)               from signoff_6      from signoff_6
+mean pclk arrival at the registers (ps)              from signoff_6      from signoff_6
+register-file clock pins, earliest to latest (ps)    from signoff_6      from signoff_6
+worst setup and hold slack at the register files     from signoff_6      from signoff_6
+latest clk arrival and skew (ps, project check)      from own-checks-6
+===================================================  ==================  ==================
+
+===================================================  ==================
+figure                                               typical corner
+===================================================  ==================
+power of the sustained workload (mW)                 from signoff_6
+of which the register files (mW)                     from signoff_6
+static drop of the block on VDD and VSS (%)          from signoff_6
+===================================================  ==================
+
+The register files' power includes the requirements' 30.0 mW of sweep power
+(16 x 1.2 mW and 6 x 1.8 mW), and the top's grid may drop the rest of the
+3% on each rail, as for the block.
+
+The derivative's cell and the block's would otherwise share the name
+peace_lpe, and a library holding both would take whichever loads last. The
+derivative carries the name peace_lpe through its own layout and sign-off,
+and is renamed at hand-off. ``make views-6`` writes its views under the name
+peace_lpe into build/views_6 from its final database, runs the block's view
+checks on them, and copies each into build/views_6/peace_lpe6 with the name
+changed: the top cell of the GDS, the abstract's MACRO, the timing models'
+cell and libraries (peace_lpe6_slow and peace_lpe6_fast), the netlist's
+module, the SPEF's design and the title of the clock-arrival report. The
+standalone SDC names no design and is copied unchanged. The check
+scripts/check_renamed_views.py holds every copy to the signed-off view it
+came from. A text view must equal it word for word, except that each
+peace_lpe became peace_lpe6 and file paths in the headers stay as they were.
+The GDS must hold the same cells, instances and shapes, with only the top
+cell renamed. ``make views-6-fault`` shows the check failing on a timing
+model with one value changed, on an abstract that keeps the old name in one
+statement and on a layout with one shape moved. The text views are committed
+under views/peace_lpe6 by ``make views-6-commit``, and the GDS, the netlist
+and the SPEF are build outputs only.
+
+The RTL keeps the module name peace_lpe with the engine count set by the
+define, so the renamed views serve a top that places the derivative as a
+hard block. A top that simulates both blocks from their RTL sees two modules
+named peace_lpe and must compile each in a library of its own.
+
 Estimates
 ---------
 

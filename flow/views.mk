@@ -12,6 +12,7 @@ view_netlist ?= $(basename $(view_db)).v
 view_spef ?= $(basename $(view_db)).spef
 view_signoff ?= $(signoff_dir)/peace_lpe
 views_commit_dir ?= views
+view_outline ?= flow/outline.tcl
 view_openroad := openroad -threads 4 -exit -no_init
 view_logs := $(views_dir)/logs
 
@@ -47,14 +48,14 @@ $(views_dir)/peace_lpe.gds: $(view_db)
 	cp $(view_gds) $@
 
 $(view_logs)/reserved_tracks.log: $(views_dir)/peace_lpe.gds scripts/check_reserved_tracks.py
-	$(call view_check,$(PYTHON_EXE) scripts/check_reserved_tracks.py $<)
+	$(call view_check,OUTLINE=$(view_outline) $(PYTHON_EXE) scripts/check_reserved_tracks.py $<)
 
 # The abstract is kept only once the check has found the reserved tracks free.
 $(views_dir)/peace_lpe.lef: $(view_db) flow/view_abstract.tcl flow/reserved_tracks.tcl scripts/check_abstract_tracks.py
 	@mkdir -p $(view_logs)
 	VIEW_DATABASE=$(view_db) VIEW_ABSTRACT=$@.unchecked $(view_openroad) flow/view_abstract.tcl > $(view_logs)/abstract.log 2>&1 \
 	  || { tail -5 $(view_logs)/abstract.log; false; }
-	$(PYTHON_EXE) scripts/check_abstract_tracks.py $@.unchecked > $(view_logs)/abstract_tracks.log 2>&1 \
+	OUTLINE=$(view_outline) $(PYTHON_EXE) scripts/check_abstract_tracks.py $@.unchecked > $(view_logs)/abstract_tracks.log 2>&1 \
 	  || { cat $(view_logs)/abstract_tracks.log; false; }
 	mv $@.unchecked $@
 
@@ -142,3 +143,74 @@ views-fault: $(view_db) $(views_dir)/peace_lpe.spef $(views_dir)/peace_lpe.v $(v
 	  $(fault_dir)/dropped_delay/peace_lpe_func_slow.sdc > $(fault_dir)/dropped_delay.make.log 2>&1
 	$(call expect_failure,dropped_delay,CHECK_SDC_DIR=$(fault_dir)/dropped_delay CHECK_MODES=func CHECK_CORNERS=slow \
 	  CHECK_WORK_DIR=$(fault_dir)/dropped_delay $(standalone_check),^FAIL  constrained-func-slow)
+
+# six-engine derivative
+# Its views are written under the name peace_lpe from its final database, as
+# sign-off reads it, and checked as the block's are, in a folder of their
+# own. The hand-off copies in views_6_dir/peace_lpe6 carry the name
+# peace_lpe6 in each view, so that a library holding both blocks keeps them
+# apart, and a check holds each copy to its signed-off view: the name is the
+# only difference.
+views_6_dir ?= build/views_6
+view_6_db ?= $(final_6_db)
+view_6_signoff ?= $(signoff_dir)/peace_lpe6
+views_6_commit_dir ?= views/peace_lpe6
+views_6_settings = views_dir=$(views_6_dir) view_db=$(view_6_db) view_signoff=$(view_6_signoff) view_outline=$(check_6_outline)
+
+renamed_6_dir = $(views_6_dir)/peace_lpe6
+renamed_6 = $(patsubst $(views_dir)/peace_lpe%,$(renamed_6_dir)/peace_lpe6%,$(1))
+renamed_6_log = $(renamed_6_dir)/logs/renamed_views.log
+
+.PHONY: views-6 views-6-commit views-6-fault renamed-views-6 renamed-views-6-fault
+views-6:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views renamed-views-6 $(views_6_settings)
+
+# the small text views of the hand-off, under the derivative's name
+views-6-commit: views-6
+	@mkdir -p $(views_6_commit_dir)
+	cp $(call renamed_6,$(text_views)) $(views_6_commit_dir)/
+
+# The bad inputs are made from the hand-off copies, in checks_6_dir.
+views-6-fault:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) renamed-views-6-fault $(views_6_settings) checks_dir=$(checks_6_dir)
+
+# The targets below run in a make of their own, started by views-6 and
+# views-6-fault with views_dir set to views_6_dir.
+renamed-views-6: $(call renamed_6,$(view_files)) $(renamed_6_log)
+	@grep -h -E '^(pass|note) ' $(renamed_6_log)
+
+$(renamed_6_dir)/peace_lpe6%: $(views_6_dir)/peace_lpe% scripts/rename_views.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/rename_views.py peace_lpe peace_lpe6 $< $@
+
+# Only views whose own checks passed are handed off.
+$(renamed_6_log): $(call renamed_6,$(view_files)) $(view_files) $(view_checks) scripts/check_renamed_views.py
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/check_renamed_views.py peace_lpe peace_lpe6 $(renamed_6_dir) $(view_files) > $@.run 2>&1 \
+	  || { grep -E '^(FAIL|        )' $@.run || tail -5 $@.run; false; }
+	@mv $@.run $@
+
+# The rename check must fail on a timing model with one table value changed,
+# on an abstract that still names peace_lpe in its END statement and on a
+# layout with one shape moved. The reserved-track checks must fail on the
+# derivative's layout and abstract held to the other outline.
+other_outline = $(if $(filter $(outline_6),$(view_outline)),flow/outline.tcl,$(outline_6))
+
+renamed-views-6-fault: $(call renamed_6,$(view_files)) $(view_files)
+	@mkdir -p $(fault_dir)/changed_value $(fault_dir)/kept_name $(fault_dir)/moved_shape
+	$(PYTHON_EXE) tests/check_renamed_views/bad_views.py changed_value $(renamed_6_dir)/peace_lpe6_slow.lib \
+	  $(fault_dir)/changed_value/peace_lpe6_slow.lib > $(fault_dir)/changed_value.make.log 2>&1
+	$(call expect_failure,changed_value,$(PYTHON_EXE) scripts/check_renamed_views.py peace_lpe peace_lpe6 $(fault_dir)/changed_value \
+	  $(views_dir)/peace_lpe_slow.lib,^FAIL  text .* differs beyond the name)
+	$(PYTHON_EXE) tests/check_renamed_views/bad_views.py kept_name $(renamed_6_dir)/peace_lpe6.lef \
+	  $(fault_dir)/kept_name/peace_lpe6.lef > $(fault_dir)/kept_name.make.log 2>&1
+	$(call expect_failure,kept_name,$(PYTHON_EXE) scripts/check_renamed_views.py peace_lpe peace_lpe6 $(fault_dir)/kept_name \
+	  $(views_dir)/peace_lpe.lef,^FAIL  text .* still names peace_lpe)
+	$(PYTHON_EXE) tests/check_renamed_views/bad_views.py moved_shape $(renamed_6_dir)/peace_lpe6.gds \
+	  $(fault_dir)/moved_shape/peace_lpe6.gds > $(fault_dir)/moved_shape.make.log 2>&1
+	$(call expect_failure,moved_shape,$(PYTHON_EXE) scripts/check_renamed_views.py peace_lpe peace_lpe6 $(fault_dir)/moved_shape \
+	  $(views_dir)/peace_lpe.gds,^FAIL  gds .* only in the)
+	$(call expect_failure,other_outline_gds,OUTLINE=$(other_outline) $(PYTHON_EXE) scripts/check_reserved_tracks.py \
+	  $(views_dir)/peace_lpe.gds,^FAIL  die)
+	$(call expect_failure,other_outline_lef,OUTLINE=$(other_outline) $(PYTHON_EXE) scripts/check_abstract_tracks.py \
+	  $(views_dir)/peace_lpe.lef,^FAIL  outline)

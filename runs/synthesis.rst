@@ -64,3 +64,57 @@ The kept netlist is 17% above the plan's estimate of cells. The
 requirements treat the count as an estimate, and the outline is sized from
 this netlist at 53% utilization. The five-engine flat trial was not placed,
 so the effect of the engine count alone on placed timing was not measured.
+
+Six-engine derivative
+---------------------
+
+The derivative peace_lpe6 was synthesized from the RTL of release 1.1 with
+the define LPE_ENGINES=6, by the same ORFS settings and with the lane and
+engine modules kept (make synth_6). Release 1.1's own netlist, synthesized
+from the same RTL without the define, is its five-engine counterpart. The
+synthesis netlists of releases 1.0 and 1.1 were rebuilt after the define
+was added and are byte for byte those of run release_three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - netlist, modules kept
+     - six engines
+     - five engines (release 1.1)
+     - one engine
+   * - standard cells
+     - 63,302
+     - 57,758
+     - 5,544
+   * - cells without buffers and tie cells
+     - 59,193
+     - 53,961
+     - 5,232
+   * - flops
+     - 7,074
+     - 6,545
+     - 529
+   * - clock gates
+     - 22
+     - 21
+     - 1
+   * - standard-cell area (um2)
+     - 7,702.6
+     - 7,055.9
+     - 646.7
+   * - macros
+     - 22
+     - 21
+     - 1
+   * - macro area (um2)
+     - 5,430.7
+     - 5,149.8
+     - 280.9
+
+The counts are read from each synthesized database with every module
+instance expanded. Yosys's own total for the derivative is 63,324 with the
+22 macros. The derivative is 0.5% above its planned 63,000 cells. Each
+engine's kept module holds 5,410 cells and 922.1 um2 in Yosys's count,
+which includes its accumulator. The outline is sized from this netlist
+(placement record of the derivative).

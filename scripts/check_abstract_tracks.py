@@ -48,11 +48,12 @@ misnamed = [name for name in obstruction_layers if layer_types.get(name) != ("RO
 if misnamed:
     fail("input", f"the technology LEF does not define {' '.join(misnamed)} as routing and cut layers")
 
-# frozen outline
-outline = read_text("flow/outline.tcl")
+# frozen outline, the block's or the one that OUTLINE names
+outline_path = os.environ.get("OUTLINE", "flow/outline.tcl")
+outline = read_text(outline_path)
 match = re.search(r"^set die_area \{([\d. ]+)\}", outline, re.M)
 if not match:
-    fail("input", "flow/outline.tcl sets no die_area")
+    fail("input", f"{outline_path} sets no die_area")
 frozen_die = [float(value) for value in match.group(1).split()]
 
 # The abstract's M7 shapes, each with the pin or OBS that holds it. Any line

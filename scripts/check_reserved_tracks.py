@@ -46,11 +46,12 @@ if "M7" not in numbers or "DIEAREA" not in numbers:
     fail("input", "the layer map names no M7 or DIEAREA layer")
 m7_layer, die_layer = int(numbers["M7"]), int(numbers["DIEAREA"])
 
-# frozen outline
-outline = read_text("flow/outline.tcl")
+# frozen outline, the block's or the one that OUTLINE names
+outline_path = os.environ.get("OUTLINE", "flow/outline.tcl")
+outline = read_text(outline_path)
 match = re.search(r"^set die_area \{([\d. ]+)\}", outline, re.M)
 if not match:
-    fail("input", "flow/outline.tcl sets no die_area")
+    fail("input", f"{outline_path} sets no die_area")
 frozen_die = [float(value) for value in match.group(1).split()]
 
 layout = kdb.Layout()

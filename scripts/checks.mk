@@ -12,6 +12,8 @@ final_netlist ?= $(flow_1_2_dir)/6_final.v
 final_spef ?= $(flow_1_2_dir)/6_final.spef
 scan_chain_list ?= $(flow_1_2_dir)/reports/4_1_scan_chains.tsv
 clock_arrival_report ?= $(flow_1_2_dir)/reports/clock_arrival.txt
+check_outline ?= flow/outline.tcl
+check_design ?= design.json
 
 # The timing checks read the final SPEF where it exists, and extract the
 # routed database themselves where it does not.
@@ -38,23 +40,26 @@ check-vt-mix: $(final_db)
 	$(call run_check,vt_mix,CHECK_DATABASE=$(final_db) $(check_openroad) scripts/check_vt_mix.tcl)
 
 check-reserved-tracks: $(final_gds)
-	$(call run_check,reserved_tracks,$(PYTHON_EXE) scripts/check_reserved_tracks.py $(final_gds))
+	$(call run_check,reserved_tracks,OUTLINE=$(check_outline) $(PYTHON_EXE) scripts/check_reserved_tracks.py $(final_gds))
 
 clock-arrival-report: $(final_db)
 	$(call run_check,clock_arrival,CHECK_DATABASE=$(final_db) $(check_spef) CLOCK_ARRIVAL_REPORT=$(clock_arrival_report) \
 	  $(check_openroad) scripts/clock_arrival_report.tcl)
 
 scan-shift: $(final_netlist) $(scan_chain_list)
-	$(call run_check,scan_shift,SCAN_WORK=$(checks_dir)/scan python3 scripts/scan_shift.py $(final_netlist) $(scan_chain_list))
+	$(call run_check,scan_shift,SCAN_WORK=$(checks_dir)/scan SCAN_DESIGN=$(check_design) python3 scripts/scan_shift.py $(final_netlist) \
+	  $(scan_chain_list))
 
-# four-state simulation of the RTL after each reset
-four_state_sources = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+# four-state simulation of the RTL after each reset, with the defines of the
+# design list, which give the engine count to the RTL and the bench alike
+four_state_sources = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(check_design)"))["files"]))') \
   $(wildcard tb/models/*.v) tests/four_state/ICGx1_ASAP7_75t_R.v tests/four_state/four_state_tb.sv
+four_state_defines = $(shell python3 -c 'import json; print(" ".join("-D" + name for name in json.load(open("$(check_design)")).get("defines", [])))')
 four_state_bench := $(checks_dir)/four_state/four_state.vvp
 
-$(four_state_bench): $(four_state_sources) design.json
+$(four_state_bench): $(four_state_sources) $(check_design)
 	@mkdir -p $(@D)
-	iverilog -g2012 -o $@ -s four_state_tb $(four_state_sources) > $(@D)/compile.log 2>&1 || { tail -5 $(@D)/compile.log; false; }
+	iverilog -g2012 $(four_state_defines) -o $@ -s four_state_tb $(four_state_sources) > $(@D)/compile.log 2>&1 || { tail -5 $(@D)/compile.log; false; }
 
 four-state: $(four_state_bench)
 	@vvp -n $(four_state_bench) > $(checks_dir)/four_state/run.log 2>&1; status=$$?; \
@@ -67,7 +72,7 @@ four_state_gates_dir := $(checks_dir)/four_state_gates
 four-state-gates: $(final_netlist)
 	@mkdir -p $(four_state_gates_dir)
 	@python3 scripts/gate_cells.py $(final_netlist) $(four_state_gates_dir)/cells.v
-	@iverilog -g2012 -o $(four_state_gates_dir)/four_state.vvp -s four_state_tb $(four_state_gates_dir)/cells.v \
+	@iverilog -g2012 $(four_state_defines) -o $(four_state_gates_dir)/four_state.vvp -s four_state_tb $(four_state_gates_dir)/cells.v \
 	  $(wildcard tb/models/*.v) $(final_netlist) tests/four_state/four_state_tb.sv > $(four_state_gates_dir)/compile.log 2>&1 \
 	  || { tail -5 $(four_state_gates_dir)/compile.log; false; }
 	@vvp -n $(four_state_gates_dir)/four_state.vvp +netlist > $(four_state_gates_dir)/run.log 2>&1; status=$$?; \
@@ -108,6 +113,22 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; false; else echo "own checks passed"; fi
+
+# The same checks on the six-engine derivative's final database, with its
+# outline and design list, into a folder of their own. final_6_db,
+# check_6_outline and checks_6_dir can be set on make's command line.
+checks_6_dir ?= build/checks_6
+final_6_db ?= $(flow_6_dir)/6_final.odb
+check_6_outline ?= $(outline_6)
+check_6_design ?= designs/peace_lpe6.json
+checks_6_settings = checks_dir=$(checks_6_dir) final_db=$(final_6_db) final_gds=$(basename $(final_6_db)).gds \
+  final_netlist=$(basename $(final_6_db)).v final_spef=$(basename $(final_6_db)).spef \
+  scan_chain_list=$(dir $(final_6_db))reports/4_1_scan_chains.tsv clock_arrival_report=$(checks_6_dir)/clock_arrival.txt \
+  check_outline=$(check_6_outline) check_design=$(check_6_design)
+
+.PHONY: own-checks-6
+own-checks-6:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks $(checks_6_settings)
 
 # Each check must fail on a bad input made from the final views, and fail for
 # the reason that the input was made to show.

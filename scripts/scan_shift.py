@@ -111,7 +111,7 @@ for name in sorted(os.listdir(model_dir)) if os.path.isdir(model_dir) else []:
         modules[re.match(r"module\s+(\w+)_ASAP7_75t_R", block).group(1)] = block
 if not modules:
     fail("models", f"no cell models in {model_dir}")
-design = json.load(open("design.json"))
+design = json.load(open(os.environ.get("SCAN_DESIGN", "design.json")))
 macro_models = {os.path.splitext(name)[0]: os.path.join("tb", "models", name) for name in os.listdir("tb/models")}
 library = ["`timescale 1ns/10ps"] + list(primitives.values())
 sources = []

@@ -70,6 +70,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+# The hand-off views carry the name peace_lpe6. They are held to the copies
+# that make views-6 renames from the views of this layout.
+[[rebuilt]]
+committed = "views/peace_lpe6/*.lef"
+built = "build/views_6/peace_lpe6/*.lef"
+
+[[rebuilt]]
+committed = "views/peace_lpe6/*.lib"
+built = "build/views_6/peace_lpe6/*.lib"
+
+[[rebuilt]]
+committed = "views/peace_lpe6/*.sdc"
+built = "build/views_6/peace_lpe6/*.sdc"
+
+[[rebuilt]]
+committed = "views/peace_lpe6/*.txt"
+built = "build/views_6/peace_lpe6/*.txt"
+
 [[fault]]
 patch = "tests/faults/first_window_writes_twice.patch"
 fails = "bench"

@@ -19,7 +19,7 @@ module four_state_tb;
   localparam logic [15:0] RECORD_MARKERS = 16'h0020;
   localparam logic [15:0] ENGINE_PAIR = 16'h0040;
   localparam logic [15:0] UNMAPPED = 16'h0FFC;
-  localparam int NUM_ENGINES = 5;
+  localparam int NUM_ENGINES = `ifdef LPE_ENGINES `LPE_ENGINES `else 5 `endif;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
