@@ -1,3 +1,7 @@
+if {[info exists ::env(ECO_CLOCK_RULE)] && $::env(ECO_CLOCK_RULE) ne "keep"} {
+  error "ECO_CLOCK_RULE is keep or unset, not $::env(ECO_CLOCK_RULE)"
+}
+
 set input_db build/flow/5_2_route.odb
 set ::clock_tree_built 1
 source flow/corners.tcl
@@ -109,7 +113,26 @@ global_route -end_incremental
 # first route laid beside the rails (runs/eco_route.rst). The rule is taken
 # off before an ECO route and put back on the same nets right after it, and
 # the clock wires stay where they are.
-if {[llength $added]} {
+# With ECO_CLOCK_RULE=keep the rule stays on, and the clock nets' wires are
+# removed and laid again by the same route. The router tapers a rule net's
+# pin wires to the default spacing only where it lays them itself, and reads
+# every wire of a routed net back under the rule. The new wires of the ECO
+# then keep the rule's spacing from the clock wires.
+if {[llength $added] && [info exists ::env(ECO_CLOCK_RULE)]} {
+  set relaid 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {![llength [$net getGuides]]} {
+      close $report
+      error "clock net [$net getName] has no route guides"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr relaid
+  }
+  puts $report "clock_nets_relaid   $relaid, rule kept"
+  detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+} elseif {[llength $added]} {
   set cleared [dict create]
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -131,7 +154,9 @@ if {[llength $added]} {
     close $report
     error "the rule went back on $restored of [dict size $cleared] nets"
   }
+}
 
+if {[llength $added]} {
   set violations 0
   set in [open $flow_dir/reports/5_3_eco_drc.rpt r]
   while {[gets $in line] >= 0} {

@@ -18,7 +18,9 @@ settings_6_4_1_cts := $(settings_1_2_4_1_cts)
 stamp_extra_6_4_1_cts := $(stamp_extra_1_2_4_1_cts)
 settings_6_5_1_global_route := $(settings_1_2_5_1_global_route)
 stamp_extra_6_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
-settings_6_5_3_eco := $(settings_1_2_5_3_eco)
+# routed ECO: the clock rule stays on and the clock wires are laid again, so
+# that the ECO's new wires keep the rule's spacing (runs/eco_route.rst)
+settings_6_5_3_eco := $(settings_1_2_5_3_eco) ECO_CLOCK_RULE=keep
 stamp_extra_6_5_3_eco := $(stamp_extra_1_2_5_3_eco)
 settings_6_5_3_leakage := $(settings_1_2_5_3_leakage)
 

@@ -297,3 +297,104 @@ the same database, so the difference is the timer's order of equal paths.
 ``make eco_final`` took 23 minutes, 16 minutes 20 s of it the detailed route
 at a peak of 20.9 GB beside another 8-thread job, and ``make views`` took 20
 minutes.
+
+The clock rule kept through the routed ECO (clock_keep)
+-------------------------------------------------------
+
+Release 1.2's routed ECO (5_3_eco) takes the rule off before its route, so
+16 pieces of its new wires lie at the default spacing from a clock wire
+(runs/clock_schedule.rst). The cause of the markers that made the rule come
+off is the router's taper. The router lays the pieces of a rule net that join
+a pin at the default spacing and writes them without the rule, which the DEF
+marks TAPER (830 pieces in release 1.0's final DEF). A later session does not
+read that mark back. It checks every wire of a routed net against the net's
+rule, so the 169 pin pieces that the first route had accepted come back as
+markers beside the rails. Why search and repair did not clear them by
+rerouting the pieces was not traced.
+
+flow/eco.tcl therefore has a second way, set by ECO_CLOCK_RULE=keep in the
+stage's environment. The rule stays on, the wires of the 53 rule nets are
+removed together with those of the ECO's nets, and the detailed route lays
+them again from their guides, tapering their pin pieces itself. Any other
+value stops the stage before it reads the database. Without the setting the
+stage runs the commands that it ran before, which is how releases 1.0 and 1.2
+build. Run clock_default ran the stage so on release 1.2's 5_2_route.odb at 4
+threads, and its 5_3_eco.odb, report and marker file are byte for byte those
+of release 1.2's build. Its route took 23 min 28 s.
+
+Run clock_keep ran the stage on release 1.2's 5_2_route.odb with release
+1.2's settings and ECO_CLOCK_RULE=keep, at 4 threads, into a scratch folder.
+Its report and route read:
+
+::
+
+   nets_rerouted       1001
+   clock_nets_relaid   53, rule kept
+   router_violations   0
+
+   [INFO DRT-0199]   Number of violations = 476.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 01:52:27, elapsed time = 00:29:15, memory = 19847.70 (MB), peak = 20885.94 (MB)
+
+The first iteration reported no marker on M1, where 60 of the 169 lay.
+scripts/clock_spacing.tcl measured both 5_3_eco.odb databases for the 1,001
+rerouted nets, which are the nets of the 503 new cells and of the moved irq
+buffer:
+
+======  ========  ======  ========  ========  ======  ========
+layer   build/flow_1_2 (rule off)   clock_keep (rule kept)
+------  --------------------------  --------------------------
+\       pieces    closer  nearest   pieces    closer  nearest
+                          (um)                        (um)
+======  ========  ======  ========  ========  ======  ========
+M1      1,798     0       --        1,798     0       --
+M2      6,484     3       0.018     6,490     0       0.044
+M3      5,252     5       0.018     5,261     0       0.054
+M4      1,575     9       0.024     1,580     0       0.072
+M5      715       0       --        721       0       --
+M6      24        0       --        27        0       --
+======  ========  ======  ========  ========  ======  ========
+
+::
+
+   closer than the rule  17 of 15848 pieces of 1001 nets      (build/flow_1_2)
+   closer than the rule  0 of 15877 pieces of 1001 nets       (clock_keep)
+
+The 17 are the 16 of the 999 nets of the new cells and one M4 piece of the
+irq buffer's input net beside clknet_0_pclk. Over all 64,534 routed nets
+without a rule, 32 pieces lie closer than the rule in build/flow_1_2 and 13 in
+clock_keep. The 13 are M2 pieces of nets outside the ECO's list, 18 to 20 nm
+from a clock piece that the DEF of clock_keep marks TAPER, so they come from
+the router's own exception at the clock pins.
+
+The stage times only before its change, and its report reads the same in
+both runs. Each 5_3_eco.odb was therefore extracted with the final stage's
+rules and timed with the functional constraints, and
+scripts/check_clock_tree.tcl read the same parasitics. The rule-off column is
+release 1.2's database, which clock_default built again byte for byte:
+
+=============================  ==============  ==============
+figure                         rule off        rule kept
+                                               (clock_keep)
+=============================  ==============  ==============
+setup slack, SS (ns)           +0.137          +0.137
+hold slack, SS (ns)            +0.030          +0.031
+setup slack, FF (ns)           +0.307          +0.308
+hold slack, FF (ns)            +0.014          +0.014
+hold into the register files,  +0.014          +0.014
+FF (ns)
+clock insertion, clk (ps)      315.3           311.8
+clock skew, clk (ps)           53.8            54.2
+router violations              337, 10, 11, 0  476, 24, 12, 0
+(by iteration)
+wire length (um)               335,394         335,394
+route time at 4 threads        23 min 28 s     29 min 15 s
+=============================  ==============  ==============
+
+The clock wires are no longer those of the first route, so the tree's
+insertion moves by a few picoseconds. Release 1.2 keeps its rule-off ECO and
+its 16 pieces. clock_keep ran only the routed ECO stage, so the later stages,
+the views and sign-off were not run on its database.
