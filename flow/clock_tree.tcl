@@ -168,7 +168,9 @@ report_timing_summary $report "timing before repair"
 # timing repair at both corners
 # The hold margin covers the step from placement estimates to extracted
 # wires, on top of the SDC's hold uncertainty.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# A layout may raise the setup margin to buffer the few paths that limit it.
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set instances_before [dict create]
 foreach inst [$block getInsts] { dict set instances_before [$inst getName] 1 }
 if {[info exists ::env(HOLD_MARGINS_CTS)]} {

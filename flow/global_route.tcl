@@ -34,7 +34,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# A layout may raise the setup margin to buffer the few paths that limit it.
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
 # The global-route estimate makes data wires slower than extraction does,
 # more than it does the clock wires, so hold reads better here than after

@@ -41,6 +41,7 @@ proc hold_cell_area {cells} {
 }
 
 proc shrink_hold_cells {cells margin} {
+  if {[info exists ::env(HOLD_SHRINK_FRESH)]} { return [shrink_hold_cells_fresh $cells $margin] }
   set db [ord::get_db]
   set shrunk 0
   foreach inst $cells {
@@ -55,6 +56,100 @@ proc shrink_hold_cells {cells margin} {
     }
   }
   return $shrunk
+}
+
+# A slack read right after a swap comes from OpenSTA's incremental update,
+# which once showed a false 462 ps setup miss in the leakage stage. With
+# HOLD_SHRINK_FRESH set, every slack that the shrink decides on is read
+# after all delays are computed again. Cells that share a net are in one
+# group and never swapped together, so the cells of a batch, one from each
+# group, are judged at once, one ladder step after the other. A cell may
+# still carry a path of another group, so the result is timed again and any
+# swap that left its cell below the margin is undone.
+proc fresh_slacks {cells} {
+  sta::delays_invalid
+  return [lmap inst $cells { get_property [get_pins [string map {\\ ""} [$inst getName]]/Y] slack_min }]
+}
+
+proc hold_cell_groups {cells} {
+  set by_net [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict lappend by_net [$net getName] $inst }
+    }
+  }
+  set group_of [dict create]
+  set groups [list]
+  foreach inst $cells {
+    if {[dict exists $group_of $inst]} continue
+    set members [list $inst]
+    dict set group_of $inst [llength $groups]
+    for {set k 0} {$k < [llength $members]} {incr k} {
+      foreach iterm [[lindex $members $k] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [dict get $by_net [$net getName]] {
+          if {[dict exists $group_of $other]} continue
+          dict set group_of $other [llength $groups]
+          lappend members $other
+        }
+      }
+    }
+    lappend groups $members
+  }
+  return $groups
+}
+
+proc shrink_hold_cells_fresh {cells margin} {
+  set db [ord::get_db]
+  set original [dict create]
+  foreach inst $cells { dict set original $inst [$inst getMaster] }
+  set groups [hold_cell_groups $cells]
+  set depth [tcl::mathfunc::max 0 {*}[lmap group $groups { llength $group }]]
+
+  set shrunk [list]
+  for {set k 0} {$k < $depth} {incr k} {
+    set open [list]
+    foreach group $groups {
+      if {$k < [llength $group]} { lappend open [lindex $group $k] }
+    }
+    foreach name $::hold_cell_ladder {
+      set master [$db findMaster $name]
+      set trial [list]
+      foreach inst $open {
+        if {[$master getWidth] < [[dict get $original $inst] getWidth]} {
+          $inst swapMaster $master
+          lappend trial $inst
+        } elseif {[$inst getMaster] ne [dict get $original $inst]} {
+          $inst swapMaster [dict get $original $inst]
+        }
+      }
+      set open [list]
+      foreach inst $trial slack [fresh_slacks $trial] {
+        if {$slack >= $margin} { lappend shrunk $inst } else { lappend open $inst }
+      }
+      if {![llength $open]} break
+    }
+    foreach inst $open {
+      if {[$inst getMaster] ne [dict get $original $inst]} { $inst swapMaster [dict get $original $inst] }
+    }
+  }
+
+  # check with every swap made
+  set undone 0
+  while {[llength $shrunk]} {
+    set kept [list]
+    foreach inst $shrunk slack [fresh_slacks $shrunk] {
+      if {$slack >= $margin} { lappend kept $inst; continue }
+      $inst swapMaster [dict get $original $inst]
+      incr undone
+    }
+    if {[llength $kept] == [llength $shrunk]} break
+    set shrunk $kept
+  }
+  puts "hold cell shrink: [llength $cells] cells in [llength $groups] groups of up to $depth, [llength $shrunk] made smaller, $undone undone after the check"
+  return [llength $shrunk]
 }
 
 proc hold_cells_added {before} {

@@ -14,15 +14,28 @@ outline_6: $(synth_6_dir)/1_synth.odb
 settings_6_2_1_floorplan := OUTLINE=$(outline_6)
 stamp_extra_6_2_1_floorplan := $(outline_6)
 
-settings_6_4_1_cts := $(settings_1_2_4_1_cts)
+# Clock tree and global route: release 1.2's settings, with the setup repair
+# aimed at 130 ps. The first layout's routed setup was limited to 105 ps by
+# the broadcast of the sequencer's victim_load to the lane aligners and their
+# clock gates, and only 19 endpoints lay below 130 ps. Within a chain, a
+# leaf within 1 ps of the latest follows by place where its link keeps 18 ps
+# of hold (runs/clock_schedule.rst). Every hold cell is shrunk on slacks read
+# after a full update (runs/leakage_recovery.rst).
+settings_6_4_1_cts := $(settings_1_2_4_1_cts) SETUP_MARGIN=130 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
 stamp_extra_6_4_1_cts := $(stamp_extra_1_2_4_1_cts)
-settings_6_5_1_global_route := $(settings_1_2_5_1_global_route)
+
+settings_6_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=130 HOLD_SHRINK_FRESH=1
 stamp_extra_6_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
+
 # routed ECO: the clock rule stays on and the clock wires are laid again, so
 # that the ECO's new wires keep the rule's spacing (runs/eco_route.rst)
-settings_6_5_3_eco := $(settings_1_2_5_3_eco) ECO_CLOCK_RULE=keep
+settings_6_5_3_eco := $(settings_1_2_5_3_eco) ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
 stamp_extra_6_5_3_eco := $(stamp_extra_1_2_5_3_eco)
-settings_6_5_3_leakage := $(settings_1_2_5_3_leakage)
+
+# leakage recovery: the floor is the derivative's setup aim at SS. Its routed
+# setup starts near 105 ps, on the enable of a lane aligner's clock gate, so
+# release 1.2's floor of 125 ps would stop the stage before any swap.
+settings_6_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=200 LEAKAGE_SETUP_FLOOR=100
 
 previous_6_2_1_floorplan := $(synth_6_dir)/1_synth.odb
 $(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_6_$(word $(n),$(stage_names)) := $(flow_6_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))

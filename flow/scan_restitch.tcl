@@ -6,6 +6,16 @@
 # and the leaf nets follow one another from the latest clock arrival to the
 # earliest. A flop's SI is then fed from a flop of its own leaf, or from one
 # clocked later than itself, so a shift path needs no delay to meet hold.
+#
+# Visited strictly by arrival, the leaves of a chain lie scattered over its
+# strip, and the chain's wire doubles. A release may set SCAN_LEAF_TOLERANCE
+# and SCAN_LINK_SLACK (both ps). The next leaf is then the nearest of those
+# whose mean arrival lies within the tolerance of the latest leaf still to
+# be visited, and whose link from the flop before it is estimated to keep
+# that hold slack at the fast corner. Where no leaf qualifies, the latest
+# follows as before. A link between leaves loses the reconvergence credit of
+# the clock path below their common buffer, so a small difference in
+# arrival alone does not make it safe.
 set chain_list $flow_dir/reports/3_3_scan_chains.tsv
 set chains [dict create]
 set in [open $chain_list r]
@@ -67,6 +77,97 @@ proc flop_arrival {inst} {
   return [dict get $arrivals $pin]
 }
 
+# The hold slack of a link between leaves is estimated from the chains as
+# the scan-stitch stage left them. A flop's SI keeps its hold requirement
+# but for the common clock path that it shares with its launching flop, whose
+# spread between early and late arrival at the fast corner the timer credits
+# back (clock reconvergence pessimism).
+proc fast_clock_arrival {pin side} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [list]
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ fast \S+ \S+ \^ \(clock prop\)} [$path tag]]} { lappend times [$path arrival] }
+  }
+  $paths finish
+  if {![llength $times]} { return 0.0 }
+  return [expr {($side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]) * 1e12}]
+}
+
+proc clock_path {leaf} {
+  global block clock_paths
+  if {[dict exists $clock_paths $leaf]} { return [dict get $clock_paths $leaf] }
+  set drivers [list]
+  set net [$block findNet $leaf]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend drivers [string map {\\ ""} [$inst getName]]/[[$driver getMTerm] getName]
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set net [$iterm getNet] }
+    }
+  }
+  dict set clock_paths $leaf [lreverse $drivers]
+  return [lreverse $drivers]
+}
+
+proc common_credit {first second} {
+  global credits
+  if {$first eq "" || $second eq ""} { return 0.0 }
+  set common ""
+  foreach a [clock_path $first] b [clock_path $second] {
+    if {$a ne $b} break
+    set common $a
+  }
+  if {$common eq ""} { return 0.0 }
+  if {![dict exists $credits $common]} {
+    dict set credits $common [expr {[fast_clock_arrival $common max] - [fast_clock_arrival $common min]}]
+  }
+  return [dict get $credits $common]
+}
+
+proc link_slack {from from_leaf flop leaf} {
+  global launch required
+  set to [string map {\\ ""} [$flop getName]]/SI
+  set worst 1e9
+  foreach edge {rise fall} {
+    if {![dict exists $required $to $edge] || ![dict exists $launch $from $edge]} continue
+    set worst [expr {min($worst, [dict get $launch $from $edge] - [dict get $required $to $edge])}]
+  }
+  return [expr {$worst + [common_credit $from_leaf $leaf]}]
+}
+
+if {[info exists ::env(SCAN_LEAF_TOLERANCE)]} {
+  set clock_paths [dict create]
+  set credits [dict create]
+  set launch [dict create]
+  set required [dict create]
+  set links_in_order 0
+  dict for {index flops} $chains {
+    set previous [string map {\\ ""} [[$block findInst scan_input_$index] getName]]/Y
+    set previous_leaf ""
+    foreach edge {rise fall} { dict set launch $previous $edge [get_property [get_pins $previous] arrival_min_$edge] }
+    foreach flop $flops {
+      set name [string map {\\ ""} [$flop getName]]
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      set credit [common_credit $previous_leaf $leaf]
+      foreach edge {rise fall} {
+        dict set launch $name/QN $edge [get_property [get_pins $name/QN] arrival_min_$edge]
+        set arrival [get_property [get_pins $name/SI] arrival_min_$edge]
+        set slack [get_property [get_pins $name/SI] slack_min_$edge]
+        if {[string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e6} {
+          dict set required $name/SI $edge [expr {$arrival - $slack + $credit}]
+        }
+      }
+      set previous $name/QN
+      set previous_leaf $leaf
+    }
+  }
+}
+
 set restitched [dict create]
 dict for {index flops} $chains {
   set leaves [dict create]
@@ -82,10 +183,39 @@ dict for {index flops} $chains {
   set input_buffer [$block findInst scan_input_$index]
   set here [center $input_buffer]
   set ordered [list]
-  foreach entry [lsort -real -decreasing -index 1 $order] {
-    set walked [walk [dict get $leaves [lindex $entry 0]] $here]
-    lappend ordered {*}$walked
-    set here [center [lindex $walked end]]
+  if {[info exists ::env(SCAN_LEAF_TOLERANCE)]} {
+    set remaining [concat {*}$order]
+    set from [string map {\\ ""} [$input_buffer getName]]/Y
+    set from_leaf ""
+    while {[dict size $remaining]} {
+      set latest [tcl::mathfunc::max {*}[dict values $remaining]]
+      set next [lindex [lsort -real -decreasing -stride 2 -index 1 $remaining] 0]
+      set nearest -1
+      dict for {leaf arrival} $remaining {
+        if {$arrival < $latest - $::env(SCAN_LEAF_TOLERANCE)} continue
+        set entry ""
+        set entry_distance -1
+        foreach flop [dict get $leaves $leaf] {
+          set d [distance $here [center $flop]]
+          if {$entry_distance < 0 || $d < $entry_distance} { set entry $flop; set entry_distance $d }
+        }
+        if {[link_slack $from $from_leaf $entry $leaf] < $::env(SCAN_LINK_SLACK)} continue
+        if {$nearest < 0 || $entry_distance < $nearest} { set next $leaf; set nearest $entry_distance }
+      }
+      if {$nearest < 0} { incr links_in_order }
+      set walked [walk [dict get $leaves $next] $here]
+      lappend ordered {*}$walked
+      set here [center [lindex $walked end]]
+      set from [string map {\\ ""} [[lindex $walked end] getName]]/QN
+      set from_leaf $next
+      dict unset remaining $next
+    }
+  } else {
+    foreach entry [lsort -real -decreasing -index 1 $order] {
+      set walked [walk [dict get $leaves [lindex $entry 0]] $here]
+      lappend ordered {*}$walked
+      set here [center [lindex $walked end]]
+    }
   }
   if {[llength $ordered] != [llength $flops]} { error "chain $index lost flops in reordering" }
   dict set restitched $index $ordered
@@ -158,6 +288,7 @@ foreach index [lsort -integer [dict keys $restitched]] {
 puts $report ""
 puts $report "later_links counts the flops clocked more than 1 ps after the flop that feeds their SI."
 puts $report "removed_buffers     $removed"
+if {[info exists ::env(SCAN_LEAF_TOLERANCE)]} { puts $report "leaves_in_order     $links_in_order, where no leaf nearer kept $::env(SCAN_LINK_SLACK) ps" }
 close $report
 close $list
 

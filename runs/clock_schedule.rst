@@ -285,3 +285,89 @@ OA211. So the
 own synthesis and placement of lane 7's ingress, and no more than 7.6 ps
 of it from the clock tree. The macro schedule does not act on this path,
 which neither starts nor ends at a register file.
+
+Scan chain wire
+---------------
+
+The chain wire figures above, 13,446 um in the scan-stitch stage's order
+and 25,795 um along the tree, are the sums of the was_um and wire_um
+columns of the clock-tree stage's restitch report
+(reports/4_1_scan_restitch.rpt), the Manhattan distance between the
+centres of each pair of consecutive flops of a chain. The trials below ran
+the clock-tree stage of release 1.2 on build/flow_1_2/3_3_scan_stitch.odb
+with release 1.2's settings at three threads, each in a folder of its own
+named after the trial, with the settings named added. Trial trial0, which
+adds none, wrote a database and reports byte for byte equal to release
+1.2's, and so did trial0b, the same run with the scripts in their final
+form. The scan class is read from the stage's log, as in the trials
+above: the endpoints that the scan pass found and the cells that it added.
+
+=======  =========  ======  =======  ==========  ===========  ============
+trial    leaf       link    chain    scan        scan cells,  all hold
+         tolerance  slack   wire     endpoints   um2 after    cells,
+         (ps)       (ps)    (um)     repaired    shrink       um2
+=======  =========  ======  =======  ==========  ===========  ============
+trial0   none       none    25,795   179         183, 11.7    3,318, 268.2
+trial6   0.25       none    21,100   233         248, 16.1    3,402, 273.0
+trial7   0.5        none    18,602   259         277, 17.9    3,436, 275.3
+trial3   1          none    16,433   283         300, 19.2    3,464, 276.8
+trial1   2          none    15,274   303         318, 20.5    3,493, 278.9
+trial2   3          none    14,055   310         325, 21.1    3,502, 279.8
+trial8   1          16      19,924   196         204, 13.2    3,339, 269.7
+trial9   3          16      18,092   188         194, 12.4    3,331, 269.1
+trial10  1          18      20,967   179         185, 12.0    3,315, 268.1
+trial11  3          18      19,542   188         193, 12.4    3,327, 268.6
+trial12  1          20      21,713   192         198, 12.9    3,326, 268.9
+=======  =========  ======  =======  ==========  ===========  ============
+
+With SCAN_LEAF_TOLERANCE alone, the next leaf is the nearest of those
+whose mean arrival lies within the tolerance of the latest leaf still to
+be visited. Even at 0.25 ps that grew the scan class by 54 endpoints. The
+cells sit on the links between leaves. Counted on the trials' databases,
+150 of the 815 links between leaves carry a delay cell in trial0, 205 in
+trial6 and 252 in trial3, against 13 to 15 of the 5,700 links within a
+leaf. A link within a leaf keeps the reconvergence credit of the whole
+clock path, 28.0 ps at the fast corner on engine[4]'s product registers,
+and the first links of chain 0 within a leaf sit at 15.5 to 16.4 ps of
+hold slack on their falling edge. A link between leaves loses the credit
+of the path below their common buffer. On that path this is 3.4 ps
+between two leaves of one parent and 14.4 ps between leaves behind two
+clock gates, so such a link needs the drop in arrival that the strict order
+gives it.
+
+SCAN_LINK_SLACK therefore admits a nearer leaf only where the link into it
+is estimated to keep that much hold slack at the fast corner. Each SI pin's
+hold requirement is read on the scan-stitch stage's chains, for each edge,
+as its arrival less its slack, plus the credit of the common clock path of
+the link that feeds it there. A new link's slack is the earliest arrival at
+the launching QN less that requirement, less the credit of the new pair's
+common path, which is the late less the early arrival at the fast corner
+at the output of their deepest common buffer. Where no leaf in the window
+qualifies, the latest leaf follows as in release 1.2. A first version
+without the credit (trials trial4 and trial5, flop by flop, with a floor of
+17 ps) put 2,307 of trial4's 6,515 links below the floor, since links
+within a leaf sit near 15.5 ps, and took the link of best estimate there,
+wherever it lay. It gave 39,596 um and 801 endpoints and was dropped.
+
+Trial trial10 (SCAN_LEAF_TOLERANCE=1, SCAN_LINK_SLACK=18) takes the wire
+from 25,795 to 20,967 um and repairs the same 179 scan endpoints as
+release 1.2. The scan pass added two cells more (185 against 183, 0.3 um2
+after the shrink), while the stage as a whole added three hold cells fewer
+(3,315, 268.1 um2). The scan class moves by about ten endpoints between
+neighbouring settings (trial12, with the higher floor, repaired 192), so
+the two cells are within that spread. The tree and the timing after repair
+are those of trial0, and the cell area after repair is 7,973.4 um2 against
+7,973.6 um2:
+
+::
+
+   leaves_in_order     455, where no leaf nearer kept 18 ps
+   hold cells of class scan: 185 added, 18.9 um2, 176 made smaller, 12.0 um2
+   fast  setup_wns_ns   0.320  setup_tns_ns     0.000  hold_wns_ns   0.014  hold_tns_ns     0.000
+   cell_area_um2        7459.6 before the tree, 7973.4 after repair
+
+Of the 815 links between leaves, 455 follow the arrival order and 360 go
+to a nearer leaf. Release 1.2's layouts keep the strict order, since
+neither setting is given to them. The trials stop at the clock tree, so the
+scan wire after routing and the routed ECO's scan cells with the new order
+were not measured.

@@ -131,3 +131,83 @@ flow/hold_repair.tcl shrinks each new delay cell by swapping it and reading
 its slack at once, the same pattern that gave the false -462 ps above. Its
 result was checked only as a whole, by the final stage's extraction and by
 sign-off, and no cell-by-cell comparison with a fresh timing was made.
+
+Fresh slacks in the hold-cell shrink
+------------------------------------
+
+With HOLD_SHRINK_FRESH set, the shrink of flow/hold_repair.tcl decides only
+on slacks read after every delay has been computed again. Delay cells that
+share a net form a group, and the first cell of every group, then the
+second and so on, are judged together: each takes the next smaller cell of
+the ladder, the design is timed in full, and each cell that keeps its
+margin stays. The rest take the next step or go back to the repair's cell.
+A cell can still carry a path of another group through logic, so the whole
+result is then timed again and every cell below the margin goes back to
+the repair's cell until none is. Without the setting the shrink is release
+1.2's, and the clock-tree stage run without it (trial0b of the scan trials
+in runs/clock_schedule.rst) wrote release 1.2's database byte for byte.
+
+A scratch session (run cmp) loaded release 1.2's routed database
+(build/flow_1_2/5_2_route.odb) with the route's SPEF, at 15 ps, and ran
+both shrinks on the same cells. Each full update took 15.1 s. Every reading
+of the old shrink was kept and then timed afresh.
+
+=========================================  ================  ================
+figure                                     routed ECO's      every delay
+                                           new cells         cell at HB4xp67
+=========================================  ================  ================
+cells, area as the repair left them        503, 51.0 um2     4,011, 409.4 um2
+old shrink: readings, made smaller         500, 495          7,211, 2,969
+old shrink: area, time                     29.4 um2, 4.0 s   295.8 um2, 11.7 s
+old shrink: readings unlike a fresh one    0 of 500          0 of 30 sampled
+old shrink: shrunk cells below 15 ps       0                 18 (WNS 13.64 ps)
+new shrink: made smaller, undone           495, 0            3,326, 10
+new shrink: area, time                     29.4 um2, 57 s    303.0 um2, 119 s
+new shrink: shrunk cells below 15 ps       0                 0 (WNS 14.10 ps)
+cell by cell, new against old              503 the same      2,741 the same,
+                                                             569 smaller,
+                                                             701 larger
+=========================================  ================  ================
+
+The first column repeats the routed ECO stage: the stage's repair and mend
+at 15 ps gave the same 503 cells as release 1.2's stage. Each of the 500
+readings, timed again after a full update with the cells of its own group
+as the old shrink had them, gave the same slack to the last digit, so no
+decision of the old shrink was wrong there, and the new shrink chose the
+same cell for all 503. The second column puts
+every delay cell of the layout back to HB4xp67, as the repair inserts them.
+After the old shrink's last swap, the incremental and the fresh slacks of
+all 4,011 cells were equal. Run sample repeated that shrink in a session of
+its own, with the same 7,211 readings, and timed 30 of them, drawn at
+random, each afresh in the exact state in which it was read: all 30 gave
+the same slack.
+Yet 18 of the cells that it shrank ended below 15 ps, the worst at 13.64
+ps. Each of those readings was right when it was made, and a later swap on
+another cell of the same path took the slack. The new shrink's final check
+found 10 such cells and put them back. The old decisions could not all be
+timed afresh one by one, at 15 s each, and a replay by group was not exact
+there, since groups share paths through logic.
+
+The swaps change no parasitics: the session's annotation report read 1,043
+unannotated and 489 partially annotated drivers before and after every
+swap (the routed ECO's own nets, which the route's SPEF does not hold).
+
+At the clock tree (run cts_fresh, flow/clock_tree.tcl on
+build/flow_1_2/3_3_scan_stitch.odb with release 1.2's settings and
+HOLD_SHRINK_FRESH=1, three threads) the stage took 501 s against trial0's
+270 s, and the hold cells 276.8 um2 against 268.2 um2, at the same timing
+after repair (fast hold +0.014 ns):
+
+::
+
+   hold cell shrink: 1752 cells in 1621 groups of up to 2, 1168 made smaller, 0 undone after the check
+   hold cells of class macro: 1752 added, 172.0 um2, 1168 made smaller, 139.5 um2
+   hold cell shrink: 1383 cells in 1383 groups of up to 1, 940 made smaller, 0 undone after the check
+   hold cells of class data: 1383 added, 141.1 um2, 940 made smaller, 125.4 um2
+   hold cell shrink: 183 cells in 181 groups of up to 2, 176 made smaller, 1 undone after the check
+   hold cells of class scan: 183 added, 18.7 um2, 176 made smaller, 11.8 um2
+
+Judged together, the cells of one step share the paths between them, so
+each reads the others' smaller delay and fewer take the smallest cell: the
+data class kept 6.8 um2 more than with the old shrink. The global-route
+stage with the setting was not run.
