@@ -20,6 +20,22 @@ report_checks -path_delay min -group_path_count 5 -corner fast -format full_cloc
 set names_before [dict create]
 foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
 global_route -start_incremental
+
+# With ECO_REPAIR_DESIGN set, slew and load are repaired on the extracted
+# wires first. The detailed route lengthens some nets beyond what the global
+# route showed, and a weak flop output then drove 0.39 ns of slew at SS.
+if {[info exists ::env(ECO_REPAIR_DESIGN)]} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] { dict set masters_before [$inst getName] [$inst getMaster] }
+  repair_design -verbose
+  set resized [list]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [$inst getMaster]} { lappend resized $inst }
+  }
+  puts $report "design_cells_added  [expr {[llength [$block getInsts]] - [dict size $names_before]}]"
+  puts $report "design_cells_sized  [llength $resized]"
+}
 if {[info exists ::env(HOLD_MARGIN_ROUTED)]} {
   set hold_margin $::env(HOLD_MARGIN_ROUTED)
 } else {
@@ -40,7 +56,12 @@ set added [list]
 foreach inst [$block getInsts] {
   if {![dict exists $names_before [$inst getName]]} { lappend added $inst }
 }
-puts $report "hold_buffers_added  [llength $added]"
+if {[info exists ::env(ECO_REPAIR_DESIGN)]} { lappend added {*}$resized }
+if {[info exists ::env(ECO_REPAIR_DESIGN)]} {
+  puts $report "hold_buffers_added  [llength [lsearch -all -regexp [lmap inst $added { $inst getName }] {hold[0-9]+$}]]"
+} else {
+  puts $report "hold_buffers_added  [llength $added]"
+}
 
 # A release may bring each output's port buffer back beside its pin. The
 # timing model's clock-to-output table leaves out what the port load adds

@@ -27,9 +27,11 @@ stamp_extra_6_4_1_cts := $(stamp_extra_1_2_4_1_cts)
 settings_6_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=130 HOLD_SHRINK_FRESH=1
 stamp_extra_6_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
 
-# routed ECO: the clock rule stays on and the clock wires are laid again, so
-# that the ECO's new wires keep the rule's spacing (runs/eco_route.rst)
-settings_6_5_3_eco := $(settings_1_2_5_3_eco) ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
+# Routed ECO: slew and load repaired on the extracted wires first, since the
+# first layout's detailed route left five pins over the 0.32 ns slew limit
+# at SS. The clock rule stays on and the clock wires are laid again, so that
+# the ECO's new wires keep the rule's spacing (runs/eco_route.rst).
+settings_6_5_3_eco := $(settings_1_2_5_3_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
 stamp_extra_6_5_3_eco := $(stamp_extra_1_2_5_3_eco)
 
 # leakage recovery: the floor is the derivative's setup aim at SS. Its routed

@@ -34,7 +34,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width [ord::dbu_to_microns $m7_width] -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# Only M8 pairs that fit whole in the core are laid. A lone strap at the
+# core's north edge stops the M7 straps flush with its top, and its top row
+# of V7 cuts then lacks the M7 enclosure that the deck asks for.
+set m8_pairs [expr {int(floor(([ord::dbu_to_microns [$core dy]] - 2.0 + 0.8 - 4.8) / 10.8)) + 1}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -number_of_straps $m8_pairs
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
