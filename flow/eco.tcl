@@ -23,11 +23,12 @@ global_route -start_incremental
 
 # With ECO_REPAIR_DESIGN set, slew and load are repaired on the extracted
 # wires first. The detailed route lengthens some nets beyond what the global
-# route showed, and a weak flop output then drove 0.39 ns of slew at SS.
+# route showed, and a weak flop output then drove 0.39 ns of slew at SS. The
+# 20% margin leaves room for the leakage swap that follows.
 if {[info exists ::env(ECO_REPAIR_DESIGN)]} {
   set masters_before [dict create]
   foreach inst [$block getInsts] { dict set masters_before [$inst getName] [$inst getMaster] }
-  repair_design -verbose
+  repair_design -slew_margin 20 -verbose
   set resized [list]
   foreach inst [$block getInsts] {
     set name [$inst getName]
