@@ -34,10 +34,12 @@ stamp_extra_6_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
 settings_6_5_3_eco := $(settings_1_2_5_3_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
 stamp_extra_6_5_3_eco := $(stamp_extra_1_2_5_3_eco)
 
-# leakage recovery: the floor is the derivative's setup aim at SS. Its routed
-# setup starts near 105 ps, on the enable of a lane aligner's clock gate, so
-# release 1.2's floor of 125 ps would stop the stage before any swap.
-settings_6_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=200 LEAKAGE_SETUP_FLOOR=100
+# Leakage recovery: SLVT logic cells with more than 250 ps of setup slack at
+# SS go to LVT, and setup at SS must stay at 115 ps or more. At release 1.2's
+# 200 ps every cell of a lane 5 ingress path went to LVT together, and its
+# slack fell from over 200 to 100 ps. At 250 ps the routed setup of 123 ps
+# stays as it is (runs/peace_lpe6.rst).
+settings_6_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=250 LEAKAGE_SETUP_FLOOR=115
 
 previous_6_2_1_floorplan := $(synth_6_dir)/1_synth.odb
 $(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_6_$(word $(n),$(stage_names)) := $(flow_6_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
