@@ -59,7 +59,11 @@ foreach inst [$block getInsts] {
 }
 if {[info exists ::env(ECO_REPAIR_DESIGN)]} { lappend added {*}$resized }
 if {[info exists ::env(ECO_REPAIR_DESIGN)]} {
-  puts $report "hold_buffers_added  [llength [lsearch -all -regexp [lmap inst $added { $inst getName }] {hold[0-9]+$}]]"
+  set new_hold 0
+  foreach inst $added {
+    if {[regexp {hold[0-9]+$} [$inst getName]] && ![dict exists $names_before [$inst getName]]} { incr new_hold }
+  }
+  puts $report "hold_buffers_added  $new_hold"
 } else {
   puts $report "hold_buffers_added  [llength $added]"
 }
@@ -93,9 +97,11 @@ if {[info exists ::env(PORT_BUFFER_REACH)]} {
 }
 
 if {[info exists ::env(HOLD_MARGIN_ROUTED)]} {
+  # Only new delay cells are shrunk. A hold cell that repair_design resized
+  # for slew keeps its new size.
   set hold_cells [list]
   foreach inst $added {
-    if {[regexp {hold[0-9]+$} [$inst getName]]} { lappend hold_cells $inst }
+    if {[regexp {hold[0-9]+$} [$inst getName]] && ![dict exists $names_before [$inst getName]]} { lappend hold_cells $inst }
   }
   puts $report "hold_cells_shrunk   [shrink_hold_cells $hold_cells $hold_margin]"
 }
