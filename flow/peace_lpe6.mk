@@ -43,8 +43,20 @@ settings_6_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=250 LEAKAGE_SETUP_FLOOR=115
 
 previous_6_2_1_floorplan := $(synth_6_dir)/1_synth.odb
 $(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_6_$(word $(n),$(stage_names)) := $(flow_6_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
-previous_6_5_4_fill := $(flow_6_dir)/5_3_leakage.odb
+previous_6_5_4_fill := $(flow_6_dir)/5_3_slew.odb
 $(eval $(call layout_stage,$(flow_6_dir),5_3_leakage,leakage_recovery,$(flow_6_dir)/5_3_eco.odb,6_5_3_leakage,FLOW_DIR=$(flow_6_dir) STAGE_INPUT=$(flow_6_dir)/5_3_eco.odb $(settings_6_5_3_leakage)))
+
+# Slew on the final wires: drivers of pins within 10% of the 0.32 ns limit at
+# either corner go to their SLVT twins after the leakage swap. The route of
+# run six_third's ECO took one scan link from 253 to 325 ps after the ECO's
+# own slew repair had read it.
+slew_6_settings := FLOW_DIR=$(flow_6_dir) STAGE_INPUT=$(flow_6_dir)/5_3_leakage.odb SLEW_MARGIN=10
+$(eval $(call stamp,6_5_3_slew,$(flow_6_dir)/5_3_leakage.odb flow/slew_repair.tcl $(setup_files) flow/corners.tcl,$(slew_6_settings)))
+$(flow_6_dir)/5_3_slew.odb: $(stamp_dir)/6_5_3_slew.sha
+	$(slew_6_settings) SLEW_STEP=extract $(openroad_run) flow/slew_repair.tcl > $(flow_6_dir)/logs/5_3_slew.log 2>&1 \
+	  || { tail -5 $(flow_6_dir)/logs/5_3_slew.log; false; }
+	$(slew_6_settings) SLEW_STEP=swap $(openroad_run) flow/slew_repair.tcl >> $(flow_6_dir)/logs/5_3_slew.log 2>&1 \
+	  || { tail -5 $(flow_6_dir)/logs/5_3_slew.log; false; }
 
 $(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(flow_6_dir),$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)),$(previous_6_$(word $(n),$(stage_names))),6_$(word $(n),$(stage_names)),FLOW_DIR=$(flow_6_dir) STAGE_INPUT=$(previous_6_$(word $(n),$(stage_names))) $(settings_6_$(word $(n),$(stage_names))))))
 $(eval $(call final_outputs,$(flow_6_dir),6_))
