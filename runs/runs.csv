@@ -53,3 +53,12 @@ signoff_12,signoff,5,62814,0.137,n/a,0.0135,n/a,0,8014.3,57.86
 leakage_swap,5_3_leakage,5,62814,0.139,0.000,0.015,n/a,n/a,8014.3,n/a
 leakage_swap,6_final,5,62814,0.139,0.000,0.014,0,0,8014.3,n/a
 signoff_13,signoff,5,62814,0.139,n/a,0.0140,n/a,0,8014.3,57.86
+six_first,1_synth,6,63302,n/a,n/a,n/a,n/a,n/a,7702.6,n/a
+six_first,2_1_floorplan,6,63302,n/a,n/a,n/a,n/a,n/a,7702.6,53.07
+six_first,3_2_place,6,63104,0.162,0.000,0.011,n/a,n/a,8141.3,55.38
+six_first,4_1_cts,6,n/a,0.116,0.000,0.014,n/a,n/a,8677.3,n/a
+six_first,5_1_global_route,6,n/a,0.092,0.000,0.014,0,n/a,8698.9,n/a
+six_first,5_2_route,6,n/a,n/a,n/a,n/a,0,0,8698.9,n/a
+six_first,5_3_eco,6,n/a,0.105,0.000,0.008,n/a,0,8749.6,n/a
+six_first,6_final,6,68902,0.106,0.000,0.013,0,0,8749.6,n/a
+signoff_6_first,signoff,6,68902,0.106,n/a,0.0128,n/a,42,8749.6,n/a

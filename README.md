@@ -147,13 +147,13 @@ What is closed and what stays open, with where each is recorded:
 | releases 1.0 and 1.1 | closed: rebuilt and signed off in the same clean clone, release 1.0's layout identical to five_margin's | runs/release.rst |
 | hold-buffer area | closed in release 1.2: 3.85% of cell area, from 9.02% | runs/clock_schedule.rst |
 | standard-cell and clock power | closed in release 1.2: 9.21 mW against release 1.1's 9.35 mW, by the leakage swap | runs/leakage_recovery.rst |
-| incremental slack after a swap | open: OpenSTA's slacks read between cell swaps showed a false 462 ps miss; the hold-cell shrink reads them so and was checked only by the final timing and sign-off | runs/leakage_recovery.rst |
+| incremental slack after a swap | open in release 1.2, fixed in the six-engine derivative: with HOLD_SHRINK_FRESH the shrink reads every slack after a full delay update and undoes a swap that a later one took below the margin. No old reading on release 1.2's routed database was wrong, but 18 cells of a full shrink there ended below 15 ps, and the derivative's tree stage undid two | runs/leakage_recovery.rst, runs/peace_lpe6.rst |
 | clock rule after an ECO route | closed: put back on its nets after each ECO route; release 1.1's GDS and views unchanged | runs/eco_route.rst |
-| ECO wires beside clock wires | open: 16 of the 15,705 wire pieces that release 1.2's routed ECO laid lie at the default spacing from a clock wire, where the clock rule asks for twice that; listed, not rerouted | runs/clock_schedule.rst |
+| ECO wires beside clock wires | open in release 1.2, which keeps its 16 pieces; fixed in the six-engine derivative: with ECO_CLOCK_RULE=keep the routed ECO lays the clock wires again under their rule, and 0 of the ECO's pieces lie closer than it (17 to 0 on release 1.2's routed database, run clock_keep) | runs/eco_route.rst, runs/peace_lpe6.rst |
 | setup give-back | open: release 1.2 gives back 19 ps of setup at SS on a lane 7 ingress path that the macro schedule does not reach, through its new synthesis and placement; not recovered | runs/clock_schedule.rst |
 | one hold cell before a fan-out | open, not done: 303 nets feed two hold chains each, and a shared cell could save at most 17.9 um2 (0.22% of cell area) | runs/clock_schedule.rst |
 | port register hold | open: the carrier port registers keep 1,643 hold cells (133.5 um2), since their minimum input delay counts from the mean arrival and moving their leaves earlier loaded the tree | runs/clock_schedule.rst |
-| scan chain wire | open: ordering the chains along the tree doubled their estimated wire, from 13,446 to 25,795 um | runs/clock_schedule.rst |
+| scan chain wire | open in release 1.2 (25,795 um against 13,446 in placement order); in the six-engine derivative a leaf within 1 ps of the latest follows by place where its link keeps 18 ps of hold, which took its scan wire from 26,461 to 22,119 um with 193 scan-class cells against 208 | runs/clock_schedule.rst, runs/peace_lpe6.rst |
 | register files | open: judged from their LEF pins and a typical-only Liberty view, so every macro timing, power and drop figure is an estimate | doc/integration.rst |
 | timing models | open: write_timing_model drops the derates and keeps only the latest clock-to-output arrival, so the top adds the listed margins and times hold at the receivers of the block's outputs flat | doc/integration.rst |
 | standalone SDC in OpenSTA | open: the shift mode needs the kit's SEQ Liberty read without the `when` condition on the clock gates' falling arc, as sign-off reads it | doc/integration.rst |
@@ -162,7 +162,7 @@ What is closed and what stays open, with where each is recorded:
 | mutant survivors | open: four of each draw change no port value, or only a command's latency within the allowed range | doc/verification.rst |
 | netlist scan_out | open: in the functional mode scan_out shows the last flop of each chain, most without reset, so the netlist's four-state run does not check it | doc/verification.rst |
 | release 1.0 bench | open: releases 1.0 and 1.1 run the current bench, so a later bench change reaches them too | releases/1.0/README.rst |
-| macro count | open: 21 register files instead of the customer's 22, with five engines instead of six | runs/synthesis.rst |
+| macro count | open for the released block: 21 register files instead of the customer's 22, with five engines instead of six; the six-engine derivative has 22 | runs/synthesis.rst |
 
 ## Layout of the repository
 
@@ -197,7 +197,12 @@ The test command, which CI runs, is
 It runs `signoff run signoff/peace_lpe.toml --only lock,design,bench,faults`,
 the mutants and coverage, synthesis and every stage through global placement,
 `signoff run --early` on the globally placed database, and the floorplan check
-with its failing demonstration. CI fails on an unconstrained endpoint or a
+with its failing demonstrations. For the six-engine derivative it runs
+`signoff run signoff/peace_lpe6.toml --only lock,design,bench,faults`, its
+synthesis and `signoff run --early` on the synthesized netlist, and its
+stages through global placement with the floorplan check. On this machine's
+15 cores CI took 320 s before the derivative was added (commit 5795e16) and
+565 s with it (commit 2181f48), both from a clean clone with an empty HOME. CI fails on an unconstrained endpoint or a
 constraint that matches nothing (the early run), on an illegal or misturned
 macro (the macro stage and the floorplan check) and on an unconnected supply
 pin (the supply gate of the placement stages, with its own failing
@@ -221,6 +226,13 @@ demonstration).
 | `make views-commit` | copies the small text views into views/ |
 | `make views-fault` | the view checks on bad inputs |
 | `make leakage-fault` | release 1.2's leakage stage with every SLVT logic cell swapped, which must stop on its setup floor |
+| `make synth_6`, `make outline_6` | the six-engine derivative's synthesis, and its outline sized from it (run once, then frozen) |
+| `make final_6` | the derivative's layout in build/flow_6, every stage through the final database, the GDS and the overview picture |
+| `make check-floorplan-6` | floorplan and scan targets on the derivative's placed database |
+| `make bench-6`, `make early-6` | the derivative's lock, design, bench and faults, and its early sign-off on the synthesized netlist |
+| `make signoff-6` | builds and checks the derivative's views, then runs its whole sign-off (signoff/peace_lpe6.toml) |
+| `make views-6`, `make views-6-commit`, `make views-6-fault` | the derivative's views under the name peace_lpe with the block's view checks, their copies renamed peace_lpe6 with the check that only the name differs, the commit of the renamed text views to views/peace_lpe6, and the checks on bad inputs |
+| `make own-checks-6` | the own checks on the derivative's final database, with six engines in the four-state bench |
 
 Build output goes to `build/`. Each stage is rerun when the content of its
 inputs changes.
