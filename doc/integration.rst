@@ -440,11 +440,12 @@ core.
 layer  direction   width     pitch        shapes VDD, VSS  extent
 =====  ==========  ========  ===========  ===============  =================================
 M9     vertical    1.600 um  10.800 um    20, 21           core height, y = 1.071 to 112.329
-M8     horizontal  1.600 um  10.800 um    10, 11           core width, x = 2.160 to 224.640
+M8     horizontal  1.600 um  10.800 um    10, 10           core width, x = 2.160 to 224.640
 =====  ==========  ========  ===========  ===============  =================================
 
 The first VSS and VDD straps start at x = 5.360 and 8.560 um on M9 and at
-y = 2.280 and 5.480 um on M8, as in the block.
+y = 2.280 and 5.480 um on M8, as in the block. Only whole M8 pairs are laid,
+so the last pair ends 8.04 um below the core's north edge.
 
 The clock and power figures below come from the derivative's sign-off run
 signoff_6 and its own checks (``make own-checks-6``). The clock-arrival

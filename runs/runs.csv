@@ -62,3 +62,9 @@ six_first,5_2_route,6,n/a,n/a,n/a,n/a,0,0,8698.9,n/a
 six_first,5_3_eco,6,n/a,0.105,0.000,0.008,n/a,0,8749.6,n/a
 six_first,6_final,6,68902,0.106,0.000,0.013,0,0,8749.6,n/a
 signoff_6_first,signoff,6,68902,0.106,n/a,0.0128,n/a,42,8749.6,n/a
+six_second,4_1_cts,6,n/a,0.136,0.000,0.013,n/a,n/a,8681.2,n/a
+six_second,5_1_global_route,6,n/a,0.135,0.000,0.015,0,n/a,8704.7,n/a
+six_second,5_2_route,6,n/a,n/a,n/a,n/a,0,0,8704.7,n/a
+six_second,5_3_eco,6,n/a,0.123,0.000,-0.001,n/a,0,8750.4,n/a
+six_second,6_final,6,n/a,0.124,0.000,0.014,0,0,8750.4,n/a
+six_third,5_3_eco,6,n/a,0.123,0.000,-0.001,n/a,0,8751.9,n/a
