@@ -448,26 +448,29 @@ y = 2.280 and 5.480 um on M8, as in the block. Only whole M8 pairs are laid,
 so the last pair ends 8.04 um below the core's north edge.
 
 The clock and power figures below come from the derivative's sign-off run
-signoff_6 and its own checks (``make own-checks-6``). The clock-arrival
+signoff_6, its clock-arrival report (views/peace_lpe6) and its own checks
+(``make own-checks-6``), all on run six_third's layout. The clock-arrival
 report has a row for each of the 44 clock pins (rclk and wclk) of the 22
 register files at SS and at FF.
 
 ===================================================  ==================  ==================
 figure                                               SS                  FF
 ===================================================  ==================  ==================
-mean clk arrival at the registers (ps)               from signoff_6      from signoff_6
-mean pclk arrival at the registers (ps)              from signoff_6      from signoff_6
-register-file clock pins, earliest to latest (ps)    from signoff_6      from signoff_6
-worst setup and hold slack at the register files     from signoff_6      from signoff_6
-latest clk arrival and skew (ps, project check)      from own-checks-6
+mean clk arrival at the registers (ps)               283.4               165.8
+mean pclk arrival at the registers (ps)              88.5                50.9
+register-file clock pins, earliest to latest (ps)    268.6 to 292.5      157.5 to 169.4
+worst setup slack into and out of the register       405.4, 399.1        685.2, 560.9
+files (ps)
+worst hold slack into and out of the register        67.8, 178.3         15.2, 175.1
+files (ps)
 ===================================================  ==================  ==================
 
 ===================================================  ==================
 figure                                               typical corner
 ===================================================  ==================
-power of the sustained workload (mW)                 from signoff_6
-of which the register files (mW)                     from signoff_6
-static drop of the block on VDD and VSS (%)          from signoff_6
+power of the sustained workload (mW)                 160.65
+of which the register files (mW)                     151.20
+static drop of the block on the worse rail           1.41% (9.9 mV)
 ===================================================  ==================
 
 The register files' power includes the requirements' 30.0 mW of sweep power

@@ -68,3 +68,6 @@ six_second,5_2_route,6,n/a,n/a,n/a,n/a,0,0,8704.7,n/a
 six_second,5_3_eco,6,n/a,0.123,0.000,-0.001,n/a,0,8750.4,n/a
 six_second,6_final,6,n/a,0.124,0.000,0.014,0,0,8750.4,n/a
 six_third,5_3_eco,6,n/a,0.123,0.000,-0.001,n/a,0,8751.9,n/a
+six_third,5_3_slew,6,n/a,n/a,n/a,n/a,n/a,n/a,8751.9,n/a
+six_third,6_final,6,68815,0.124,0.000,0.014,0,0,8751.9,57.85
+signoff_6,signoff,6,68815,0.124,n/a,0.0141,n/a,0,8751.9,57.85

@@ -82,6 +82,75 @@ modules kept, 57,245 cells at synthesis, which the locked limits plan as
 six engines, and the trial synthesis put five engines nearest it
 (runs/synthesis.rst).
 
+## Six-engine derivative
+
+peace_lpe6 is the block at the customer's planned size: six pair engines,
+22 register files (16 history banks and 6 accumulators) and six lane pairs
+in each window of 640 cycles, so firmware covers the 56 ordered lane pairs
+in 10 windows instead of 12. It is built from release 1.1's RTL with the
+define LPE_ENGINES=6 (designs/peace_lpe6.json), laid out by release 1.2's
+stages with the settings of flow/peace_lpe6.mk in an outline of its own,
+and signed off by signoff/peace_lpe6.toml. The five-engine block stays the
+default, and its synthesis netlists are byte for byte those of release 1.2.
+The derivative's hand-off views carry the cell name peace_lpe6 and are
+committed under views/peace_lpe6 (doc/integration.rst, section
+"Six-engine derivative").
+
+![peace_lpe6 overview](runs/peace_lpe6_overview.png)
+
+The picture is drawn from the derivative's final database (run six_third)
+by the same script as the block's. `make final_6` builds the layout in
+build/flow_6, `make signoff-6` builds its views and signs it off, and
+`make views-6` and `make own-checks-6` run its views and own checks.
+runs/peace_lpe6.rst records its synthesis, outline, floorplan, the three
+layouts and what decided each change, and doc/spec.rst and
+doc/design_review.rst have its sections.
+
+Layout figures come from run six_third, the derivative's layout in
+build/flow_6 (commit d54bd65), and sign-off figures from run signoff_6 on
+it (`signoff run signoff/peace_lpe6.toml -j 8 --record`, SIGNOFF PASS with
+31 passed, runs/signoff.csv, commit 6b6e676). The own-check figures come
+from `make own-checks-6` on the same layout.
+
+| figure | limit | aim | measured | run |
+|---|---|---|---|---|
+| setup at SS | met with 30 ps uncertainty | +0.100 ns or more, func | +0.124 ns func, +0.396 ns shift | signoff_6 |
+| hold at FF | met with 8 ps uncertainty | +0.012 ns or more | +0.014 ns in both modes; +0.015 ns into the register files | signoff_6, six_third |
+| skew, insertion at SS | 80 ps, 350 ps | reported | 75.0 ps, 330.7 ps (flops and macro pins; sign-off's own skew 57.4 ps) | six_third, check-clock-tree |
+| hold cells | under 10% of cell area | 5.0% or less | 3.81% (4,196 cells, 333.2 um2 of 8,751.9 um2) | six_third, check-hold-buffers |
+| SLVT share | 32% at most | reported | 4.47% of 67,398 logic cells | six_third, check-vt-mix |
+| static IR drop | 3% per rail | reported | 1.41% (9.9 mV) on the worse rail | signoff_6 |
+| reserved M7 tracks | no shape on them | 0 | 0 of 10,736 M7 shapes on the 1,182 reserved tracks of the GDS | six_third, check-reserved-tracks |
+| ECO wire pieces closer than the clock rule | | 0 | 0 of 28,804 pieces of the ECO's 1,530 nets (release 1.2: 16) | six_third, scripts/clock_spacing.tcl |
+| utilization, die area | 53% at the floorplan, 2:1, 25,000 to 26,500 um2 | stated with the outline | 53.07% at the floorplan, die 226.800 x 113.400 um (25,719.1 um2), core 222.480 x 111.240 um; 57.85% routed | signoff_6 |
+| cells at synthesis, macros | 63,000 planned, 22 | reported | 63,302 with the lane and engine modules kept, 68,815 placed; 22 | signoff_6 |
+| pairs per window, window length | 6 at least, 640 cycles at most | 6, 640 | 6, 640 | bench workload, signoff_6 |
+| DRC, LVS | clean | pass | 0 violations, LVS passed (register files as their LEF pins) | signoff_6 |
+| scan shift, four-state | as the block | pass | 16 of 16 chains, 7,060 flops; no output unknown over 53 reads in the RTL and the final netlist | six_third, scan-shift, four-state |
+| coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | pass | 98.4% lines, 97.3% branches; 28 of 30, 17 of 20 | signoff_6 |
+| power | from the workload | reported | 160.65 mW, of which 151.20 mW the register files (their Liberty power and the requirements' 30.0 mW of sweep power) | signoff_6 |
+| scan wire | | toward the placement order | 22,119 um against 26,461 in leaf-arrival order and 14,270 in placement order, 193 scan-class hold cells against 208 | six_second, cts_arrival_order |
+
+The lane-select paths, which the plan feared at 205 um with six loads, meet
+with at least 405 ps at placement, so no register stage was added. The
+derivative's setup is limited by the sequencer's victim_load broadcast to
+the lane aligners and their clock gates (105 ps in the first layout), which
+the setup repair of the tree and the global route now reaches with a
+130 ps aim. Its first layout failed sign-off on a lone M8 strap at the
+core's north edge (42 V7 enclosure markers) and on five pins over the slew
+limit. The grid now lays only whole M8 pairs, and the routed ECO repairs
+slew first, followed by a stage that swaps the driver of any pin still
+near the limit to its SLVT twin.
+
+What stays open for the derivative: its clk skew of 75.0 ps by the
+project's check leaves 5 ps to the 80 ps limit, against release 1.2's
+53.8 ps, since the wider die puts engine 5's early branch 75 ps ahead of
+lane 2's history registers. The register files remain typical-only
+estimates and the DRC windows cover part of the die, as for the block. The
+leakage swap keeps 2,718 SLVT cells at a 250 ps threshold where release 1.2
+used 200 ps. Its release from a clean checkout is recorded in
+runs/release.rst.
+
 ## Targets and results
 
 Layout figures come from run leakage_swap, release 1.2's layout in
