@@ -144,8 +144,9 @@ near the limit to its SLVT twin.
 
 What stays open for the derivative: its clk skew of 75.0 ps by the
 project's check leaves 5 ps to the 80 ps limit, against release 1.2's
-53.8 ps, since the wider die puts engine 5's early branch 75 ps ahead of
-lane 2's history registers. The register files remain typical-only
+53.8 ps. Its earliest sink is a product flop of engine 5 (255.7 ps) and
+its latest a history register of lane 2 (330.7 ps), and the cause of that
+spread was not traced. The register files remain typical-only
 estimates and the DRC windows cover part of the die, as for the block. The
 leakage swap keeps 2,718 SLVT cells at a 250 ps threshold where release 1.2
 used 200 ps. Its release from a clean checkout is recorded in
