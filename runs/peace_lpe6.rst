@@ -367,3 +367,69 @@ scripts/clock_spacing.tcl on the final database:
    closer than the rule  0 of 28804 pieces of 1530 nets
 
 Release 1.2's routed ECO left 16 such pieces (runs/eco_route.rst).
+
+Sign-off (run signoff_6)
+------------------------
+
+make views-6 wrote the derivative's views from run six_third's final
+database, every view check passed and every renamed copy matched its
+original in the name alone (views/peace_lpe6/README.rst). After
+make views-6-commit, `signoff run signoff/peace_lpe6.toml -j 8 --record`
+ended:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  structure    6 of 6 items passed, 66 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 139 s
+   PASS  parasitics   3 of 3 items passed, 143 s
+   PASS  bench        13 of 13 items passed, 143 s
+   PASS  electrical   13 of 13 items passed, 145 s
+   PASS  placement    4 of 4 items passed, 148 s
+   PASS  slack        42 of 42 items passed, 148 s
+   PASS  corners      11 of 11 items passed, 148 s
+   PASS  frozen       1 of 1 items passed, 174 s
+   PASS  crossings    7 of 7 items passed, 175 s
+   PASS  macros       11 of 11 items passed, 177 s
+   PASS  coverage     3 of 3 items passed, 185 s
+   PASS  lvs          7 of 7 items passed, 285 s
+   PASS  power        4 of 4 items passed, 492 s
+   PASS  routing      6 of 6 items passed, 502 s
+   PASS  rtl          7 of 7 items passed, 524 s
+   PASS  clocks       16 of 16 items passed, 538 s
+   PASS  constrained  19 of 19 items passed, 538 s
+   PASS  exceptions   3 of 3 items passed, 538 s
+   PASS  sdc          23 of 23 items passed, 538 s
+   PASS  gatesim      18 of 18 items passed, 539 s
+   PASS  ir           2 of 2 items passed, 601 s
+   PASS  drc          3 of 3 items passed, 678 s
+   PASS  mutants      2 of 2 items passed, 684 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 60 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS peace_lpe6: 31 passed; not applicable: antenna, levels, record
+
+Its figures: setup +0.124 ns (func SS) and +0.396 ns (shift SS), hold
++0.014 ns at FF in both modes, skew 57.4 ps and mean clk arrival 283.4 ps
+at SS by sign-off's own count, IR drop 1.41% (9.9 mV), 160.65 mW, 352,042 um
+of wire, 68,815 placed cells, DRC 0. `make own-checks-6` on the same layout
+passed every check: insertion 330.7 ps and skew 75.0 ps at SS over the flops
+and macro pins, hold cells 3.81% of cell area (4,196 cells, 333.2 um2), SLVT
+4.47% of 67,398 logic cells, 0 of 10,736 M7 shapes on the 1,182 reserved
+tracks, 16 of 16 chains shifting 7,060 flops, and no unknown output over 53
+reads in the RTL and the final netlist.
+
+Fresh slacks. The fresh shrink read every slack that it decided on after a
+full delay update at the tree, the global route and the routed ECO of runs
+six_second and six_third. On release 1.2's routed database no reading of the
+old shrink differed from a fresh one (0 of 500 in the ECO's own repair,
+runs/leakage_recovery.rst). The same cell-by-cell comparison was not run on
+the derivative. There the fresh shrink's own check after all swaps undid two
+cells at the tree, whose slack a later swap on the same path had taken
+below 15 ps, and none at the global route or the ECO.
