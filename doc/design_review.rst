@@ -164,8 +164,8 @@ them. A run that has not been made yet names the stage that will make it.
      - Closed by placement and buffering. A register stage only with a
        reason from the derivative's placed timing, only above five engines,
        with the model and the sweep latency changed to match.
-     - the derivative's placed and routed timing at SS, lane-select paths
-       listed in its layout record
+     - scripts/lane_select_paths.tcl on run six_first's placement (all 48
+       lane and engine pairs meet, worst 405 ps), sign-off run signoff_6
    * - D2
      - NUM_ENGINES defaulting to six would give the released block six
        engines and 22 macros, and its netlists would change.
@@ -182,8 +182,9 @@ them. A run that has not been made yet names the stage that will make it.
        the even bank of the next, and the channel inside each lane takes
        the spare width (11.09 um). A gap narrower than a channel must lie
        under the facing halos.
-     - floorplan check history-gaps on the derivative's placed database,
-       seen to fail on a bank moved 5 um (make check-floorplan-fault)
+     - floorplan check history-gaps on the derivative's placed database
+       (7 gaps, widest 0.056 um), seen to fail on a bank moved 5 um
+       (make check-floorplan-fault)
    * - D4
      - Both designs hand off a cell named peace_lpe, at 218.7 x 109.35 um
        and at 226.8 x 113.4 um. A library holding both takes whichever
@@ -191,7 +192,8 @@ them. A run that has not been made yet names the stage that will make it.
      - low
      - The derivative's views are renamed peace_lpe6 at hand-off, with a
        check that they differ from the signed-off views in the name alone.
-     - the derivative's view checks, integration notes
+     - make views-6 (rename check on 11 views), make views-6-fault,
+       integration notes
    * - D5
      - The reading took the requirements to ask for one design at full
        size and found two designs with five engines as the default.
@@ -236,7 +238,8 @@ them. A run that has not been made yet names the stage that will make it.
      - medium
      - The data class of the hold repair covers those paths at FF, and the
        clock check counts macro pins and flops together against 80 ps.
-     - the derivative's hold at FF in sign-off and its clock-tree check
+     - hold +0.014 ns at FF in signoff_6, clock-tree check 75.0 ps on run
+       six_third
    * - D11
      - 412 rows give 53.07%, not 53%.
      - low
