@@ -385,3 +385,67 @@ The commits after a4b5b24 add records, the analysis scripts
 scripts/hold_fanout.tcl, scripts/threshold_picture.py and
 scripts/path_compare.tcl, and the target ``make leakage-fault``. None of
 them is an input of a stage, a view or a sign-off check.
+
+Six-engine derivative and release 1.2 together (release_six)
+============================================================
+
+The derivative peace_lpe6 was released beside release 1.2 from a clone of
+commit aa50420 made at 11:45 with build/ empty, beside the locked files, on
+this machine's 15 cores and 47 GB. The clone's layouts were built while the
+working build was still taking the derivative to sign-off, and the clone
+was fast-forwarded four times, to 9ca2995, 2181f48, d54bd65 and finally
+8e15194, each time before any stage that the new commits changed had run in
+it, so that every stage ran with the scripts and settings of the final
+commit. The make stamps, which hold the content of each stage's inputs,
+confirm it: the sign-off targets below rebuilt nothing.
+
+::
+
+   11:45  make -j2 (the three layouts and their synthesis)   ended 13:15, status 2
+   13:16  the same make again                                 ended 14:24, status 2
+   14:25  the same make again                                 ended 14:57, status 0
+   14:57  make -j2 signoff signoff-6 signoff_flags=--release  24 min
+   15:22  make views own-checks views-6 own-checks-6 views-6-fault
+          then make signoff release=1.1 and release=1.0
+
+The layout step was stopped twice for memory. At 12:52 release 1.0's
+detailed route in the clone was ended by hand and its make held, so that
+the working build's routed ECO (about 20 GB) could run beside the clone's
+other route; the make ended with status 2 and started again at 13:16. At
+14:23 the kernel ended the clone's release 1.2 routed ECO, whose memory
+score had been raised for that purpose, while the working build's views and
+sign-off ran; the make ended with status 2 and started again at 14:25. Each
+restart reran only the stage that had been ended. Two detailed routes at a
+time, 20 to 22 GB each, are what the machine holds beside a sign-off run.
+
+The layouts came out as before:
+
+- The derivative's final DEF and netlist equal those of run six_third, byte
+  for byte.
+- Release 1.2's final DEF and netlist equal run release_three's, and so do
+  all 37 of its stage reports.
+- Release 1.0's final DEF and netlist and release 1.1's ECO DEF and netlist
+  equal run release_three's.
+
+``make -j2 signoff signoff-6 signoff_flags=--release`` built and checked
+both designs' views side by side, then ran both sign-offs with the release
+bars:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 214 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe: 32 passed; not applicable: antenna, levels
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       1 of 1 items passed, 173 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe6: 32 passed; not applicable: antenna, levels
+
+Nothing is open in either. Release 1.2's figures are signoff_13's (setup
++0.139 ns func SS and +0.394 ns shift, hold +0.014 ns, 153.11 mW, 335,394 um
+of wire, 62,814 placed cells, IR 1.62%, DRC 0), and the derivative's are
+signoff_6's (setup +0.124 ns func SS and +0.396 ns shift, hold +0.014 ns,
+160.65 mW, 352,042 um of wire, 68,815 placed cells, IR 1.41%, DRC 0).
+
