@@ -449,3 +449,23 @@ of wire, 62,814 placed cells, IR 1.62%, DRC 0), and the derivative's are
 signoff_6's (setup +0.124 ns func SS and +0.396 ns shift, hold +0.014 ns,
 160.65 mW, 352,042 um of wire, 68,815 placed cells, IR 1.41%, DRC 0).
 
+
+``make views own-checks views-6 own-checks-6 views-6-fault`` then passed in
+13 min. The standalone SDC of each design agreed with its sign-off run on
+every endpoint at both corners and in both modes. The own checks gave
+release 1.2's figures (skew 53.8 ps, hold cells 3.85%, SLVT 1.54%, 16 of 16
+chains of 6,531 flops, 50 reads known) and the derivative's (skew 75.0 ps,
+insertion 330.7 ps, hold cells 3.81%, SLVT 4.47%, 0 shapes on the 1,182
+reserved tracks, 16 of 16 chains of 7,060 flops, 53 reads known), and the
+rename check failed as it must on each bad input:
+
+::
+
+   changed_value fails as it must: FAIL  text             peace_lpe6_slow.lib: line 93 differs beyond the name
+   kept_name fails as it must: FAIL  text             peace_lpe6.lef: line 22655 still names peace_lpe: 'END peace_lpe'
+   moved_shape fails as it must: FAIL  gds              peace_lpe6.gds: 2 differences beyond the top cell's name
+   other_outline_gds fails as it must: FAIL  die              DIEAREA [0.0, 0.0, 226.8, 113.4] is not the frozen outline
+   other_outline_lef fails as it must: FAIL  outline          SIZE 226.8 BY 113.4 is not the frozen outline's 218.700 by 109.350 um
+
+The clone stood at 8e15194 for these steps. The commits after it change
+only the README, the design review and the run records.
