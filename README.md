@@ -149,8 +149,8 @@ its latest a history register of lane 2 (330.7 ps), and the cause of that
 spread was not traced. The register files remain typical-only
 estimates and the DRC windows cover part of the die, as for the block. The
 leakage swap keeps 2,718 SLVT cells at a 250 ps threshold where release 1.2
-used 200 ps. Its release from a clean checkout is recorded in
-runs/release.rst.
+used 200 ps. Its release from a clean checkout beside release 1.2 (run
+release_six) is recorded in runs/release.rst.
 
 ## Targets and results
 
@@ -232,7 +232,7 @@ What is closed and what stays open, with where each is recorded:
 | mutant survivors | open: four of each draw change no port value, or only a command's latency within the allowed range | doc/verification.rst |
 | netlist scan_out | open: in the functional mode scan_out shows the last flop of each chain, most without reset, so the netlist's four-state run does not check it | doc/verification.rst |
 | release 1.0 bench | open: releases 1.0 and 1.1 run the current bench, so a later bench change reaches them too | releases/1.0/README.rst |
-| six-engine derivative | closed: SIGNOFF PASS with --record (run signoff_6) and own checks passed on run six_third; its skew of 75.0 ps leaves 5 ps to the limit, and its release run is in runs/release.rst | runs/peace_lpe6.rst |
+| six-engine derivative | closed: SIGNOFF PASS with --record (run signoff_6) and own checks passed on run six_third; released beside release 1.2 from a clean clone (run release_six), both sign-offs with --release passing with nothing open; its skew of 75.0 ps leaves 5 ps to the limit | runs/peace_lpe6.rst, runs/release.rst |
 | macro count | open for the released block: 21 register files instead of the customer's 22, with five engines instead of six; the six-engine derivative has 22 | runs/synthesis.rst |
 
 ## Layout of the repository
