@@ -469,3 +469,12 @@ rename check failed as it must on each bad input:
 
 The clone stood at 8e15194 for these steps. The commits after it change
 only the README, the design review and the run records.
+
+``make signoff release=1.1`` then built release 1.1's views and signed it
+off from the same clone in 20 min:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 214 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe_1_1: 32 passed; not applicable: antenna, levels
