@@ -478,3 +478,14 @@ off from the same clone in 20 min:
    PASS  frozen       6 of 6 items passed, 214 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS peace_lpe_1_1: 32 passed; not applicable: antenna, levels
+
+``make signoff release=1.0`` did the same for release 1.0 in 20 min:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe_1_0: 31 passed; not applicable: frozen, antenna, levels
+
+The whole release took 4 h 31 min from the clone to the last sign-off, of
+which the layouts took 3 h 12 min with the two restarts and the sign-offs,
+views and checks 1 h 19 min.
