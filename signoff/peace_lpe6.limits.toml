@@ -73,5 +73,5 @@ min = 6
 
 [[goal]]
 figure = "die_area_um2"
-min = 25000
-max = 26500
+min = 25719
+max = 25720
