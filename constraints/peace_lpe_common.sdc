@@ -1,13 +1,16 @@
 if {![info exists timing_mode] || $timing_mode ni {func shift}} {
   error "peace_lpe_common.sdc: set timing_mode to func or shift before sourcing it"
 }
+if {![info exists clk_func_period] || ![string is double -strict $clk_func_period]} {
+  error "peace_lpe_common.sdc: set clk_func_period to the functional clk period in ps before sourcing it"
+}
 
 # clocks
 if {$timing_mode eq "shift"} {
   set clk_period 10000
   set pclk_period 10000
 } else {
-  set clk_period 1000
+  set clk_period $clk_func_period
   set pclk_period 5000
 }
 
@@ -110,8 +113,9 @@ set_output_delay {*}$pclk_outside -min 0 $pclk_scan_out
 
 # resets
 # rst_n and presetn are asynchronous and each is released through a reset
-# synchronizer, so their paths are bounded instead of timed to a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# synchronizer, so their paths are bounded by one functional clk period
+# instead of timed to a clock.
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # no hold relation exists for an asynchronous reset pin
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -127,16 +131,17 @@ set sta_preset_clear_arcs_enabled 1
 # ports instead. -probe keeps the pclk paths through those pins, and write_sdc
 # drops it, so these files and never a written copy are the constraints.
 set apb_output_drivers [get_pins -of_objects [get_nets {prdata[*] pready pslverr}] -filter "direction == output"]
-set_max_delay 1000 -ignore_clock_latency -probe -fall_from [get_ports presetn] -to $apb_output_drivers
+set_max_delay $clk_func_period -ignore_clock_latency -probe -fall_from [get_ports presetn] -to $apb_output_drivers
 # the ports themselves take no setup check from the falling presetn
 set_false_path -setup -fall_from [get_ports presetn] -to $apb_outputs
 
 # crossings between clk and pclk
 # clk and pclk are asynchronous, and every crossing is a two-flop synchronizer
-# or data held stable under a synchronized handshake, so only its delay is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# or data held stable under a synchronized handshake, so only its delay is
+# bounded, by one functional clk period.
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # the same bound from pclk to clk, for the command request and its payload
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # no hold relation exists between the asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # no hold relation exists between the asynchronous clocks

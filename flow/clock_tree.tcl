@@ -97,7 +97,7 @@ estimate_parasitics -placement
 # Port budgets count from the mean clock arrival once the tree is built, so
 # the constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/peace_lpe_func.sdc
+read_sdc $func_sdc
 
 # Clock arrival at each register and macro clock pin at the slow corner,
 # rising edge, midway between the early and the late arrival as sign-off

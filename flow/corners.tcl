@@ -24,7 +24,7 @@ read_db $input_db
 # The scan enable is left free, so that both the functional and the shift
 # paths are repaired.
 set ::scan_enable_free 1
-read_sdc constraints/peace_lpe_func.sdc
+read_sdc $func_sdc
 
 # Clock wires are estimated on M5, which has 19 ohm/um, since the platform's
 # default clock estimate of 51 ohm/um overstates the tree's insertion.

@@ -27,7 +27,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef ${final}.spef
 read_spef -corner slow ${final}.spef
 read_spef -corner fast ${final}.spef
-read_sdc constraints/peace_lpe_func.sdc
+read_sdc $func_sdc
 
 set report [open ${final_reports}.rpt w]
 report_timing_summary $report "timing on extracted parasitics, functional mode with scan_en free"

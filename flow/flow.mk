@@ -112,6 +112,7 @@ FORCE:
 
 include flow/release_1_2.mk
 include flow/peace_lpe6.mk
+include flow/peace_lpe_1200mhz.mk
 
 # The floorplan check must fail on a database with one macro turned away
 # from its logic, and on one with a narrow gap opened between lane columns.

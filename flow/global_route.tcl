@@ -23,7 +23,7 @@ global_route -congestion_iterations 100 -congestion_report_file $flow_dir/report
 # Port budgets follow the mean clock arrival, which is measured again on
 # the routed estimates.
 estimate_parasitics -global_routing
-read_sdc constraints/peace_lpe_func.sdc
+read_sdc $func_sdc
 set report [open $flow_dir/reports/5_1_global_route.rpt w]
 report_timing_summary $report "timing at global route, before repair"
 

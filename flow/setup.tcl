@@ -17,7 +17,7 @@ read_db $input_db
 # The scan enable is left free here, so that both the functional and the shift
 # paths are repaired.
 set ::scan_enable_free 1
-read_sdc constraints/peace_lpe_func.sdc
+read_sdc $func_sdc
 
 source $platform_dir/setRC.tcl
 

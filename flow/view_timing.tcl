@@ -7,7 +7,8 @@ read_db $::env(VIEW_DATABASE)
 # write_timing_model would count into every arc from an input.
 set ::clock_tree_built 1
 set ::timing_model_view 1
-read_sdc constraints/peace_lpe_func.sdc
+source flow/stage_paths.tcl
+read_sdc $func_sdc
 
 # A load set after the SPEF is timed wrongly until the SPEF is read again, so
 # the SPEF comes after the constraints. Read before them, it made every

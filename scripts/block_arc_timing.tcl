@@ -7,7 +7,8 @@ read_db $::env(VIEW_DATABASE)
 # constraints for the reason given in flow/view_timing.tcl.
 set ::clock_tree_built 1
 set ::timing_model_view 1
-read_sdc constraints/peace_lpe_func.sdc
+source flow/stage_paths.tcl
+read_sdc $func_sdc
 read_spef $::env(VIEW_SPEF)
 
 proc picoseconds {seconds} {

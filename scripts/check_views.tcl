@@ -29,7 +29,8 @@ if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-3} {
 read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/peace_lpe_func.sdc
+source flow/stage_paths.tcl
+read_sdc $func_sdc
 
 # Clock arrivals are the tree's own, so the constraints' on-chip variation
 # derates are taken off again, unless the caller times paths with them.

@@ -99,7 +99,7 @@ set thresholds [lsort -unique [lmap name $standard_cells { lindex [split $name _
 set macro_views [lsearch -all -inline -glob [lmap file $liberty_files { file tail $file }] fakeregfile*]
 puts "libraries [llength $standard_cells] asap7sc7p5t files of the [join [lrange $thresholds 0 end-1] {, }] and [lindex $thresholds end]\
   cells at $check_corner, and [join $macro_views { and }], from $platform_dir/lib/NLDM"
-puts "constraints constraints/peace_lpe_func.sdc (func mode, scan_en at [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]])"
+puts "constraints $func_sdc (func mode, scan_en at [sta::pin_sim_logic_value [sta::get_port_pin [get_ports scan_en]]])"
 
 # The derates are read back from the timer, so that the header gives what
 # the timing used.

@@ -1,0 +1,3 @@
+set timing_mode shift
+set clk_func_period 833
+source constraints/peace_lpe_common.sdc

@@ -1,0 +1,40 @@
+# included by flow/flow.mk
+
+# The 1.2 GHz grade is the five-engine block at 0.833 ns, synthesised from
+# the RTL of rtl/ against its own constraints and laid out in build/flow_2_0
+# in release 1.2's outline, with release 1.2's pins and macro places. Every
+# stage reads the grade's constraints through FUNC_SDC. Its settings below
+# are read by no stage of the released layouts.
+flow_2_0_dir := build/flow_2_0
+grade_func_sdc := constraints/peace_lpe_1200mhz_func.sdc
+grade_env := FUNC_SDC=$(grade_func_sdc)
+
+# synthesis at the grade's period
+synth_2_0_dir := $(flow_dir)/results/asap7/peace_lpe/grade_1200mhz
+orfs_2_0 := $(orfs) FLOW_VARIANT=grade_1200mhz SDC_FILE=$(abspath $(grade_func_sdc)) ABC_CLOCK_PERIOD_IN_PS=833
+$(eval $(call stamp,synth_2_0,$(rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use) ABC_CLOCK_PERIOD_IN_PS=833))
+$(synth_2_0_dir)/1_synth.odb: $(stamp_dir)/synth_2_0.sha
+	$(orfs_2_0) clean_synth
+	$(orfs_2_0) synth
+
+previous_2_0_2_1_floorplan := $(synth_2_0_dir)/1_synth.odb
+$(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_2_0_$(word $(n),$(stage_names)) := $(flow_2_0_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
+
+$(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(flow_2_0_dir),$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)),$(previous_2_0_$(word $(n),$(stage_names))),2_0_$(word $(n),$(stage_names)),FLOW_DIR=$(flow_2_0_dir) STAGE_INPUT=$(previous_2_0_$(word $(n),$(stage_names))) $(grade_env) $(settings_2_0_$(word $(n),$(stage_names))))))
+$(eval $(call final_outputs,$(flow_2_0_dir),2_0_))
+
+# endpoints of the placed trial below the grade's aim
+$(flow_2_0_dir)/reports/3_2_place_endpoints.txt: $(flow_2_0_dir)/3_2_place.odb scripts/placed_endpoints.tcl
+	CHECK_DATABASE=$< ENDPOINT_SLACK=40 $(grade_env) openroad -threads 4 -exit -no_init scripts/placed_endpoints.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; false; }
+	mv $(flow_2_0_dir)/reports/placed_endpoints.txt $@
+
+.PHONY: synth_2_0 floorplan_2_0 place_2_0 trial_2_0 clock_tree_2_0 global_route_2_0 route_2_0 final_2_0
+synth_2_0: $(synth_2_0_dir)/1_synth.odb
+floorplan_2_0: $(flow_2_0_dir)/2_6_scan.odb
+place_2_0: $(flow_2_0_dir)/3_2_place.odb
+trial_2_0: $(flow_2_0_dir)/reports/3_2_place_endpoints.txt
+clock_tree_2_0: $(flow_2_0_dir)/4_1_cts.odb
+global_route_2_0: $(flow_2_0_dir)/5_1_global_route.odb
+route_2_0: $(flow_2_0_dir)/5_2_route.odb
+final_2_0: $(flow_2_0_dir)/6_final.odb $(flow_2_0_dir)/6_final.gds $(flow_2_0_dir)/6_final_overview.png
