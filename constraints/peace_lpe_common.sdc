@@ -91,7 +91,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
   }
 }
-set clk_scan_budget [expr {0.4 * $clk_period}]
+# The clk chains keep release 1.2's 400 ps in the functional mode at every
+# grade, so that the top's scan budgets do not change with the period.
+set clk_scan_budget [expr {$timing_mode eq "shift" ? 0.4 * $clk_period : 400}]
 set pclk_scan_budget [expr {0.4 * $pclk_period}]
 set_input_delay {*}$clk_outside -max $clk_scan_budget $clk_scan_in
 set_input_delay {*}$clk_outside -min 0 $clk_scan_in

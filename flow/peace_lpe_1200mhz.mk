@@ -17,15 +17,47 @@ $(synth_2_0_dir)/1_synth.odb: $(stamp_dir)/synth_2_0.sha
 	$(orfs_2_0) clean_synth
 	$(orfs_2_0) synth
 
+# Clock tree and global route: release 1.2's settings with the derivative's
+# fixes, the chains ordered by place within their hold budget and every
+# hold cell shrunk on fresh slacks, and the setup repair aimed at 60 ps, so
+# that the routed database keeps the grade's aim of 30 ps.
+settings_2_0_4_1_cts := $(settings_1_2_4_1_cts) SETUP_MARGIN=60 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
+stamp_extra_2_0_4_1_cts := $(stamp_extra_1_2_4_1_cts)
+
+settings_2_0_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=60 HOLD_SHRINK_FRESH=1
+stamp_extra_2_0_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
+
+# routed ECO: slew and load repaired on the extracted wires, and the clock
+# wires laid again under their rule, as in the derivative
+settings_2_0_5_3_eco := $(settings_1_2_5_3_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
+stamp_extra_2_0_5_3_eco := $(stamp_extra_1_2_5_3_eco)
+
+# Leakage recovery at the grade's period: SLVT logic cells with more than
+# 20% of the period of setup slack at SS go to LVT, as release 1.2's 200 ps
+# at 1.0 GHz, and setup at SS must keep the grade's aim of 30 ps.
+settings_2_0_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=167 LEAKAGE_SETUP_FLOOR=30
+
 previous_2_0_2_1_floorplan := $(synth_2_0_dir)/1_synth.odb
 $(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_2_0_$(word $(n),$(stage_names)) := $(flow_2_0_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
+
+previous_2_0_5_4_fill := $(flow_2_0_dir)/5_3_slew.odb
+$(eval $(call layout_stage,$(flow_2_0_dir),5_3_leakage,leakage_recovery,$(flow_2_0_dir)/5_3_eco.odb,2_0_5_3_leakage,FLOW_DIR=$(flow_2_0_dir) STAGE_INPUT=$(flow_2_0_dir)/5_3_eco.odb $(grade_env) $(settings_2_0_5_3_leakage)))
+
+# slew on the final wires, as in the derivative
+slew_2_0_settings := FLOW_DIR=$(flow_2_0_dir) STAGE_INPUT=$(flow_2_0_dir)/5_3_leakage.odb $(grade_env) SLEW_MARGIN=10
+$(eval $(call stamp,2_0_5_3_slew,$(flow_2_0_dir)/5_3_leakage.odb flow/slew_repair.tcl $(setup_files) flow/corners.tcl,$(slew_2_0_settings)))
+$(flow_2_0_dir)/5_3_slew.odb: $(stamp_dir)/2_0_5_3_slew.sha
+	$(slew_2_0_settings) SLEW_STEP=extract $(openroad_run) flow/slew_repair.tcl > $(flow_2_0_dir)/logs/5_3_slew.log 2>&1 \
+	  || { tail -5 $(flow_2_0_dir)/logs/5_3_slew.log; false; }
+	$(slew_2_0_settings) SLEW_STEP=swap $(openroad_run) flow/slew_repair.tcl >> $(flow_2_0_dir)/logs/5_3_slew.log 2>&1 \
+	  || { tail -5 $(flow_2_0_dir)/logs/5_3_slew.log; false; }
 
 $(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(flow_2_0_dir),$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)),$(previous_2_0_$(word $(n),$(stage_names))),2_0_$(word $(n),$(stage_names)),FLOW_DIR=$(flow_2_0_dir) STAGE_INPUT=$(previous_2_0_$(word $(n),$(stage_names))) $(grade_env) $(settings_2_0_$(word $(n),$(stage_names))))))
 $(eval $(call final_outputs,$(flow_2_0_dir),2_0_))
 
 # endpoints of the placed trial below the grade's aim
 $(flow_2_0_dir)/reports/3_2_place_endpoints.txt: $(flow_2_0_dir)/3_2_place.odb scripts/placed_endpoints.tcl
-	CHECK_DATABASE=$< ENDPOINT_SLACK=40 $(grade_env) openroad -threads 4 -exit -no_init scripts/placed_endpoints.tcl > $@.log 2>&1 \
+	CHECK_DATABASE=$< ENDPOINT_SLACK=40 GATE_ADVANCE=120 $(grade_env) openroad -threads 4 -exit -no_init scripts/placed_endpoints.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; false; }
 	mv $(flow_2_0_dir)/reports/placed_endpoints.txt $@
 

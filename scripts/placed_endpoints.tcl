@@ -25,16 +25,27 @@ proc unit_of {pin} {
 proc register_of {pin} {
   set name [get_full_name $pin]
   regsub {/[A-Z]+$} $name {} name
+  regsub {\$_.*$} $name {} name
   regsub -all {\[[0-9]+\]} $name {[*]} name
   regsub -all {_[0-9]+_$} $name {} name
   return $name
 }
 
+# Clock-gate enables are timed here against ideal clocks, while a built tree
+# clocks each gate about 100 ps before the flops that launch its enable, so
+# every enable within that of the limit is listed apart.
+set gate_limit [expr {$limit + $::env(GATE_ADVANCE)}]
 set groups [dict create]
+set gates [list]
 set worst_paths [dict create]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$limit * 1e-12}]] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$gate_limit * 1e-12}]] {
   set slack [expr {[$path_end slack] * 1e12}]
   set path [$path_end path]
+  if {[get_property [$path pin] lib_pin_name] eq "ENA"} {
+    lappend gates [list [get_full_name [$path pin]] $slack [register_of [lindex [$path pins] 0]]]
+    continue
+  }
+  if {$slack > $limit} continue
   set key [format "%-28s %s" [unit_of [$path pin]] [register_of [lindex [$path pins] 0]]]
   if {![dict exists $groups $key]} {
     dict set groups $key [list 0 1e9]
@@ -47,6 +58,11 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
 puts $report "\nendpoints by unit and start register: count, worst slack ps"
 foreach {key value} [lsort -stride 2 -index {1 1} -real [dict get $groups]] {
   puts $report [format "  %-100s %6d %8.1f" $key {*}$value]
+}
+
+puts $report "\nclock-gate enables below [format %.0f $gate_limit] ps at ideal clocks: slack ps, start register"
+foreach gate [lsort -index 1 -real $gates] {
+  puts $report [format "  %-60s %8.1f  %s" {*}$gate]
 }
 close $report
 
