@@ -6,15 +6,15 @@
     "rtl/lpe_apb_regs.sv",
     "rtl/lpe_clock_gate.sv",
     "rtl/lpe_command.sv",
-    "rtl/lpe_history_lane.sv",
+    "releases/1.2/lpe_history_lane.sv",
     "rtl/lpe_history_ram.sv",
-    "rtl/lpe_ingress_lane.sv",
-    "rtl/lpe_lane_aligner.sv",
+    "releases/1.2/lpe_ingress_lane.sv",
+    "releases/1.2/lpe_lane_aligner.sv",
     "rtl/lpe_pair_engine.sv",
     "rtl/lpe_reset_sync.sv",
-    "rtl/lpe_sequencer.sv",
+    "releases/1.2/lpe_sequencer.sv",
     "rtl/lpe_sync.sv",
-    "rtl/peace_lpe.sv"
+    "releases/1.2/peace_lpe.sv"
   ],
   "inc": [],
   "clocks": [

@@ -26,28 +26,32 @@ sdc_files := $(wildcard constraints/*.sdc)
 setup_files := flow/setup.tcl flow/stage_paths.tcl flow/outline.tcl flow/synchronizers.tcl flow/reserved_tracks.tcl flow/layout_picture.tcl $(sdc_files)
 
 # synthesis
-# Release 1.0's layout is the base that later releases change by ECO, so it is
-# synthesised from release 1.0's RTL. That is the RTL of rtl/ with the one
-# file that release 1.1 changed taken from releases/1.0, in the same order.
-base_rtl_files := $(patsubst rtl/lpe_command.sv,releases/1.0/lpe_command.sv,$(rtl_files))
+# The released designs are synthesised from the RTL of their releases. Release
+# 1.2's RTL, which releases 1.1 and 1.2 and the derivative share, is that of
+# rtl/ with the files that the 1.2 GHz grade changed taken from releases/1.2,
+# in the same order. Release 1.0's layout is the base that release 1.1
+# changes by ECO, and it also takes from releases/1.0 the one file that
+# release 1.1 changed.
+release_rtl_files := $(foreach file,$(rtl_files),$(or $(wildcard releases/1.2/$(notdir $(file))),$(file)))
+base_rtl_files := $(patsubst rtl/lpe_command.sv,releases/1.0/lpe_command.sv,$(release_rtl_files))
 $(eval $(call stamp,synth,$(base_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
 $(synth_dir)/1_synth.odb: $(stamp_dir)/synth.sha
 	$(orfs) VERILOG_FILES="$(abspath $(base_rtl_files))" clean_synth
 	$(orfs) VERILOG_FILES="$(abspath $(base_rtl_files))" synth
 
-# The RTL of rtl/ synthesised alone, which the ECO'd netlist of release 1.1 is
-# proved equal to. No layout is made from it.
+# Release 1.1's RTL synthesised alone, which the ECO'd netlist of release 1.1
+# is proved equal to, and which release 1.2 lays out anew.
 release_synth_dir := $(flow_dir)/results/asap7/peace_lpe/release_1_1
-$(eval $(call stamp,synth_1_1,$(rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
+$(eval $(call stamp,synth_1_1,$(release_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
 $(release_synth_dir)/1_synth.odb: $(stamp_dir)/synth_1_1.sha
-	$(orfs) FLOW_VARIANT=release_1_1 clean_synth
-	$(orfs) FLOW_VARIANT=release_1_1 synth
+	$(orfs) VERILOG_FILES="$(abspath $(release_rtl_files))" FLOW_VARIANT=release_1_1 clean_synth
+	$(orfs) VERILOG_FILES="$(abspath $(release_rtl_files))" FLOW_VARIANT=release_1_1 synth
 
-# The six-engine derivative, synthesised from the RTL of rtl/ with the engine
-# count given as a define.
+# The six-engine derivative, synthesised from release 1.2's RTL with the
+# engine count given as a define.
 synth_6_dir := $(flow_dir)/results/asap7/peace_lpe/engines_6
-orfs_6 := $(orfs) FLOW_VARIANT=engines_6 ENGINE_COUNT=6
-$(eval $(call stamp,synth_6,$(rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use) ENGINE_COUNT=6))
+orfs_6 := $(orfs) VERILOG_FILES="$(abspath $(release_rtl_files))" FLOW_VARIANT=engines_6 ENGINE_COUNT=6
+$(eval $(call stamp,synth_6,$(release_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use) ENGINE_COUNT=6))
 $(synth_6_dir)/1_synth.odb: $(stamp_dir)/synth_6.sha
 	$(orfs_6) clean_synth
 	$(orfs_6) synth

@@ -3,6 +3,7 @@ module lpe_history_lane (
   input  logic        scan_en,
 
   input  logic        capture_write,
+  input  logic        capture_next,
   input  logic [6:0]  capture_word,
   input  logic [63:0] reduced_power,
 
@@ -18,15 +19,23 @@ module lpe_history_lane (
 );
 
   // capture write register
+  // The gate's enable is the sequencer's capture_write, registered here from
+  // the sequencer's next value of it, so that it leaves no long wire into
+  // the gate, which the tree clocks ahead of the flops.
   logic        capture_clk;
+  logic        capture_enable;
   logic [63:0] write_data;
   logic [5:0]  write_address;
   logic        write_even;
   logic        write_odd;
 
+  always_ff @(posedge clk) begin
+    capture_enable <= capture_next;
+  end
+
   lpe_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (capture_write),
+    .enable    (capture_enable),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );

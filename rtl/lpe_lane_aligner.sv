@@ -7,18 +7,16 @@ module lpe_lane_aligner (
   input  logic [63:0] even_data,
   input  logic [63:0] odd_data,
 
-  input  logic        phase_load,
+  input  logic        phase_load_next,
   input  logic [47:0] phase,
 
   output logic [63:0] aligned
 );
 
   // shift amount beside the macro read data
-  logic       align_valid;
   logic [3:0] align_shift;
 
   always_ff @(posedge clk) begin
-    align_valid <= read_valid;
     align_shift <= read_shift;
   end
 
@@ -37,11 +35,22 @@ module lpe_lane_aligner (
   end
 
   // aligner register, also loads victim phases during a capture
+  // The victim-load select and the gate's enable are registered here from
+  // the sequencer's next victim_load and the history read-valid. They hold
+  // the sequencer's victim_load, and that or'ed with the read-valid of the
+  // cycle before, in every cycle.
+  logic phase_load;
+  logic aligner_enable;
   logic aligner_clk;
+
+  always_ff @(posedge clk) begin
+    phase_load <= phase_load_next;
+    aligner_enable <= read_valid | phase_load_next;
+  end
 
   lpe_clock_gate u_aligner_gate (
     .clk       (clk),
-    .enable    (align_valid | phase_load),
+    .enable    (aligner_enable),
     .scan_en   (scan_en),
     .gated_clk (aligner_clk)
   );

@@ -22,6 +22,8 @@ module lpe_sequencer (
   output logic        capture_write,
   output logic [6:0]  capture_word,
   output logic [1:0]  victim_load,
+  output logic        capture_next,
+  output logic        victim_load_next,
 
   output logic        sweep_valid,
   output logic [5:0]  sweep_even_address,
@@ -176,12 +178,21 @@ module lpe_sequencer (
   end
 
   // capture controls beside the R2 word
+  logic [1:0] victim_take;
+
+  assign victim_take[0] = capture_take & (capture_index == victim_word0);
+  assign victim_take[1] = capture_take & (capture_index == victim_word1);
+
   always_ff @(posedge clk) begin
     capture_write <= capture_take;
     capture_word <= capture_index;
-    victim_load[0] <= capture_take & (capture_index == victim_word0);
-    victim_load[1] <= capture_take & (capture_index == victim_word1);
+    victim_load <= victim_take;
   end
+
+  // The lanes' clock gates register their enables beside the gates from
+  // these, which capture_write and victim_load take at the next edge.
+  assign capture_next = capture_take;
+  assign victim_load_next = |victim_take;
 
   // capture record, latched at word 0 of every capture and restart; the
   // fields carry no meaning while the valid bit is 0, so they have no reset

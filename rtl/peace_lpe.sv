@@ -166,6 +166,8 @@ module peace_lpe #(
   logic        capture_write;
   logic [6:0]  capture_word;
   logic [1:0]  victim_load;
+  logic        capture_next;
+  logic        victim_load_next;
   logic        sweep_valid;
   logic [5:0]  sweep_even_address;
   logic [5:0]  sweep_odd_address;
@@ -195,6 +197,8 @@ module peace_lpe #(
     .capture_write      (capture_write),
     .capture_word       (capture_word),
     .victim_load        (victim_load),
+    .capture_next       (capture_next),
+    .victim_load_next   (victim_load_next),
     .sweep_valid        (sweep_valid),
     .sweep_even_address (sweep_even_address),
     .sweep_odd_address  (sweep_odd_address),
@@ -234,6 +238,7 @@ module peace_lpe #(
       .clk                (clk),
       .scan_en            (scan_en),
       .capture_write      (capture_write),
+      .capture_next       (capture_next),
       .capture_word       (capture_word),
       .reduced_power      (reduced_power),
       .sweep_valid        (sweep_valid),
@@ -247,15 +252,15 @@ module peace_lpe #(
     );
 
     lpe_lane_aligner u_aligner (
-      .clk        (clk),
-      .scan_en    (scan_en),
-      .read_valid (read_valid),
-      .read_shift (read_shift),
-      .even_data  (even_data),
-      .odd_data   (odd_data),
-      .phase_load (|victim_load),
-      .phase      (phase),
-      .aligned    (lane_bus[64*l +: 64])
+      .clk             (clk),
+      .scan_en         (scan_en),
+      .read_valid      (read_valid),
+      .read_shift      (read_shift),
+      .even_data       (even_data),
+      .odd_data        (odd_data),
+      .phase_load_next (victim_load_next),
+      .phase           (phase),
+      .aligned         (lane_bus[64*l +: 64])
     );
   end
 

@@ -87,5 +87,5 @@ committed = "views/*.txt"
 built = "build/views/*.txt"
 
 [[fault]]
-patch = "tests/faults/first_window_writes_twice.patch"
+patch = "tests/faults/release_1_2/first_window_writes_twice.patch"
 fails = "bench"

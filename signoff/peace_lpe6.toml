@@ -89,5 +89,5 @@ committed = "views/peace_lpe6/*.txt"
 built = "build/views_6/peace_lpe6/*.txt"
 
 [[fault]]
-patch = "tests/faults/first_window_writes_twice.patch"
+patch = "tests/faults/release_1_2/first_window_writes_twice.patch"
 fails = "bench"

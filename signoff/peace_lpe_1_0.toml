@@ -84,5 +84,5 @@ committed = "releases/1.0/views/*.txt"
 built = "build/views_1_0/*.txt"
 
 [[fault]]
-patch = "tests/faults/first_window_writes_twice.patch"
+patch = "tests/faults/release_1_2/first_window_writes_twice.patch"
 fails = "bench"

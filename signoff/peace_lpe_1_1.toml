@@ -90,5 +90,5 @@ committed = "releases/1.1/views/*.txt"
 built = "build/views_1_1/*.txt"
 
 [[fault]]
-patch = "tests/faults/first_window_writes_twice.patch"
+patch = "tests/faults/release_1_2/first_window_writes_twice.patch"
 fails = "bench"
