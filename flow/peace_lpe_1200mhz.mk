@@ -70,3 +70,8 @@ clock_tree_2_0: $(flow_2_0_dir)/4_1_cts.odb
 global_route_2_0: $(flow_2_0_dir)/5_1_global_route.odb
 route_2_0: $(flow_2_0_dir)/5_2_route.odb
 final_2_0: $(flow_2_0_dir)/6_final.odb $(flow_2_0_dir)/6_final.gds $(flow_2_0_dir)/6_final_overview.png
+
+# the floorplan check on the grade's placement, with release 1.2's outline
+.PHONY: check-floorplan-2.0
+check-floorplan-2.0: $(flow_2_0_dir)/3_1_global_place.odb
+	CHECK_DATABASE=$< CHECK_SYNTHESIS=$(synth_2_0_dir)/1_synth.odb $(grade_env) openroad -threads 4 -exit -no_init scripts/check_floorplan.tcl

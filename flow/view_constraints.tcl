@@ -38,8 +38,10 @@ read_db $database
 read_spef $spef
 
 # the mode's own constraints, timed as the sign-off command times them
+source flow/stage_paths.tcl
+set mode_sdc [regsub {_func\.sdc$} $func_sdc _$mode.sdc]
 set ::clock_tree_built 1
-source constraints/peace_lpe_$mode.sdc
+source $mode_sdc
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
@@ -129,7 +131,7 @@ set_output_delay -clock clk -min [expr {0 - $clk_early}] [get_ports irq]}
 
 set lines [list \
   "# written by flow/view_constraints.tcl from $database and $spef," \
-  "# $mode mode at $corner_name; the block's own runs read constraints/peace_lpe_$mode.sdc" \
+  "# $mode mode at $corner_name; the block's own runs read $mode_sdc" \
   "# One file serves each mode and corner, because the port budgets count from a clock arrival" \
   "# that differs between SS and FF, and a file per corner needs no selector." \
   "" \
@@ -169,7 +171,7 @@ set lines [list \
   "# Input budgets add to the arrival, and output budgets count back from it." \
   $clk_interface \
   "" \
-  "# Scan ports take 40% of their chain's clock period. The pclk flops form chain" \
+  "# Scan ports take [expr {$clk_scan_budget == 0.4 * $clk_period ? "40% of their chain's clock period" : "400 ps at clk and 40% of the pclk period"}]. The pclk flops form chain" \
   "# [join $pclk_scan_chains {, }] and the clk flops the other [llength $clk_scan_chains]." \
   "set_input_delay -clock clk -max \[expr {[format %g $clk_scan_budget] + \$clk_late}\] [port_list scan_in $clk_scan_chains]" \
   "set_input_delay -clock clk -min \[expr {0 + \$clk_early}\] [port_list scan_in $clk_scan_chains]" \
@@ -191,7 +193,7 @@ set lines [list \
   "# resets" \
   "# rst_n and presetn are asynchronous and each is released through a reset" \
   "# synchronizer, so their paths are bounded instead of timed to a clock." \
-  "set_max_delay 1000 -ignore_clock_latency -from \[get_ports {rst_n presetn}\]" \
+  "set_max_delay [format %g $clk_func_period] -ignore_clock_latency -from \[get_ports {rst_n presetn}\]" \
   "# no hold relation exists for an asynchronous reset pin" \
   "set_false_path -hold -from \[get_ports {rst_n presetn}\]" \
   "" \
@@ -204,15 +206,15 @@ set lines [list \
   "# output delay belongs to pclk. -probe keeps the pclk paths through the pins," \
   "# and OpenSTA warns that the pins are no endpoints." \
   "set apb_output_drivers \[get_pins -of_objects \[get_nets {prdata\[*\] pready pslverr}\] -filter \"direction == output\"\]" \
-  "set_max_delay 1000 -ignore_clock_latency -probe -fall_from \[get_ports presetn\] -to \$apb_output_drivers" \
+  "set_max_delay [format %g $clk_func_period] -ignore_clock_latency -probe -fall_from \[get_ports presetn\] -to \$apb_output_drivers" \
   "# the ports themselves take no setup check from the falling presetn" \
   "set_false_path -setup -fall_from \[get_ports presetn\] -to \[get_ports {prdata\[*\] pready pslverr}\]" \
   "" \
   "# crossings between clk and pclk" \
   "# Every crossing is a two-flop synchronizer or data held stable under a" \
   "# synchronized handshake, so only its delay is bounded." \
-  "set_max_delay 1000 -ignore_clock_latency -from \[get_clocks clk\] -to \[get_clocks pclk\]" \
-  "set_max_delay 1000 -ignore_clock_latency -from \[get_clocks pclk\] -to \[get_clocks clk\]" \
+  "set_max_delay [format %g $clk_func_period] -ignore_clock_latency -from \[get_clocks clk\] -to \[get_clocks pclk\]" \
+  "set_max_delay [format %g $clk_func_period] -ignore_clock_latency -from \[get_clocks pclk\] -to \[get_clocks clk\]" \
   "# no hold relation exists between the asynchronous clocks" \
   "set_false_path -hold -from \[get_clocks clk\] -to \[get_clocks pclk\]" \
   "# no hold relation exists between the asynchronous clocks" \

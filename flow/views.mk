@@ -1,19 +1,22 @@
 # included by the top Makefile, run from the project root
 
 # The views are written from the final database and the GDS, netlist and SPEF
-# that the final stage writes beside it. Each can be set on make's command
-# line to write them from another routed database. The standalone SDC check
-# compares its port slacks with the sign-off run of the same netlist, and
-# with view_signoff left empty, with the block's own session alone.
+# that the final stage writes beside it, of the newest release by default.
+# Each can be set on make's command line to write them from another routed
+# database, with view_env giving the constraints of that design's stages
+# (empty for the designs at 1.0 GHz). The standalone SDC check compares its
+# port slacks with the sign-off run of the same netlist, and with
+# view_signoff left empty, with the block's own session alone.
 views_dir ?= build/views
-view_db ?= $(flow_1_2_dir)/6_final.odb
+view_db ?= $(flow_2_0_dir)/6_final.odb
+view_env ?= $(grade_env)
 view_gds ?= $(basename $(view_db)).gds
 view_netlist ?= $(basename $(view_db)).v
 view_spef ?= $(basename $(view_db)).spef
-view_signoff ?= $(signoff_dir)/peace_lpe
+view_signoff ?= $(signoff_dir)/peace_lpe_1200mhz
 views_commit_dir ?= views
 view_outline ?= flow/outline.tcl
-view_openroad := openroad -threads 4 -exit -no_init
+view_openroad := $(view_env) openroad -threads 4 -exit -no_init
 view_logs := $(views_dir)/logs
 
 standalone_sdc := $(foreach mode,func shift,$(foreach corner,slow fast,$(views_dir)/peace_lpe_$(mode)_$(corner).sdc))
@@ -98,7 +101,7 @@ $(views_dir)/peace_lpe_%.sdc: $(views_dir)/peace_lpe.spef $(view_db) flow/view_c
 	mv $@.unchecked $@
 
 standalone_check = CHECK_NETLIST=$(views_dir)/peace_lpe.v CHECK_SPEF=$(views_dir)/peace_lpe.spef CHECK_REFERENCE_DIR=$(view_logs) \
-  CHECK_SIGNOFF=$(view_signoff) sta -no_splash -no_init -exit scripts/check_standalone_sdc.tcl
+  CHECK_SIGNOFF=$(view_signoff) $(view_env) sta -no_splash -no_init -exit scripts/check_standalone_sdc.tcl
 
 $(standalone_log): $(standalone_sdc) $(views_dir)/peace_lpe.v $(views_dir)/peace_lpe.spef scripts/check_standalone_sdc.tcl \
                                  flow/corner_libraries.tcl
@@ -155,7 +158,7 @@ views_6_dir ?= build/views_6
 view_6_db ?= $(final_6_db)
 view_6_signoff ?= $(signoff_dir)/peace_lpe6
 views_6_commit_dir ?= views/peace_lpe6
-views_6_settings = views_dir=$(views_6_dir) view_db=$(view_6_db) view_signoff=$(view_6_signoff) view_outline=$(check_6_outline)
+views_6_settings = views_dir=$(views_6_dir) view_db=$(view_6_db) view_signoff=$(view_6_signoff) view_outline=$(check_6_outline) view_env=
 
 renamed_6_dir = $(views_6_dir)/peace_lpe6
 renamed_6 = $(patsubst $(views_dir)/peace_lpe%,$(renamed_6_dir)/peace_lpe6%,$(1))

@@ -316,7 +316,8 @@ dict for {name row} $rows {
 set stream [open $::env(CHECK_WORK_DIR)/standalone_ports_${mode}_$corner.txt w]
 puts $stream [join $table \n]
 close $stream
-set detail "[dict size $rows] ports against constraints/peace_lpe_$mode.sdc with the sign-off SDC procedures,\
+source flow/stage_paths.tcl
+set detail "[dict size $rows] ports against [regsub {_func\.sdc$} $func_sdc _$mode.sdc] with the sign-off SDC procedures,\
   largest difference [format %.3f $largest] ps ($where)"
 if {[dict size $rows] != [dict size $ports]} {
   verdict 0 ports-$scene "[dict size $ports] ports here, [dict size $rows] in the reference"

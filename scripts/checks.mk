@@ -2,18 +2,21 @@
 
 checks_dir := build/checks
 fault_dir := $(checks_dir)/faults
-check_openroad := openroad -threads 4 -exit -no_init
 
-# The final views are named by the stages that write them. Each can be set on
-# make's command line to run the checks on another database.
-final_db ?= $(flow_1_2_dir)/6_final.odb
-final_gds ?= $(flow_1_2_dir)/6_final.gds
-final_netlist ?= $(flow_1_2_dir)/6_final.v
-final_spef ?= $(flow_1_2_dir)/6_final.spef
-scan_chain_list ?= $(flow_1_2_dir)/reports/4_1_scan_chains.tsv
-clock_arrival_report ?= $(flow_1_2_dir)/reports/clock_arrival.txt
+# The final views are named by the stages that write them, of the newest
+# release by default. Each can be set on make's command line to run the
+# checks on another database, with check_env giving the constraints of that
+# design's stages (empty for the designs at 1.0 GHz).
+final_db ?= $(flow_2_0_dir)/6_final.odb
+final_gds ?= $(flow_2_0_dir)/6_final.gds
+final_netlist ?= $(flow_2_0_dir)/6_final.v
+final_spef ?= $(flow_2_0_dir)/6_final.spef
+scan_chain_list ?= $(flow_2_0_dir)/reports/4_1_scan_chains.tsv
+clock_arrival_report ?= $(flow_2_0_dir)/reports/clock_arrival.txt
 check_outline ?= flow/outline.tcl
-check_design ?= design.json
+check_design ?= designs/peace_lpe_1200mhz.json
+check_env ?= $(grade_env)
+check_openroad := $(check_env) openroad -threads 4 -exit -no_init
 
 # The timing checks read the final SPEF where it exists, and extract the
 # routed database themselves where it does not.
@@ -124,7 +127,7 @@ check_6_design ?= designs/peace_lpe6.json
 checks_6_settings = checks_dir=$(checks_6_dir) final_db=$(final_6_db) final_gds=$(basename $(final_6_db)).gds \
   final_netlist=$(basename $(final_6_db)).v final_spef=$(basename $(final_6_db)).spef \
   scan_chain_list=$(dir $(final_6_db))reports/4_1_scan_chains.tsv clock_arrival_report=$(checks_6_dir)/clock_arrival.txt \
-  check_outline=$(check_6_outline) check_design=$(check_6_design)
+  check_outline=$(check_6_outline) check_design=$(check_6_design) check_env=
 
 .PHONY: own-checks-6
 own-checks-6:

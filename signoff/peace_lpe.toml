@@ -71,20 +71,20 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/views/*.lef"
+committed = "releases/1.2/views/*.lef"
+built = "build/views_1_2/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "releases/1.2/views/*.lib"
+built = "build/views_1_2/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/views/*.sdc"
+committed = "releases/1.2/views/*.sdc"
+built = "build/views_1_2/*.sdc"
 
 [[rebuilt]]
-committed = "views/*.txt"
-built = "build/views/*.txt"
+committed = "releases/1.2/views/*.txt"
+built = "build/views_1_2/*.txt"
 
 [[fault]]
 patch = "tests/faults/release_1_2/first_window_writes_twice.patch"

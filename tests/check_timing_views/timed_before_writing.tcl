@@ -6,7 +6,8 @@ source flow/corner_libraries.tcl
 read_db $::env(FAULT_INPUT)
 set ::clock_tree_built 1
 set ::timing_model_view 1
-read_sdc constraints/peace_lpe_func.sdc
+source flow/stage_paths.tcl
+read_sdc $func_sdc
 read_spef $::env(FAULT_SPEF)
 report_checks -path_delay max -to [get_ports irq]
 file mkdir [file dirname $::env(FAULT_OUTPUT)]
