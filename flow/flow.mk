@@ -34,27 +34,49 @@ setup_files := flow/setup.tcl flow/stage_paths.tcl flow/outline.tcl flow/synchro
 # release 1.1 changed.
 release_rtl_files := $(foreach file,$(rtl_files),$(or $(wildcard releases/1.2/$(notdir $(file))),$(file)))
 base_rtl_files := $(patsubst rtl/lpe_command.sv,releases/1.0/lpe_command.sv,$(release_rtl_files))
+
+# Yosys writes each source's path, relative to the working directory, into
+# the netlist's src attributes. A released design is therefore synthesised
+# in a folder of its own under build/sources, which holds copies of its
+# files under the paths of its release (rtl/ and releases/1.0), so that its
+# netlist stays byte for byte that of its release. Copies, since the paths of
+# links are resolved. The constraints are linked for the SDC's own source.
+release_sources = build/sources/$(1)
+define stage_release_sources
+	rm -rf $(call release_sources,$(1))
+	mkdir -p $(call release_sources,$(1))/rtl $(call release_sources,$(1))/releases/1.0
+	cp $(release_rtl_files) $(call release_sources,$(1))/rtl/
+	cp releases/1.0/lpe_command.sv $(call release_sources,$(1))/releases/1.0/
+	ln -s $(abspath constraints) $(call release_sources,$(1))/constraints
+endef
+release_orfs = $(MAKE) --no-print-directory -C $(call release_sources,$(1)) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DONT_USE_CELLS="$(orfs_dont_use)" FLOW_VARIANT=$(1) VERILOG_FILES="$(addprefix $(abspath $(call release_sources,$(1)))/,$(2))"
+staged_release_files := $(addprefix rtl/,$(notdir $(rtl_files)))
+staged_base_files := $(patsubst rtl/lpe_command.sv,releases/1.0/lpe_command.sv,$(staged_release_files))
+
 $(eval $(call stamp,synth,$(base_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
 $(synth_dir)/1_synth.odb: $(stamp_dir)/synth.sha
-	$(orfs) VERILOG_FILES="$(abspath $(base_rtl_files))" clean_synth
-	$(orfs) VERILOG_FILES="$(abspath $(base_rtl_files))" synth
+	$(call stage_release_sources,base)
+	$(call release_orfs,base,$(staged_base_files)) clean_synth
+	$(call release_orfs,base,$(staged_base_files)) synth
 
 # Release 1.1's RTL synthesised alone, which the ECO'd netlist of release 1.1
 # is proved equal to, and which release 1.2 lays out anew.
 release_synth_dir := $(flow_dir)/results/asap7/peace_lpe/release_1_1
 $(eval $(call stamp,synth_1_1,$(release_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
 $(release_synth_dir)/1_synth.odb: $(stamp_dir)/synth_1_1.sha
-	$(orfs) VERILOG_FILES="$(abspath $(release_rtl_files))" FLOW_VARIANT=release_1_1 clean_synth
-	$(orfs) VERILOG_FILES="$(abspath $(release_rtl_files))" FLOW_VARIANT=release_1_1 synth
+	$(call stage_release_sources,release_1_1)
+	$(call release_orfs,release_1_1,$(staged_release_files)) clean_synth
+	$(call release_orfs,release_1_1,$(staged_release_files)) synth
 
 # The six-engine derivative, synthesised from release 1.2's RTL with the
 # engine count given as a define.
 synth_6_dir := $(flow_dir)/results/asap7/peace_lpe/engines_6
-orfs_6 := $(orfs) VERILOG_FILES="$(abspath $(release_rtl_files))" FLOW_VARIANT=engines_6 ENGINE_COUNT=6
 $(eval $(call stamp,synth_6,$(release_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use) ENGINE_COUNT=6))
 $(synth_6_dir)/1_synth.odb: $(stamp_dir)/synth_6.sha
-	$(orfs_6) clean_synth
-	$(orfs_6) synth
+	$(call stage_release_sources,engines_6)
+	$(call release_orfs,engines_6,$(staged_release_files)) ENGINE_COUNT=6 clean_synth
+	$(call release_orfs,engines_6,$(staged_release_files)) ENGINE_COUNT=6 synth
 
 # own stages, each reading the database before it
 stage_names := 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_power 2_6_scan 3_1_global_place 3_2_place \
