@@ -433,3 +433,144 @@ runs/leakage_recovery.rst). The same cell-by-cell comparison was not run on
 the derivative. There the fresh shrink's own check after all swaps undid two
 cells at the tree, whose slack a later swap on the same path had taken
 below 15 ps, and none at the global route or the ECO.
+
+Clock skew trace
+----------------
+
+The clock tree check of make own-checks-6 reads 75.0 ps of clk skew on run
+six_third's final database. The skew runs from
+engine[5].u_engine/product[109]$_DFF_P_/CLK at 255.7 ps to
+lane[2].u_history/write_odd$_DFF_P_/CLK at 330.7 ps. The check takes the
+earliest rise at one pin against the latest rise at the other, at SS, and
+scripts/check_views.tcl takes the constraints' derates off before it times.
+With the derates the same flop would read 242.9 ps.
+
+scripts/clock_sink_trace.tcl loads a database as the check does. It lists
+the clock path from the clk port to a named flop and to the five earliest and
+five latest clk flops. For each net on the path it gives the driver, the
+cell, the rise arrival at the driver and at the next input, the fanout, the
+wire length and the wire capacitance that the timer used. It ran on each
+stage's database of build/flow_6 in turn, with openroad -threads 4:
+
+::
+
+   CHECK_DATABASE=build/flow_6/6_final.odb CHECK_SPEF=build/flow_6/6_final.spef \
+     TRACE_SINKS='engine[5].u_engine/product[109]$_DFF_P_/CLK' openroad -threads 4 -exit -no_init scripts/clock_sink_trace.tcl
+
+The stages up to the detailed route have no extraction, so they were read
+on the placement estimate with clock wires on M5, as the tree stage reads
+its tree. The global route stage's own estimate from its routes was not used.
+The routed stages were read on extracted wires. 5_3_eco, 5_3_leakage and
+5_3_slew were read on 5_3_slew.spef, which is the extraction of 5_3_leakage.
+The leakage and slew swaps change no wire. 5_4_fill and 6_final were read on
+6_final.spef. 5_2_route and 5_3_eco were also read on the placement estimate,
+so that they could be compared with the tree stage on the same parasitics.
+All arrivals are in ps at SS without derates.
+
+================  ==============  =========  =========  ==============  =========  ======
+stage             parasitics      flop min   flop max   earliest flop   latest     spread
+                                  rise       rise       min rise        max rise
+================  ==============  =========  =========  ==============  =========  ======
+4_1_cts           placement       292.4      312.0      291.0 engine 4  355.9      64.9
+5_1_global_route  placement       292.4      312.0      291.0 engine 4  355.9      64.9
+5_2_route         placement       292.4      312.0      291.0 engine 4  355.9      64.9
+5_2_route         5_2_route.spef  255.8      275.3      255.7 engine 4  331.1      75.4
+5_3_eco           placement       292.4      312.0      291.0 engine 4  355.9      64.9
+5_3_eco           5_3_slew.spef   255.7      275.2      255.7 engine 5  330.7      75.0
+5_3_leakage       5_3_slew.spef   255.7      275.2      255.7 engine 5  330.7      75.0
+5_3_slew          5_3_slew.spef   255.7      275.2      255.7 engine 5  330.7      75.0
+5_4_fill          6_final.spef    255.7      275.2      255.7 engine 5  330.7      75.0
+6_final           6_final.spef    255.7      275.2      255.7 engine 5  330.7      75.0
+================  ==============  =========  =========  ==============  =========  ======
+
+The latest flops are lane 2's history registers on every reading, with
+even_address[5] and write_odd within 0.2 ps of each other. 6_final read on
+5_3_slew.spef gives the same figures as on its own extraction.
+
+No stage moved the flop. On the placement estimate it reads 292.4 ps at
+every stage from the tree to the routed ECO. On extracted wires it reads
+255.8 ps after the detailed route and 255.7 ps from the ECO on. The 846
+clock nets have the same driver, cell, place and fanout in 4_1_cts.odb and
+in 6_final.odb. So no repair resized, added or cloned a clock buffer or gate,
+no flop changed leaf, and neither the leakage swap nor the slew swap touched
+a clock buffer or gate. The ECO's relaid clock nets moved the flop by 0.1 ps
+and the latest register by 0.4 ps. The engine 5 flop became the earliest
+only because it and engine 4's earliest flop lie within 0.1 ps of each other.
+
+The whole step of 36.6 ps lies between the two readings of 5_2_route, which
+is the same database on the placement estimate and on its extraction. The
+trace's lines for the flop and for the long leaf net on the path to the
+latest register:
+
+::
+
+   4_1_cts, placement estimate
+   followed engine[5].u_engine/product[109]$_DFF_P_/CLK  min rise 292.4  max rise 312.0 ps
+     driver                                   cell                   out_min  in_min  net                                          fanout  wire_um wire_fF
+     clk                                      port                         -    56.2  clk                                               2    67.9h   11.66
+     clkbuf_leaf_3_clk/Y                      BUFx12_L                 174.9   178.5  clknet_leaf_3_clk                                 3    46.3h    7.98
+     clkbuf_0_engine[5].u_engine/engine_clk/Y BUFx16f_L                232.4   234.8  clknet_0_engine[5].u_engine/engine_clk            4    40.1h    8.77
+     clkbuf_leaf_30_engine[5].u_engine/engine_clk/Y BUFx12_L                 292.2   292.4  clknet_leaf_30_engine[5].u_engine/engine_clk      8     3.7h    0.89
+     clkbuf_5_6__f_clk_regs/Y                 BUFx16f_L                274.5   298.4  clknet_5_6__leaf_clk_regs                         7    99.2h   20.58
+
+   5_2_route, 5_2_route.spef
+   followed engine[5].u_engine/product[109]$_DFF_P_/CLK  min rise 255.8  max rise 275.3 ps
+     driver                                   cell                   out_min  in_min  net                                          fanout  wire_um wire_fF
+     clk                                      port                         -    39.6  clk                                               2     67.8    7.00
+     clkbuf_leaf_3_clk/Y                      BUFx12_L                 145.5   147.8  clknet_leaf_3_clk                                 3     47.0    5.47
+     clkbuf_0_engine[5].u_engine/engine_clk/Y BUFx16f_L                199.0   201.1  clknet_0_engine[5].u_engine/engine_clk            4     52.1    5.24
+     clkbuf_leaf_30_engine[5].u_engine/engine_clk/Y BUFx12_L                 255.7   255.8  clknet_leaf_30_engine[5].u_engine/engine_clk      8      4.8    0.63
+     clkbuf_5_6__f_clk_regs/Y                 BUFx16f_L                245.4   271.9  clknet_5_6__leaf_clk_regs                         7    119.5   20.93
+
+The flop's path runs through the gate tree's leaf buffer clkbuf_leaf_3_clk,
+which feeds the clock gates of engines 4 and 5, and on through engine 5's
+own tree. Its nets are short trunk nets, and the extraction gives them 25 to
+40% less capacitance than the estimate. The port net loses 16.6 ps, the seven
+cells lose 15.9 ps and the nets 4.0 ps. The latest register's path loses
+16.0 ps on the same port net but only 25.1 ps in all. It ends in
+clknet_5_6__leaf_clk_regs, 119.5 um of routed wire to seven leaf buffers,
+whose capacitance the extraction reads as the estimate does (20.9 against
+20.6 fF) and whose delay grows from 23.9 to 26.5 ps. Over the clock nets the
+extraction gives 86% of the estimated wire capacitance on the 715 nets that
+the tree builder names as leaves, 77% on the 108 nets above them, 59% on the
+22 nets of the macro clock buffers and 60% on the port's net. Of the clk
+flops, those of the engine branches arrive 33.9 ps earlier at the median and
+up to 37.9 ps earlier, while those of the free register tree arrive as little
+as 25.2 ps earlier. This difference takes the spread from 64.9 to 75.4 ps.
+
+The tree report's 301.2 ps is not the check's measure. flow/clock_tree.tcl
+gives each pin the midpoint of its early and late arrival, with the derates.
+Without derates the early and late rise at one pin differ by about 20 ps at
+SS (292.4 and 312.0 ps at the engine 5 flop), since the libraries give each
+pin a range of capacitance (0.86 to 1.16 fF at a BUFx12 input). Measured as
+the check measures, the tree stage's own estimate already had its earliest
+flop at 291.0 ps in engine 4 and a spread of 64.9 ps, where its report gave
+47.6 ps. Of the 45.5 ps between the report and the check, 10.2 ps are the
+measure and 36.6 ps the parasitics, and the ECO's route adds 0.1 ps. The
+engine 5 flop lay 1.4 ps after engine 4's earliest flop at the tree, which
+gives the rest back.
+
+The cause lies in the tree stage, 4_1_cts. flow/clock_tree.tcl built the
+tree, and flow/clock_balance.tcl checked its gated branches and changed none,
+on the placement estimate of flow/corners.tcl (set_wire_rc -clock -layer M5).
+That estimate reads the short trunk nets above the engine 4 and 5 gates as
+heavier than the route makes them, and reads lane 2's long leaf as the route
+makes it.
+The engine 4 and 5 flops lie 8 to 16 ps before the median flop on the
+estimate and 13 to 19 ps before it on the extraction. The balance adds a
+delay buffer only where a branch's latest flop lies more than half a buffer
+delay, about 20 ps, before the median, so it left these branches as they
+were on either reading. No setting of a later stage made the step.
+
+A new layout should judge the tree at the tree stage by the check's own
+measure, the earliest rise against the latest rise without derates, beside
+the midpoint report. It should expect about 10 ps more spread once the wires
+are extracted. The clock wire estimate can be fitted to this route's
+extraction before the tree is balanced, or the engine 4 and 5 branches can be
+balanced on the extracted arrivals of the detailed route. At the late end,
+the leaf net to lane 2's history registers carries 26.5 ps, the largest net
+delay on that path, and a shorter one would bring those registers earlier.
+None of these was tried here.
+
+The sign-off command's skew of 57.4 ps uses another measure and was not
+examined.

@@ -23,9 +23,9 @@ if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-3} {
 }
 
 read_db $database
-set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc constraints/peace_lpe_func.sdc
+source flow/stage_paths.tcl
+read_sdc $func_sdc
 
 # The clock tree check takes the constraints' derates off, and so does this
 # trace, unless TRACE_DERATES is keep.
@@ -37,10 +37,11 @@ if {!([info exists ::env(TRACE_DERATES)] && $::env(TRACE_DERATES) eq "keep")} {
 }
 
 # parasitics
-# A routed database is read with its SPEF only. Without one every database
-# is read on the placement estimate with clock wires on M5, as the tree
-# stage read it, so that a routed database can also be set beside the tree
-# stage on the same estimate.
+# A database is read with the SPEF given in CHECK_SPEF. Without one it is
+# read on the placement estimate with clock wires on M5, as the tree stage
+# read it, even when it is routed, so that a routed database can be set
+# beside the tree stage on the same estimate. The clock tree check would
+# extract a routed database instead.
 if {[info exists ::env(CHECK_SPEF)]} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "read from $::env(CHECK_SPEF)"
@@ -121,10 +122,30 @@ proc pin_arrival {name} {
 }
 
 # Routed nets give their wire's length, others the half perimeter of their
-# pins' box, marked with an h.
+# pins' box, marked with an h. dbWire's own getLength reaches Tcl as a bare
+# pointer, so the wire's path points are summed here.
+proc routed_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last ""
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last ne ""} {
+        incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    }
+  }
+  return $length
+}
+
 proc wire_length {net} {
   set wire [$net getWire]
-  if {$wire ne "NULL"} { return [format %.1f [ord::dbu_to_microns [$wire getLength]]] }
+  if {$wire ne "NULL"} { return [format %.1f [expr {[routed_length $wire] / double([[$net getBlock] getDbUnitsPerMicron])}]] }
   set xs [list]
   set ys [list]
   foreach iterm [$net getITerms] {
