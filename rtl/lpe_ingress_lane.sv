@@ -41,13 +41,15 @@ module lpe_ingress_lane (
   assign quad_sum[1] = {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
   assign word_sum = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
 
-  // raw word
+  // raw word and its sum
   logic        word_valid;
   logic [63:0] word_power;
+  logic [10:0] power_sum;
 
   always_ff @(posedge clk) begin
     word_valid <= input_valid;
     word_power <= input_power;
+    power_sum <= word_sum;
     phase <= input_phase;
   end
 
@@ -56,65 +58,52 @@ module lpe_ingress_lane (
   // borrow is set when the k bits shifted out of x are below those of m, so
   // that the one-cycle recurrence holds a single carry-propagate adder.
   //
-  // The lane's shift lags the command side's mean_shift by one cycle, so the
-  // sample's terms are formed one cycle early from mean_shift and equal what
-  // the lane's shift would give. An invalid word enters as zero terms and a
-  // clear borrow, which leaves the mean as it is without a load enable.
-  logic [23:0] next_sample;
-  logic [23:0] sample_shifted;
-  logic [15:0] sample_remainder;
+  // The shift of m has a register copy of k for each slice of six bits, and
+  // the shift of x one of its own, so that no copy drives more than a slice.
+  // With one copy, which synthesis also decoded from the shift-out mask, the
+  // worst paths at 0.833 ns started at those registers, 44 ps below the
+  // recurrence's own. keep stops synthesis from merging the equal copies.
   logic [15:0] remainder_mask;
-
-  assign next_sample = {word_sum, 13'd0};
+  logic [23:0] mean;
+  logic [23:0] sample;
+  logic [23:0] sample_shifted;
+  logic [23:0] mean_shifted;
+  logic        borrow;
 
   always_ff @(posedge clk) begin
-    sample_shifted <= input_valid ? next_sample >> mean_shift : '0;
-    sample_remainder <= next_sample[15:0] & ~(16'hffff << mean_shift);
     remainder_mask <= ~(16'hffff << mean_shift);
   end
 
-  // The shift is decoded into a one-hot select, one register copy for each
-  // slice of six mean bits, so no select drives more than a slice. keep
-  // stops synthesis from merging the equal copies.
-  logic [23:0] mean;
-  logic [23:0] mean_shifted;
-  logic        borrow;
-  logic [23:0] mean_next;
-
   for (genvar s = 0; s < 4; s++) begin : slice
-    logic [15:0] select;
+    logic [3:0]  shift;
+    logic [23:0] shifted;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      select <= input_valid ? 16'd1 << mean_shift : '0;
+      shift <= mean_shift;
     end
 
-    for (genvar b = 6 * s; b < 6 * s + 6; b++) begin : position
-      assign mean_shifted[b] = |(select & 16'(mean >> b));
-    end
+    assign shifted = mean >> shift;
+    assign mean_shifted[6*s +: 6] = shifted[6*s +: 6];
   end
 
-  assign borrow = word_valid & (sample_remainder < (mean[15:0] & remainder_mask));
-  assign mean_next = mean + sample_shifted + ~mean_shifted + 24'(!borrow);
+  logic [3:0] sample_shift;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sample_shift <= mean_shift;
+  end
+
+  assign sample = {power_sum, 13'd0};
+  assign sample_shifted = sample >> sample_shift;
+  assign borrow = (sample[15:0] & remainder_mask) < (mean[15:0] & remainder_mask);
 
   // the new mean lies between the old one and the sample, so 24 bits never wrap
   always_ff @(posedge clk) begin
     if (!reset_n)
       mean <= '0;
-    else
-      mean <= mean_next;
-  end
-
-  // The integer part has a copy of its own for the reduction, so that the
-  // recurrence's register drives only the shift, the borrow and the adder.
-  logic [7:0] mean_integer;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      mean_integer <= '0;
-    else
-      mean_integer <= mean_next[23:16];
+    else if (word_valid)
+      mean <= mean + ~mean_shifted + sample_shifted + 24'(!borrow);
   end
 
   // reduction by the mean of the earlier words, saturated to int8 when
@@ -122,7 +111,7 @@ module lpe_ingress_lane (
   for (genvar i = 0; i < 8; i++) begin : symbol
     logic [8:0] difference;
 
-    assign difference = {1'b0, word_power[8*i +: 8]} - {1'b0, mean_integer};
+    assign difference = {1'b0, word_power[8*i +: 8]} - {1'b0, mean[23:16]};
     assign reduced_power[8*i +: 8] = (difference[8] == difference[7])
                                    ? difference[7:0]
                                    : {difference[8], {7{difference[7]}}};
