@@ -19,12 +19,13 @@ $(synth_2_0_dir)/1_synth.odb: $(stamp_dir)/synth_2_0.sha
 
 # Clock tree and global route: release 1.2's settings with the derivative's
 # fixes, the chains ordered by place within their hold budget and every
-# hold cell shrunk on fresh slacks, and the setup repair aimed at 60 ps, so
-# that the routed database keeps the grade's aim of 30 ps.
-settings_2_0_4_1_cts := $(settings_1_2_4_1_cts) SETUP_MARGIN=60 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
+# hold cell shrunk on fresh slacks. The setup repair aims at 80 ps, since in
+# the trial of release 1.2's RTL the hold repair after it took the global
+# route's setup from 60 to 31 ps, and the routed aim is 30 ps.
+settings_2_0_4_1_cts := $(settings_1_2_4_1_cts) SETUP_MARGIN=80 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
 stamp_extra_2_0_4_1_cts := $(stamp_extra_1_2_4_1_cts)
 
-settings_2_0_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=60 HOLD_SHRINK_FRESH=1
+settings_2_0_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=80 HOLD_SHRINK_FRESH=1
 stamp_extra_2_0_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
 
 # routed ECO: slew and load repaired on the extracted wires, and the clock

@@ -81,6 +81,56 @@ four-state-gates: $(final_netlist)
 	@vvp -n $(four_state_gates_dir)/four_state.vvp +netlist > $(four_state_gates_dir)/run.log 2>&1; status=$$?; \
 	  grep -E 'FOUR-STATE|unknown output' $(four_state_gates_dir)/run.log | tail -6; exit $$status
 
+# Window length of the RTL with cr_valid high in every cycle and high in five
+# cycles of six, the first captured word at positions 2 and 3 of its group of
+# five. The five-in-six runs expect 128 valid words in 153 and 154 cycles, as a
+# capture that counted valid words would take. The block's capture restarts
+# at a gap, so those runs fail, which the README lists as a miss of the grade.
+window_rate_dir := $(checks_dir)/window_rate
+window_rate_sources = $(filter-out tests/four_state/four_state_tb.sv,$(four_state_sources)) tests/window_rate/window_rate_tb.sv
+window_rate_bench := $(window_rate_dir)/window_rate.vvp
+window_rate_runs := every five_in_six_2 five_in_six_3
+window_rate_lines := ^(pattern|frame|window |mean|failure|WINDOW-RATE)
+
+.PHONY: window-rate window-rate-fault
+
+$(window_rate_bench): $(window_rate_sources) $(check_design)
+	@mkdir -p $(@D)
+	iverilog -g2012 $(four_state_defines) -o $@ -s window_rate_tb $(window_rate_sources) > $(@D)/compile.log 2>&1 || { tail -5 $(@D)/compile.log; false; }
+
+# A run without a verdict line fails as well as one that reports a failure.
+window-rate: $(window_rate_bench)
+	@failed=""; \
+	for run in $(window_rate_runs); do \
+	  case $$run in \
+	    every) options="+pattern=every" ;; \
+	    *) options="+pattern=five_in_six +first_position=$${run##*_}" ;; \
+	  esac; \
+	  echo "== $$run"; \
+	  vvp -n $(window_rate_bench) $$options > $(window_rate_dir)/$$run.log 2>&1 || failed="$$failed $$run"; \
+	  grep -q '^WINDOW-RATE PASS' $(window_rate_dir)/$$run.log || case "$$failed" in *" $$run") ;; *) failed="$$failed $$run" ;; esac; \
+	  grep -E '$(window_rate_lines)' $(window_rate_dir)/$$run.log || tail -5 $(window_rate_dir)/$$run.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "window-rate failed:$$failed"; false; else echo "window-rate passed"; fi
+
+# The same bench on a sequencer whose capture counts cycles, patched into a
+# copy, must fail on the words of the five-in-six capture.
+window_rate_fault_dir := $(window_rate_dir)/fault
+window_rate_fault_sources = $(patsubst rtl/lpe_sequencer.sv,$(window_rate_fault_dir)/rtl/lpe_sequencer.sv,$(window_rate_sources))
+window_rate_fault_reason := ^WINDOW-RATE FAIL: window 0 captured [0-9]+ valid words, expected 128
+
+window-rate-fault: $(window_rate_sources) $(check_design) tests/window_rate/capture_counts_cycles.patch
+	@mkdir -p $(window_rate_fault_dir)/rtl
+	@cp rtl/lpe_sequencer.sv $(window_rate_fault_dir)/rtl/
+	@patch -p1 -F0 --batch --no-backup-if-mismatch -s -d $(window_rate_fault_dir) < tests/window_rate/capture_counts_cycles.patch
+	@iverilog -g2012 $(four_state_defines) -o $(window_rate_fault_dir)/window_rate.vvp -s window_rate_tb $(window_rate_fault_sources) \
+	  > $(window_rate_fault_dir)/compile.log 2>&1 || { tail -5 $(window_rate_fault_dir)/compile.log; false; }
+	@if vvp -n $(window_rate_fault_dir)/window_rate.vvp +pattern=five_in_six +first_position=2 > $(window_rate_fault_dir)/run.log 2>&1; then \
+	  echo "window-rate-fault: the bench passed a capture that counts cycles"; exit 1; fi
+	@grep -q -E '$(window_rate_fault_reason)' $(window_rate_fault_dir)/run.log || \
+	  { echo "window-rate-fault: the bench failed without '$(window_rate_fault_reason)'"; tail -5 $(window_rate_fault_dir)/run.log; exit 1; }
+	@echo "window-rate-fault fails as it must: $$(grep -m1 -E '$(window_rate_fault_reason)' $(window_rate_fault_dir)/run.log)"
+
 # Survivors of the mutant draws, each run against the unchanged RTL over every
 # bench run and compared at the ports. These run outside CI.
 lockstep_dir := $(checks_dir)/lockstep
