@@ -275,3 +275,129 @@ them. A run that has not been made yet names the stage that will make it.
      - note
      - The planned size of the derivative is 63,000 cells, in its limits.
      - size check of the derivative's sign-off
+
+1.2 GHz speed grade
+-------------------
+
+The grade's sections of the specification and the interface specification
+were read against the requirements by one reader who had no part in the
+RTL work, before that work, across ordinary operation at 1.2 GHz, limits
+and mode changes, and budgets. The reader recomputed every budget of the
+section and found them consistent. G1 to G10 are that reading's findings,
+W1 a finding of the grade's own window-length simulation, and S1 to S3 the
+findings of the plan's own review, which the plan fixed before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A restructured running-mean loop in the shared sources would change
+       release 1.2's and the derivative's netlists, and kept out of them it
+       leaves the 30 ps miss. The shared design list had no place for the
+       0.833 ns constraints.
+     - serious
+     - The restructured RTL is the block's RTL in rtl/. The released
+       designs synthesise from their own files, kept under releases/1.2
+       and releases/1.0, in folders that hold them under their releases'
+       paths. The grade has its own design list, configuration and
+       constraints.
+     - released synthesis netlists and final DEFs byte for byte in the
+       release run, the grade's sign-off
+   * - S2
+     - At 0.833 ns the 8 GBd link fills five cycles of six, and the plan
+       did not say which rate the grade serves.
+     - serious
+     - Superseded by W1: 640 cycles (533 ns) with a valid word every
+       cycle. Throughput is stated for that workload.
+     - bench run workload (640 cycles, 5 pairs), window-length simulation
+   * - S3
+     - A sweep stage would delay irq and DONE by one cycle.
+     - low
+     - No stage is added anywhere.
+     - locked bench unchanged and passing on the RTL and both netlists
+   * - W1
+     - The plan counted a window at five valid cycles in six as
+       128 x 1.2 + 512 = 665.6 cycles, as if a capture counted valid
+       words. A capture needs 128 consecutive valid words and restarts at a
+       gap (Capture), so with cr_valid low in one cycle of six the capture
+       restarts after at most five words, no window completes and irq
+       never rises.
+     - serious
+     - Not fixed in the RTL: counting valid words would change what the
+       ports see on a gap, and the locked bench's capture run checks the
+       restart. The specification states that the grade serves a bus that
+       hands over each capture's 128 words in consecutive cycles.
+     - make window-rate, which fails on the five-in-six runs as a listed
+       miss
+   * - G1
+     - The one-hot select and the early sample terms equal release 1.2's
+       only if the lane's copies of k lag a clk-domain register by exactly
+       one cycle and share its reset. A copy loaded on the START edge
+       itself would step the mean by 4.7% (k from 4 to 6).
+     - serious
+     - The section states that k is the command unit's clk-domain
+       register, loaded at an accepted START and set by the clk reset, and
+       that every lane copy loads from it in every cycle.
+     - bench runs workload, capture and reset_traffic, histories and bins
+       against the model
+   * - G2
+     - An enable registered from a D pin that a load enable holds would
+       drop word 127 when a gap precedes it.
+     - serious
+     - capture_write and victim_load load in every cycle with no enable, so
+       their next values are their input logic, and the section says so.
+     - bench runs capture and windows, histories and bins against the
+       model
+   * - G3
+     - The grade kept the 1.0 GHz register-file power, while a sweep reads
+       every bank in every cycle at 1.2 GHz.
+     - serious
+     - 1.44 and 2.16 mW, 33.84 mW in all, in the grade's locked limits.
+     - sign-off ir and power on the grade
+   * - G4
+     - The section called a cycle with cr_valid low a spare cycle without
+       saying what the capture does in it.
+     - low
+     - As W1: it is a gap, as at 1.0 GHz.
+     - as W1
+   * - G5
+     - 665.6 cycles is a mean over phases, and a strict pattern gives 665
+       or 666.
+     - low
+     - As W1: no window completes at five in six.
+     - as W1
+   * - G6
+     - The scan-port rows gave the external delay as the budget inside,
+       and the clk scan ports changed from 0.400 to 0.333 ns.
+     - low
+     - The clk scan ports keep 0.400 ns, and the table gives the time
+       inside the block.
+     - sign-off sdc and constrained on the grade
+   * - G7
+     - The 20 ps advance of a register file's clock was said to cost its
+       read-data paths, while it costs the paths into it.
+     - low
+     - Corrected in the section.
+     - sign-off slack on the grade
+   * - G8
+     - The added flops join the scan chains, so their lengths change.
+     - low
+     - The section excludes the scan ports from the cycle-exact claim.
+     - scan shift check on the grade's netlist
+   * - G9
+     - Seen from pclk a run ends sooner, so a poll at a fixed pclk count
+       may differ.
+     - low
+     - The section states equality per sequence of clk-domain events.
+     - none needed
+   * - G10
+     - The new paths had no stated delay.
+     - low
+     - Their placed slack is given in the grade's run record.
+     - grade's placed trial

@@ -266,3 +266,36 @@ A START measures the six pairs of ENGINE_PAIR[0] to ENGINE_PAIR[5] in each
 window of 640 clk cycles, and the bins of all six engines are valid once
 DONE is set. The 56 ordered lane pairs take 10 windows of six, and firmware
 chooses what the four spare engine slots of the last window measure.
+
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade (release 2.0) has the ports, pin sides, pin shapes, pin
+order, register map and reset values of release 1.2. Every port except the
+scan ports sees the same values in the same clk cycles as in release 1.2
+for the same sequence of clk-domain events: the ingress latency of four
+clk cycles, the restart of a capture at a gap, the cycle in which irq
+rises, and the APB responses, PSLVERR and the values read. INFO reads 5.
+Only the clk period changes, to 0.833 ns, and with it the time that the
+cycle counts of this document stand for. The scan chains hold the grade's
+added flops, so their lengths are those of the grade's own run record.
+
+A capture takes 128 consecutive valid words and the two sweeps take 512
+cycles, so the window length in time follows the bus.
+
+==============================  ================  ===============  ==============
+bus                             clk               window           window length
+==============================  ================  ===============  ==============
+release 1.2, 8 GBd              1.0 GHz           640 cycles       640 ns
+grade, valid word every cycle   1.2 GHz, 9.6 GBd  640 cycles       533 ns
+grade, 8 GBd, five cycles of    1.2 GHz           no capture
+six valid                                         completes
+==============================  ================  ===============  ==============
+
+On a bus with five valid cycles in six, every gap restarts the capture, so
+no window ends and irq does not rise. A top that runs the grade on an
+8 GBd link hands over each capture's 128 words in consecutive cycles.
+
+The external delays of the ports stay the requirements' figures in ns, and
+the clk-side scan ports keep 0.400 ns in the functional mode, so the top
+gives the grade the same port budgets as release 1.2.

@@ -507,3 +507,134 @@ Power. The grid keeps the five-engine block's pitches and layers. The
 macros draw 16 x 1.2 + 6 x 1.8 = 30.0 mW during a sweep on top of the
 logic's own power, against 28.2 mW at five engines. The static drop limit
 stays 3% on each rail.
+
+1.2 GHz speed grade
+-------------------
+
+peace_lpe_1200mhz, released as release 2.0, is the five-engine block with
+clk at 1.2 GHz, a period of 0.833 ns, at the slow corner (SS, 0.63 V,
+100 C). It serves a DSP whose carrier recovery runs its bus at up to
+1.2 GHz. It keeps release 1.2's outline, ports, pin shapes and pin order,
+so the top replaces release 1.2 with it without a floorplan change, and its
+hand-off views keep the cell name peace_lpe. Every other figure of the
+requirements stays as it is, except the sweep power of the register files,
+which scales with the clock. The grade has its own design list and
+sign-off configuration, which name the RTL of this section and the grade's
+constraints. Releases 1.0 to 1.2 and the derivative keep their own RTL,
+kept under releases/.
+
+Symbol rate. A capture needs 128 consecutive valid words (Capture), and
+the sweeps take 512 cycles whatever cr_valid does. With a valid word in
+every cycle the bus carries eight symbols of each lane a cycle, 9.6 GBd a
+subcarrier, and a window takes 640 cycles, 533 ns. The 8 GBd link of the
+requirements fills a 1.2 GHz bus in five cycles of six. A cycle with
+cr_valid low is a gap, as at 1.0 GHz, so it restarts the capture, and on
+such a bus no capture completes: the capture restarts after at most five
+words and irq never rises (run record of the grade, window length). The
+grade therefore serves a link whose carrier recovery hands over each
+capture's 128 words in consecutive cycles, which a 9.6 GBd link does, and
+an 8 GBd link only where carrier recovery holds the words of a capture
+back to back. A window that counts valid words instead of consecutive ones
+(128 x 1.2 + 512 = 665.6 cycles on average at five in six) would change
+what the ports see on a gap, which the grade keeps as release 1.2's, and is
+not made. The distance that one bin stands for follows the symbol rate and
+is firmware's scale.
+
+=====================================  ===========================================
+figure                                 1.2 GHz grade
+=====================================  ===========================================
+clk period, uncertainty                0.833 ns, 30 ps setup and 8 ps hold
+pclk, shift mode                       5.000 ns, 10.000 ns, as the block
+window, valid word every cycle         640 cycles, 533 ns, 9.6 GBd
+window, five valid cycles in six       no capture completes
+pairs per window, pairs per us         5, 9.38 with a valid word every cycle
+crossing and reset bound               0.833 ns, one clk period
+register files during a sweep          1.44 mW a history bank, 2.16 mW an
+                                       accumulator, 33.84 mW in all
+NUM_ENGINES, macros                    5, 21 as release 1.2
+=====================================  ===========================================
+
+Budgets at 0.833 ns. The port delays are the requirements' figures in ns,
+unscaled, so the share of the period left inside the block shrinks. A
+register-to-register path has 803 ps after the setup uncertainty, less the
+capture flop's setup time and the 5% derates. Port budgets count from the
+mean clock arrival at the registers, so a register at the late end of the
+tree has less than the table gives.
+
+=========================  ==============  ===============================================
+path                       external delay  left inside the block at 0.833 ns
+=========================  ==============  ===============================================
+cr_* to input register     0.400 ns        403 ps from the pin to the register under it
+frame_mark                 0.550 ns        253 ps to a register beside its pin
+irq                        0.500 ns        303 ps from the mean clock arrival to the pin
+APB, pclk                  2.500 ns        2.470 ns of the 5.000 ns pclk period, as the block
+clk scan ports, func mode  0.400 ns        403 ps, as release 1.2
+pclk scan ports            2.000 ns        2.970 ns, as the block
+shift mode ports           4.000 ns        5.970 ns of the 10.000 ns shift period, as the block
+=========================  ==============  ===============================================
+
+The history read takes 218 ps, 240 ps with the register files' 10% derate,
+and the aligner's select into its register brings that path to about
+500 ps. Each register file is clocked about 20 ps ahead of the flops that
+exchange data with it. That gives the paths from its read data 20 ps more
+setup time and 20 ps less hold margin, and takes 20 ps of setup time from
+the write data, address and enables that the engines and lanes launch into
+it. A clock-gate enable is checked against the gate's own clock, which
+leaves the tree above the flops that the gate drives, so an enable has less
+than a period.
+
+Timing restructure. The grade adds no register stage anywhere, so the
+window stays 640 cycles, the ingress latency stays four cycles, and every
+port keeps its cycle behaviour, irq and the APB reads included. Release 1.2's
+final layout timed at 0.833 ns misses by 28 ps on lane 7's running-mean
+update, and by 14 ps on the lane-select registers of engine 3. Release 1.2's
+RTL placed at 0.833 ns has its worst paths into the mean, and they start at
+the lane's shift-out mask (+66 ps), which drives 10 loads and an inverter
+with 32 more since synthesis decodes the shift from it, and at the lane's
+shift register (+81 ps), while the recurrence from the mean to itself has
++110 ps. The sequencer's victim_load and capture_write reach the aligner and
+capture gates of all eight lanes across the die. The RTL is restructured
+inside each cycle, and every register that it adds holds in every cycle the
+value of the register or logic that it replaces.
+
+- Running mean. The recurrence m(n+1) from m(n) cannot be pipelined, and it
+  stays as in release 1.2: one shift of m beside the compare of the masked
+  low bits, one carry-save level and one carry-propagate adder whose carry
+  is the borrow. Three arrangements that took the borrow out of the carry,
+  decoded the shift into one-hot selects or formed the sample's terms a
+  cycle early all made the recurrence itself slower (run record of the
+  grade). The mean shift k is a clk-domain register of the command unit,
+  loaded from the START payload when a START is accepted and set to 4 by
+  the clk-domain reset. The lane keeps one register copy of k for each
+  slice of six mean bits and one for the sample, and each loads from the
+  command unit's register in every cycle, as release 1.2's single copy did.
+  So every copy lags the command unit's k by exactly one cycle, and no copy
+  drives more than its slice's shifter.
+- Clock-gate enables. The aligner and capture gates take their enables
+  from registers in the lane, loaded from the sequencer's next values of
+  victim_load and capture_write. Those sequencer registers load in every
+  cycle with no enable, so their next value is the logic at their inputs,
+  and the lane registers hold their values in every cycle, reset included.
+  The aligner's victim-phase select is registered the same way.
+- Lane select. The paths from the aligners to the engines' select
+  registers are closed by placement and buffering, as in release 1.2.
+
+==============================  =============  ====================================================
+register                        unit           holds in every cycle
+==============================  =============  ====================================================
+slice[s].shift, s = 0 to 3      ingress lane   k, for the shift of mean bits 6s to 6s + 5
+sample_shift                    ingress lane   k, for the shift of the sample
+capture_enable                  history lane   the sequencer's capture_write
+phase_load                      lane aligner   the sequencer's victim_load, either word
+aligner_enable                  lane aligner   that, or'ed with the lane's read-valid of the
+                                               cycle before
+==============================  =============  ====================================================
+
+The five copies of k replace the lane's single shift register, and the
+aligner's copy of the read-valid is gone. The added flops join the scan
+chains, so the chain lengths differ from release 1.2's and the top's test
+patterns are written again for the grade. Every other port sees the same
+values in the same clk cycles as release 1.2 for the same sequence of
+clk-domain events. Seen from pclk, a run ends sooner in time, so a status
+poll at a fixed pclk count may find DONE earlier, and an access that is
+refused while BUSY may be accepted instead.

@@ -118,3 +118,54 @@ instance expanded. Yosys's own total for the derivative is 63,324 with the
 engine's kept module holds 5,410 cells and 922.1 um2 in Yosys's count,
 which includes its accumulator. The outline is sized from this netlist
 (placement record of the derivative).
+
+1.2 GHz grade
+-------------
+
+The grade is synthesized by the same ORFS settings with the clock period at
+833 ps and the grade's constraints (make synth_2_0). Synthesized at 833 ps,
+release 1.2's RTL gives a netlist byte for byte that of release 1.1 at
+1,000 ps (run trial_release_rtl), since the final ABC run maps the
+arithmetic for delay whatever period it is given. The grade's RTL adds five
+register copies of the mean shift in each lane and three enable registers
+around the lane's clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - netlist, modules kept, Yosys's count
+     - grade
+     - release 1.2's RTL at 833 ps
+     - difference
+   * - standard cells
+     - 59,481
+     - 57,758
+     - +1,723
+   * - flops
+     - 6,689
+     - 6,545
+     - +144
+   * - clock gates
+     - 21
+     - 21
+     - 0
+   * - buffers
+     - 3,812
+     - 3,782
+     - +30
+   * - standard-cell area (um2)
+     - 7,183.8
+     - 7,055.9
+     - +127.9
+   * - macros
+     - 21
+     - 21
+     - 0
+
+The grade is 4.4% above the planned 57,000 cells. The 144 flops are 18 a
+lane: four copies of the shift for the mean's slices and one for the sample
+in place of the single copy, the capture gate's enable, and the aligner's
+enable and victim-phase select in place of its read-valid copy. Most of the
+other added cells are the four slice shifters, each of which keeps the
+levels that its six bits need.

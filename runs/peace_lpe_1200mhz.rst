@@ -1,0 +1,182 @@
+1.2 GHz grade (peace_lpe_1200mhz, release 2.0)
+===============================================
+
+peace_lpe_1200mhz is the five-engine block with clk at 0.833 ns, laid out
+in release 1.2's outline with release 1.2's pins and macro places. Its
+stages are release 1.2's in build/flow_2_0, with the settings of
+flow/peace_lpe_1200mhz.mk, and every stage reads the grade's constraints
+(constraints/peace_lpe_1200mhz_func.sdc) through FUNC_SDC. This record
+keeps the tool's own lines of each step. Each trial ran in a checkout of
+its own, and the run table (runs/runs.csv) has a row for each.
+
+Release 1.2 at 0.833 ns
+-----------------------
+
+Release 1.2's final database and extraction, timed at SS against the
+grade's constraints by scripts/routed_endpoints.tcl, miss by 28.1 ps. All
+32 endpoints below +40 ps miss, 23 of them running-mean registers, whose
+worst paths start at the lane's shift-out mask and shift registers, seven
+lane-select registers of engine 3 and two product registers
+(runs/grade_trial/release_1_2_routed_at_833.txt):
+
+::
+
+   worst setup slack -28.1 ps, endpoints below 40 ps: slack ps, endpoint, start register
+      -28.1  lane[7].u_ingress/mean[22]$_SDFFE_PN0P_/D            lane[7].u_ingress/remainder_mask[7]$_DFF_P_/QN
+      -27.3  lane[4].u_ingress/mean[16]$_SDFFE_PN0P_/D            lane[4].u_ingress/shift[1]$_DFF_P_/QN
+      -24.9  lane[6].u_ingress/mean[16]$_SDFFE_PN0P_/D            lane[6].u_ingress/shift[1]$_DFF_P_/QN
+      -16.9  lane[4].u_ingress/mean[22]$_SDFFE_PN0P_/D            lane[4].u_ingress/mean[23]$_SDFFE_PN0P_/QN
+      -14.0  engine[3].u_engine/selected[11]$_DFF_P_/D            engine[3].u_engine/lane_select[0]$_DFF_P_/QN
+       -3.7  engine[4].u_engine/product[26]$_DFF_P_/D             engine[4].u_engine/selected[10]$_DFF_P_/QN
+
+No clock-gate enable lies below +40 ps there. The aligner enables that
+missed in the six-engine derivative are not among them.
+
+Trial of release 1.2's RTL (run trial_release_rtl)
+--------------------------------------------------
+
+make trial_2_0 synthesized release 1.2's RTL at 833 ps, placed it in the
+frozen floorplan and listed the placed endpoints below +40 ps by unit and
+start register with scripts/placed_endpoints.tcl, at SS in the functional
+mode with scan flops, clock gates, the 5% derates and the 30 ps uncertainty,
+and clocks ideal. The netlist is byte for byte release 1.1's
+(runs/synthesis.rst). No endpoint lies below +40 ps and no clock-gate enable
+below +160 ps at placement:
+
+::
+
+   placed timing at SS, func mode, ideal clocks, placement estimates, constraints/peace_lpe_1200mhz_func.sdc
+   worst setup slack 66.0 ps, endpoints below 40 ps listed
+
+   endpoints by unit and start register: count, worst slack ps
+
+   clock-gate enables below 160 ps at ideal clocks: slack ps, start register
+
+scripts/ingress_paths.tcl gives the worst path from each group of the
+lanes' ingress registers on the same placement. The recurrence from the
+mean to itself has +110.1 ps, and the worst paths into it start at the
+decoded shift:
+
+::
+
+   from input_power         86.9 ps  lane[0].u_ingress/input_power[16]$_DFF_P_/QN -> lane[0].u_ingress/power_sum[9]$_DFF_P_/D
+   from power_sum          134.0 ps  lane[3].u_ingress/power_sum[1]$_DFF_P_/QN -> lane[3].u_ingress/mean[23]$_SDFFE_PN0P_/D
+   from shift               81.3 ps  lane[4].u_ingress/shift[1]$_DFF_P_/QN -> lane[4].u_ingress/mean[22]$_SDFFE_PN0P_/D
+   from remainder_mask      66.0 ps  lane[3].u_ingress/remainder_mask[7]$_DFF_P_/QN -> lane[3].u_ingress/mean[22]$_SDFFE_PN0P_/D
+   from mean               110.1 ps  lane[1].u_ingress/mean[5]$_SDFFE_PN0P_/QN -> lane[1].u_ingress/mean[22]$_SDFFE_PN0P_/D
+
+The shift-out mask's bit 7 drives 10 loads and an inverter with 32 more,
+since synthesis decodes the shift from it as well:
+
+::
+
+   ^ lane[3].u_ingress/remainder_mask[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   10 loads  109.3 ps
+   v lane[3].u_ingress/_2560_/Y (INVx2_ASAP7_75t_SL)                      32 loads   68.8 ps
+
+The same trial went on through the tree and the global route with the
+grade's settings at a setup margin of 60 ps:
+
+::
+
+   timing before repair
+     slow  setup_wns_ns   0.021  setup_tns_ns     0.000  hold_wns_ns  -0.059  hold_tns_ns   -37.963
+   timing after repair
+     slow  setup_wns_ns   0.036  setup_tns_ns     0.000  hold_wns_ns   0.034  hold_tns_ns     0.000
+   timing at global route, before repair
+     slow  setup_wns_ns   0.001  setup_tns_ns     0.000  hold_wns_ns   0.034  hold_tns_ns     0.000
+   timing at global route, after repair
+     slow  setup_wns_ns   0.031  setup_tns_ns     0.000  hold_wns_ns   0.035  hold_tns_ns     0.000
+
+The setup repair reached +60.3 ps at the global route, and the hold repair
+after it took the worst setup back to +31 ps. The grade's setup repair is
+therefore aimed at 80 ps.
+
+RTL changes
+-----------
+
+Each change was synthesized and placed in a checkout of its own with the
+same settings, and each line below is the worst path from that register
+group by scripts/ingress_paths.tcl (runs/grade_trial/RUN.txt). The locked
+bench passed all nine runs on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 10 10 10 10
+
+   * - run
+     - change
+     - placed worst (ps)
+     - mean to mean
+     - from shift
+     - from input
+   * - trial_release_rtl
+     - release 1.2's RTL
+     - +66.0
+     - +110.1
+     - +81.3
+     - +86.9
+   * - trial_one_hot
+     - one-hot shift select copied by slice, the sample's terms a cycle
+       early, no load enable on the mean, a copy of the mean's integer
+       part for the reduction, and the registered gate enables
+     - +44.8
+     - see text
+     - 
+     - 
+   * - trial_one_hot_kept
+     - as trial_one_hot, the mean and its copy kept apart, the borrow
+       selecting between two sums
+     - +54.6
+     - +54.6
+     - +90.5
+     - +64.8
+   * - trial_binary_early
+     - a binary copy of the shift for each slice, the sample's terms a
+       cycle early, the mean's load enable back
+     - +19.9
+     - +43.7
+     - +27.0
+     - +19.9
+   * - trial_two_level
+     - two one-hot selects, k mod 4 and k / 4, copied by slice, the
+       sample's terms a cycle early
+     - +45.6
+     - +49.4
+     - +55.9
+     - +45.6
+   * - trial_slices
+     - release 1.2's recurrence, a copy of the shift for each six-bit
+       slice of the mean and one for the sample, and the registered gate
+       enables
+     - +103.3
+     - +117.9
+     - +103.6
+     - +137.2
+
+In trial_one_hot synthesis merged the mean's bits 23 to 16 into the kept
+copy of the integer part, so the copy drove the whole recurrence. Keeping
+both apart (trial_one_hot_kept) brought the recurrence to +54.6 ps, against
++110.1 ps in release 1.2's RTL: each mean bit fed 16 select gates and a
+buffer, and the two sums and their select lengthened the adder. The tree
+of that trial read -11 ps before repair against +21 ps for release 1.2's
+RTL. Forming the sample's shifted value a cycle early moved the shifter
+into the power sum's cycle, whose paths then came to +20 to +65 ps. The
+recurrence of release 1.2 is therefore kept, and only the decoded shift is
+copied by slice (trial_slices):
+
+::
+
+   worst setup slack 103.3 ps
+   from input_power        137.2 ps  lane[0].u_ingress/input_power[2]$_DFF_P_/QN -> lane[0].u_ingress/power_sum[7]$_DFF_P_/D
+   from power_sum          176.6 ps  lane[3].u_ingress/power_sum[0]$_DFF_P_/QN -> lane[3].u_ingress/mean[15]$_SDFFE_PN0P_/D
+   from sample             122.4 ps  lane[4].u_ingress/sample_shift[1]$_DFF_P_/QN -> lane[4].u_ingress/mean[19]$_SDFFE_PN0P_/D
+   from shift              103.6 ps  lane[1].u_ingress/slice[1].shift[1]$_DFF_P_/QN -> lane[1].u_ingress/mean[19]$_SDFFE_PN0P_/D
+   from remainder_mask     235.5 ps  lane[7].u_ingress/remainder_mask[13]$_DFF_P_/QN -> lane[7].u_ingress/mean[15]$_SDFFE_PN0P_/D
+   from mean               117.9 ps  lane[1].u_ingress/mean[23]$_SDFFE_PN0P_/QN -> lane[1].u_ingress/mean[22]$_SDFFE_PN0P_/D
+
+Placed timing at SS is +103.3 ps, above the aim of +40 ps, and the ingress
+lane now shares the worst endpoints with the engines' product registers and
+irq. The registered enables of the aligner and capture gates were in every
+trial. Release 1.2's layout had no enable below +40 ps at 0.833 ns, so they
+answer the derivative's miss and the plan rather than a miss of this
+block's trial.
