@@ -107,8 +107,8 @@ bench passed all nine runs on each.
      - change
      - placed worst (ps)
      - mean to mean
-     - from shift
-     - from input
+     - from the shift's registers
+     - from the input register
    * - trial_release_rtl
      - release 1.2's RTL
      - +66.0
@@ -120,9 +120,9 @@ bench passed all nine runs on each.
        early, no load enable on the mean, a copy of the mean's integer
        part for the reduction, and the registered gate enables
      - +44.8
-     - see text
-     - 
-     - 
+     - +44.8
+     - +105.1
+     - +91.9
    * - trial_one_hot_kept
      - as trial_one_hot, the mean and its copy kept apart, the borrow
        selecting between two sums
