@@ -22,8 +22,15 @@ $(synth_2_0_dir)/1_synth.odb: $(stamp_dir)/synth_2_0.sha
 # hold cell shrunk on fresh slacks. The setup repair aims at 80 ps, since in
 # the trial of release 1.2's RTL the hold repair after it took the global
 # route's setup from 60 to 31 ps, and the routed aim is 30 ps.
-settings_2_0_4_1_cts := $(settings_1_2_4_1_cts) SETUP_MARGIN=80 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
-stamp_extra_2_0_4_1_cts := $(stamp_extra_1_2_4_1_cts)
+#
+# The tree's last level above the leaf buffers is split where its flops lie
+# more than 20 ps after the median flop: on the grade's first tree two nets
+# at the north edge, with 14 leaf buffers each, put their flops up to 42 ps
+# after it and the clk skew at 79 ps by the clock check's count.
+settings_2_0_4_1_cts := CLOCK_TREE_SCRIPTS="flow/clock_balance.tcl flow/clock_split.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl" \
+  CLOCK_SPLIT_LATE=20 MACRO_CLOCK_ADVANCE=20 CLOCK_SCHEDULE_STEPS=1 HOLD_MARGINS_CTS="macro 15 data 15 scan 15" \
+  SETUP_MARGIN=80 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
+stamp_extra_2_0_4_1_cts := $(stamp_extra_1_2_4_1_cts) flow/clock_split.tcl
 
 settings_2_0_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=80 HOLD_SHRINK_FRESH=1
 stamp_extra_2_0_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)

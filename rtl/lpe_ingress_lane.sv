@@ -58,12 +58,14 @@ module lpe_ingress_lane (
   // borrow is set when the k bits shifted out of x are below those of m, so
   // that the one-cycle recurrence holds a single carry-propagate adder.
   //
-  // The shift of m has a register copy of k for each slice of six bits, and
-  // the shift of x one of its own, so that no copy drives more than a slice.
-  // With one copy, which synthesis also decoded from the shift-out mask, the
-  // worst paths at 0.833 ns started at those registers, 44 ps below the
-  // recurrence's own. keep stops synthesis from merging the equal copies.
+  // The shift has a register copy of k for each slice of six bits of m, so
+  // that no copy drives more than a slice, and the sample shares the copy of
+  // the top slice, whose shifter is the smallest. With one copy, which
+  // synthesis also decoded from the shift-out mask, the worst paths at
+  // 0.833 ns started at those registers, 44 ps below the recurrence's own.
+  // keep stops synthesis from merging the equal copies.
   logic [15:0] remainder_mask;
+  logic [3:0]  shift [4];
   logic [23:0] mean;
   logic [23:0] sample;
   logic [23:0] sample_shifted;
@@ -75,27 +77,19 @@ module lpe_ingress_lane (
   end
 
   for (genvar s = 0; s < 4; s++) begin : slice
-    logic [3:0]  shift;
     logic [23:0] shifted;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      shift <= mean_shift;
+      shift[s] <= mean_shift;
     end
 
-    assign shifted = mean >> shift;
+    assign shifted = mean >> shift[s];
     assign mean_shifted[6*s +: 6] = shifted[6*s +: 6];
   end
 
-  logic [3:0] sample_shift;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    sample_shift <= mean_shift;
-  end
-
   assign sample = {power_sum, 13'd0};
-  assign sample_shifted = sample >> sample_shift;
+  assign sample_shifted = sample >> shift[3];
   assign borrow = (sample[15:0] & remainder_mask) < (mean[15:0] & remainder_mask);
 
   // the new mean lies between the old one and the sample, so 24 bits never wrap
