@@ -58,18 +58,19 @@ module lpe_ingress_lane (
   // borrow is set when the k bits shifted out of x are below those of m, so
   // that the one-cycle recurrence holds a single carry-propagate adder.
   //
-  // The shift has a register copy of k for each slice of six bits of m, so
-  // that no copy drives more than a slice, and the sample shares the copy of
-  // the top slice, whose shifter is the smallest. With one copy, which
-  // synthesis also decoded from the shift-out mask, the worst paths at
-  // 0.833 ns started at those registers, 44 ps below the recurrence's own.
-  // keep stops synthesis from merging the equal copies.
+  // The shift of m is a logarithmic shifter written out level by level, and
+  // its selects come from a register copy of k for each slice of six bits
+  // of m, so that no select drives more than six multiplexers of a level.
+  // The sample shares the copy of the top slice, whose multiplexers are the
+  // fewest. With one copy, which synthesis also decoded from the shift-out
+  // mask, the worst paths at 0.833 ns started at those registers, 44 ps
+  // below the recurrence's own. keep stops synthesis from merging the equal
+  // copies.
   logic [15:0] remainder_mask;
-  logic [3:0]  shift [4];
   logic [23:0] mean;
   logic [23:0] sample;
   logic [23:0] sample_shifted;
-  logic [23:0] mean_shifted;
+  logic [23:0] level [5];
   logic        borrow;
 
   always_ff @(posedge clk) begin
@@ -77,19 +78,28 @@ module lpe_ingress_lane (
   end
 
   for (genvar s = 0; s < 4; s++) begin : slice
-    logic [23:0] shifted;
+    logic [3:0] shift;
 
     (* keep *)
     always_ff @(posedge clk) begin
-      shift[s] <= mean_shift;
+      shift <= mean_shift;
     end
+  end
 
-    assign shifted = mean >> shift[s];
-    assign mean_shifted[6*s +: 6] = shifted[6*s +: 6];
+  assign level[0] = mean;
+
+  for (genvar b = 0; b < 4; b++) begin : stage
+    for (genvar i = 0; i < 24; i++) begin : position
+      if (i + 2**b < 24) begin : shifted
+        assign level[b+1][i] = slice[i/6].shift[b] ? level[b][i + 2**b] : level[b][i];
+      end else begin : zeroed
+        assign level[b+1][i] = slice[i/6].shift[b] ? 1'b0 : level[b][i];
+      end
+    end
   end
 
   assign sample = {power_sum, 13'd0};
-  assign sample_shifted = sample >> shift[3];
+  assign sample_shifted = sample >> slice[3].shift;
   assign borrow = (sample[15:0] & remainder_mask) < (mean[15:0] & remainder_mask);
 
   // the new mean lies between the old one and the sample, so 24 bits never wrap
@@ -97,7 +107,7 @@ module lpe_ingress_lane (
     if (!reset_n)
       mean <= '0;
     else if (word_valid)
-      mean <= mean + ~mean_shifted + sample_shifted + 24'(!borrow);
+      mean <= mean + ~level[4] + sample_shifted + 24'(!borrow);
   end
 
   // reduction by the mean of the earlier words, saturated to int8 when
