@@ -600,16 +600,19 @@ value of the register or logic that it replaces.
 - Running mean. The recurrence m(n+1) from m(n) cannot be pipelined, and it
   stays as in release 1.2: one shift of m beside the compare of the masked
   low bits, one carry-save level and one carry-propagate adder whose carry
-  is the borrow. Three arrangements that took the borrow out of the carry,
+  is the borrow. Arrangements that took the borrow out of the carry,
   decoded the shift into one-hot selects or formed the sample's terms a
   cycle early all made the recurrence itself slower (run record of the
   grade). The mean shift k is a clk-domain register of the command unit,
   loaded from the START payload when a START is accepted and set to 4 by
   the clk-domain reset. The lane keeps one register copy of k for each
-  slice of six mean bits and one for the sample, and each loads from the
-  command unit's register in every cycle, as release 1.2's single copy did.
-  So every copy lags the command unit's k by exactly one cycle, and no copy
-  drives more than its slice's shifter.
+  slice of six mean bits, and each loads from the command unit's register
+  in every cycle, as release 1.2's single copy did. So every copy lags the
+  command unit's k by exactly one cycle. The shift of m is written out as a
+  logarithmic shifter level by level, each multiplexer selected by the copy
+  of its own slice, so the levels are shared and no select drives more than
+  six multiplexers of a level. The sample's shift reads the copy of the top
+  slice, whose multiplexers are the fewest.
 - Clock-gate enables. The aligner and capture gates take their enables
   from registers in the lane, loaded from the sequencer's next values of
   victim_load and capture_write. Those sequencer registers load in every
@@ -622,15 +625,15 @@ value of the register or logic that it replaces.
 ==============================  =============  ====================================================
 register                        unit           holds in every cycle
 ==============================  =============  ====================================================
-slice[s].shift, s = 0 to 3      ingress lane   k, for the shift of mean bits 6s to 6s + 5
-sample_shift                    ingress lane   k, for the shift of the sample
+slice[s].shift, s = 0 to 3      ingress lane   k, selecting the shifter's multiplexers of mean
+                                               bits 6s to 6s + 5, and for s = 3 the sample's shift
 capture_enable                  history lane   the sequencer's capture_write
 phase_load                      lane aligner   the sequencer's victim_load, either word
 aligner_enable                  lane aligner   that, or'ed with the lane's read-valid of the
                                                cycle before
 ==============================  =============  ====================================================
 
-The five copies of k replace the lane's single shift register, and the
+The four copies of k replace the lane's single shift register, and the
 aligner's copy of the read-valid is gone. The added flops join the scan
 chains, so the chain lengths differ from release 1.2's and the top's test
 patterns are written again for the grade. Every other port sees the same

@@ -146,12 +146,20 @@ bench passed all nine runs on each.
      - +45.6
    * - trial_slices
      - release 1.2's recurrence, a copy of the shift for each six-bit
-       slice of the mean and one for the sample, and the registered gate
-       enables
+       slice of the mean and one for the sample, each slice with a shifter
+       of its own, and the registered gate enables
      - +103.3
      - +117.9
      - +103.6
      - +137.2
+   * - trial_levels
+     - as trial_slices, with the mean's shifter written out level by
+       level, each multiplexer selected by its slice's copy, and the
+       sample reading the top slice's copy
+     - +91.5
+     - +117.7
+     - +91.5
+     - +110.1
 
 In trial_one_hot synthesis merged the mean's bits 23 to 16 into the kept
 copy of the integer part, so the copy drove the whole recurrence. Keeping
@@ -174,9 +182,27 @@ copied by slice (trial_slices):
    from remainder_mask     235.5 ps  lane[7].u_ingress/remainder_mask[13]$_DFF_P_/QN -> lane[7].u_ingress/mean[15]$_SDFFE_PN0P_/D
    from mean               117.9 ps  lane[1].u_ingress/mean[23]$_SDFFE_PN0P_/QN -> lane[1].u_ingress/mean[22]$_SDFFE_PN0P_/D
 
-Placed timing at SS is +103.3 ps, above the aim of +40 ps, and the ingress
-lane now shares the worst endpoints with the engines' product registers and
-irq. The registered enables of the aligner and capture gates were in every
-trial. Release 1.2's layout had no enable below +40 ps at 0.833 ns, so they
-answer the derivative's miss and the plan rather than a miss of this
-block's trial.
+trial_slices met the aim with +103.3 ps, but its five shifters took 7,288.5
+um2 of cell footprint, 54.13% of the frozen core at the floorplan, and the
+floorplan check failed it (53% within one point). In trial_levels the
+levels of one shifter are shared and only the selects come from the slice
+copies, which brings the footprint to 7,029.2 um2, 53.00%, with the
+recurrence as fast and the top slice's copy, which now also shifts the
+sample, at +91.5 ps (runs/grade_trial/trial_levels.txt):
+
+::
+
+   worst setup slack 91.5 ps
+   from input_power        110.1 ps  lane[0].u_ingress/input_power[16]$_DFF_P_/QN -> lane[0].u_ingress/power_sum[10]$_DFF_P_/D
+   from power_sum          155.6 ps  lane[4].u_ingress/power_sum[1]$_DFF_P_/QN -> lane[4].u_ingress/mean[21]$_SDFFE_PN0P_/D
+   from shift               91.5 ps  lane[7].u_ingress/slice[3].shift[2]$_DFF_P_/QN -> lane[7].u_ingress/mean[23]$_SDFFE_PN0P_/D
+   from remainder_mask     186.5 ps  lane[0].u_ingress/remainder_mask[14]$_DFF_P_/QN -> lane[0].u_ingress/mean[21]$_SDFFE_PN0P_/D
+   from mean               117.7 ps  lane[4].u_ingress/mean[21]$_SDFFE_PN0P_/QN -> lane[4].u_ingress/mean[21]$_SDFFE_PN0P_/D
+
+Placed timing at SS is +91.5 ps, above the aim of +40 ps, and no endpoint
+of the block lies below +40 ps or clock-gate enable below +160 ps
+(make trial_2_0). trial_levels is the grade's RTL and the start of its
+layout in build/flow_2_0. The registered enables of the aligner and capture
+gates were in every RTL trial. Release 1.2's layout had no enable below
++40 ps at 0.833 ns, so they answer the derivative's miss and the plan
+rather than a miss of this block's trial.

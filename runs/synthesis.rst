@@ -126,9 +126,10 @@ The grade is synthesized by the same ORFS settings with the clock period at
 833 ps and the grade's constraints (make synth_2_0). Synthesized at 833 ps,
 release 1.2's RTL gives a netlist byte for byte that of release 1.1 at
 1,000 ps (run trial_release_rtl), since the final ABC run maps the
-arithmetic for delay whatever period it is given. The grade's RTL adds five
-register copies of the mean shift in each lane and three enable registers
-around the lane's clock gates.
+arithmetic for delay whatever period it is given. The grade's RTL adds
+three register copies of the mean shift in each lane, writes the mean's
+shifter out level by level, and adds three enable registers around the
+lane's clock gates in place of one.
 
 .. list-table::
    :header-rows: 1
@@ -139,33 +140,35 @@ around the lane's clock gates.
      - release 1.2's RTL at 833 ps
      - difference
    * - standard cells
-     - 59,481
+     - 57,239
      - 57,758
-     - +1,723
+     - -519
    * - flops
-     - 6,689
+     - 6,657
      - 6,545
-     - +144
+     - +112
    * - clock gates
      - 21
      - 21
      - 0
    * - buffers
-     - 3,812
+     - 3,628
      - 3,782
-     - +30
+     - -154
    * - standard-cell area (um2)
-     - 7,183.8
+     - 6,924.5
      - 7,055.9
-     - +127.9
+     - -131.4
    * - macros
      - 21
      - 21
      - 0
 
-The grade is 4.4% above the planned 57,000 cells. The 144 flops are 18 a
-lane: four copies of the shift for the mean's slices and one for the sample
-in place of the single copy, the capture gate's enable, and the aligner's
-enable and victim-phase select in place of its read-valid copy. Most of the
-other added cells are the four slice shifters, each of which keeps the
-levels that its six bits need.
+The grade is 0.4% above the planned 57,000 cells. Its cells take 7,029.2
+um2 of LEF footprint, which with the macros fills 53.00% of release 1.2's
+frozen core at the floorplan. The 112 flops are 14 a lane: three more
+copies of the shift, the capture gate's enable, and the aligner's enable
+and victim-phase select in place of its read-valid copy. The first
+grouping of the shifters, one built by synthesis for each six-bit slice and
+one for the sample, held 59,481 cells and 7,288.5 um2 of footprint, 54.13%
+at the floorplan, over the floorplan check's 53% within one point.
