@@ -183,6 +183,18 @@ checks_6_settings = checks_dir=$(checks_6_dir) final_db=$(final_6_db) final_gds=
 own-checks-6:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks $(checks_6_settings)
 
+# The same checks on release 1.2's final database, with its design list and
+# the constraints at 1.0 GHz, into a folder of their own.
+checks_1_2_dir ?= build/checks_1_2
+checks_1_2_settings = checks_dir=$(checks_1_2_dir) final_db=$(flow_1_2_dir)/6_final.odb final_gds=$(flow_1_2_dir)/6_final.gds \
+  final_netlist=$(flow_1_2_dir)/6_final.v final_spef=$(flow_1_2_dir)/6_final.spef \
+  scan_chain_list=$(flow_1_2_dir)/reports/4_1_scan_chains.tsv clock_arrival_report=$(checks_1_2_dir)/clock_arrival.txt \
+  check_design=design.json check_env=
+
+.PHONY: own-checks-1.2
+own-checks-1.2:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks $(checks_1_2_settings)
+
 # Each check must fail on a bad input made from the final views, and fail for
 # the reason that the input was made to show.
 define expect_failure
