@@ -238,7 +238,8 @@ from the specification can catch them.
        which is after the clk domain has left reset. The low request reaches
        the clk side two clk edges later, before a reset of 20 ns ends, so
        only a clk-domain reset shorter than the minimum reaches the flag.
-   * - lpe_lane_aligner.sv, align_valid stuck at 1 (second draw)
+   * - lpe_lane_aligner.sv, align_valid stuck at 1 (second draw), and on
+       the grade's RTL the phase_load_next term of aligner_enable in lane 2
      - The aligner register then loads in every cycle. An engine uses its
        output only as taken at the edge after a load from the banks or of the
        victim phases, and those loads keep their cycles and data, so the
@@ -258,20 +259,48 @@ from the specification can catch them.
        This is within the 12 pclk cycles that the interface allows, and the
        command still acts before its acknowledge.
 
-The three unreachable survivors of the second draw (the clock gate of
-engine 3 held open, align_valid of lane 2 stuck at 1 and the inverted
-arrival condition) are kept as patches to the RTL in tests/lockstep, each
-with its reason. ``make lockstep`` runs each patched copy beside the
-unchanged RTL over all nine runs, with both copies driven by the same
-inputs, and compares irq, prdata, pready, pslverr and scan_out at every
-falling clk edge. No run shows a difference. The inverted
-command_request_seen_low is run in the same way and listed as an expected
-difference, because the interface specification allows it. It passes only
-while its first difference is a command completion one pclk cycle (5 ns)
-later than the unchanged RTL's and the testbench still passes the patched
-copy, which holds in all nine runs. ``make lockstep-fault`` shows the
-comparison failing on a patch that inverts bit 0 of prdata. Neither target
-is part of CI. Three other survivors of that draw (a reset
-synchronizer stage left without reset, a stuck low bit of the lane 5 mean
-update and an inverted ABORTED clear condition) were caught once the
-windows, commands and reset_traffic runs gained the checks above.
+The grade's draw (``signoff run signoff/peace_lpe_1200mhz.toml --only
+mutants``) left five survivors. Four of them, the SWEEP match for
+sweep_count, command_request_seen_low stuck at 1, the victim_on_bus term of
+engine 2's gate enable and the phase_load_next term of lane 2's aligner
+enable, are changes of the table above on the grade's RTL. The fifth is bit
+1 of level 3 of lane 7's mean shifter stuck at 0, reported as level[25]
+because Yosys flattens ``level`` with level[4] in bits 0 to 23 and the mean,
+level[0], in bits 96 to 119. It is reachable. With a MEAN_SHIFT k below 8,
+every update in which bit k + 1 of the mean is 1 adds 2^-15 too much, and
+the error stays within a few times 2^k units of 2^-16. The reduced powers
+change only when the mean lies that close under an integer as a word is
+captured, which no bench run brings about. A lane of constant power does.
+Its mean settles up to 2^k - 1 units under the integer, where bit k + 1 is
+1, and the stuck bit lifts it onto the integer.
+``python3 tests/mean_shift/mean_shift.py WORK`` feeds lane 7 a constant
+power sum of 800 at MEAN_SHIFT 4 (mean 0x63FFF1), measures it as the
+aggressor of engine 0 and compares the 256 bins with the reference model.
+The RTL passes, and with ``--patch tests/lockstep/mean_level_bit_stuck.patch``
+all 256 bins differ.
+
+The unreachable survivors of both draws and the stuck shifter bit are kept
+as patches against rtl/ in tests/lockstep, each with its reason on its first
+line. ``make lockstep`` applies each to a copy of the files of the design
+list lockstep_design, the grade's by default, with a patch of rtl/X applied
+to the file that the list reads for X. A patch that names a file the list
+lacks, does not apply exactly or leaves its files unchanged fails. Each
+patched copy runs beside the unchanged one over all nine runs at the list's
+clk period, with both copies driven by the same inputs, and irq, prdata,
+pready, pslverr and scan_out are compared at every falling clk edge. On the
+grade's RTL no run shows a difference for any patch but the inverted
+command_request_seen_low, which is listed as an expected difference because
+the interface specification allows it. Its extra clk cycle often fits
+within the same pclk cycle at 0.833 ns, so its first difference is either a
+completion one pclk cycle late or, under a DONE clear, the fall of irq one
+clk cycle late. tests/lockstep/expected_differences lists both, at 5.004 ns
+and 0.834 ns, since the bench's clk of +period_ns=0.833 runs at 0.834 ns in
+Icarus. The patch passes only while its first difference is one of them and
+the testbench still passes the patched copy, which holds in all nine runs,
+with the late completion in the capture and reset_traffic runs.
+``make lockstep-fault`` shows the comparison failing in all nine runs on a
+patch that inverts bit 0 of prdata. Neither target is part of CI. Three
+other survivors of the second draw (a reset synchronizer stage left without
+reset, a stuck low bit of the lane 5 mean update and an inverted ABORTED
+clear condition) were caught once the windows, commands and reset_traffic
+runs gained the checks above.

@@ -132,10 +132,13 @@ window-rate-fault: $(window_rate_sources) $(check_design) tests/window_rate/capt
 	@echo "window-rate-fault fails as it must: $$(grep -m1 -E '$(window_rate_fault_reason)' $(window_rate_fault_dir)/run.log)"
 
 # Survivors of the mutant draws, each run against the unchanged RTL over every
-# bench run and compared at the ports. These run outside CI.
+# bench run and compared at the ports. These run outside CI. The patches are
+# written against rtl/ and applied to the files of lockstep_design, the
+# newest design by default.
 lockstep_dir := $(checks_dir)/lockstep
 lockstep_jobs ?= 6
-lockstep_run := python3 tests/lockstep/lockstep.py --jobs $(lockstep_jobs)
+lockstep_design ?= $(check_design)
+lockstep_run := python3 tests/lockstep/lockstep.py --jobs $(lockstep_jobs) --design $(lockstep_design)
 
 .PHONY: lockstep lockstep-fault
 
@@ -150,10 +153,28 @@ lockstep-fault:
 	@if $(lockstep_run) $(lockstep_dir)/fault tests/lockstep/faults/prdata_bit_inverted.patch > $(lockstep_dir)/fault.log 2>&1; then \
 	  echo "lockstep-fault: the comparison passed a prdata fault"; exit 1; fi
 	@grep -E '^(pass|FAIL)' $(lockstep_dir)/fault.log || { tail -5 $(lockstep_dir)/fault.log; exit 1; }
-	@runs=$$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	@runs=$$(python3 -c 'import json; print(len(json.load(open("$(lockstep_design)"))["bench"]["plusargs"]))'); \
 	  if [ "$$(grep -c -E '^FAIL .* cycles differ \(.*prdata' $(lockstep_dir)/fault.log)" != "$$runs" ]; then \
 	  echo "lockstep-fault: the comparison did not fail on prdata in all $$runs runs"; exit 1; fi
 	@echo "lockstep-fault: the comparison fails on the prdata fault as it must"
+
+# A lane held at one power sum, whose mean stalls just under an integer, so
+# that a stuck bit of the mean's shifter reaches a reduced power and the
+# bins. It must pass on the RTL and fail on the stuck bit of survivor 22.
+mean_shift_dir := $(checks_dir)/mean_shift
+
+.PHONY: mean-shift mean-shift-fault
+mean-shift:
+	@mkdir -p $(mean_shift_dir)
+	$(call run_check,mean_shift/reference,python3 tests/mean_shift/mean_shift.py --design $(lockstep_design) $(mean_shift_dir)/reference)
+
+mean-shift-fault:
+	@mkdir -p $(mean_shift_dir)
+	@if python3 tests/mean_shift/mean_shift.py --design $(lockstep_design) --patch tests/lockstep/mean_level_bit_stuck.patch \
+	    $(mean_shift_dir)/stuck > $(mean_shift_dir)/stuck.log 2>&1; then \
+	  echo "mean-shift-fault: the test passed a stuck bit of the mean's shifter"; exit 1; fi
+	@grep -q '^FAIL mean_shift' $(mean_shift_dir)/stuck.log || { tail -5 $(mean_shift_dir)/stuck.log; exit 1; }
+	@echo "mean-shift-fault fails as it must: $$(grep -m1 '^FAIL mean_shift' $(mean_shift_dir)/stuck.log)"
 
 # Every check runs, and the target fails after the last one if any failed.
 own_checks := check-clock-tree check-hold-buffers check-vt-mix check-reserved-tracks clock-arrival-report \

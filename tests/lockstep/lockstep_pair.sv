@@ -3,7 +3,7 @@
 // The build prefixes the modules of the two copies with reference_ and
 // mutated_, and the testbench sees the patched copy's outputs.
 module peace_lpe #(
-  parameter int NUM_ENGINES = 5,
+  parameter int NUM_ENGINES = `ifdef LPE_ENGINES `LPE_ENGINES `else 5 `endif,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic                   clk,
@@ -102,16 +102,25 @@ module peace_lpe #(
   int scan_out_differences = 0;
   realtime first_difference = -1.0;
 
-  // When the first difference is a completion that one copy gives alone, the
-  // time until the other copy completes is kept as the completion shift,
-  // positive when the patched copy is later.
+  // When the first difference is an edge that one copy gives alone, a
+  // completion (pready rising) or an irq edge, the time until the other copy
+  // gives the same edge is kept as the shift of that edge, positive when the
+  // patched copy is later.
   logic reference_pready_previous = 1'b0;
   logic pready_previous = 1'b0;
+  logic reference_irq_previous = 1'b0;
+  logic irq_previous = 1'b0;
   bit reference_rises;
   bit patched_rises;
+  bit reference_irq_moves;
+  bit patched_irq_moves;
+  bit reference_gives;
+  bit patched_gives;
+  string shift_edge = "";
+  logic irq_target;
   int waiting_copy = 0;
   realtime shift_from = 0.0;
-  realtime completion_shift = 0.0;
+  realtime edge_shift = 0.0;
   bit shift_known = 1'b0;
 
   always @(negedge clk) begin
@@ -123,6 +132,8 @@ module peace_lpe #(
     if (scan_out !== reference_scan_out) scan_out_differences = scan_out_differences + 1;
     reference_rises = reference_pready === 1'b1 && reference_pready_previous !== 1'b1;
     patched_rises = pready === 1'b1 && pready_previous !== 1'b1;
+    reference_irq_moves = reference_irq !== reference_irq_previous;
+    patched_irq_moves = irq !== irq_previous;
 
     if ({irq, prdata, pready, pslverr, scan_out}
         !== {reference_irq, reference_prdata, reference_pready, reference_pslverr, reference_scan_out}) begin
@@ -134,23 +145,40 @@ module peace_lpe #(
       if (differing_cycles == 1) begin
         first_difference = $realtime;
         shift_from = $realtime;
-        if (reference_rises && !patched_rises) waiting_copy = 1;
-        if (patched_rises && !reference_rises) waiting_copy = 2;
+        if (reference_rises != patched_rises) begin
+          shift_edge = "completion";
+          waiting_copy = reference_rises ? 1 : 2;
+        end else if (irq !== reference_irq && reference_irq_moves != patched_irq_moves) begin
+          shift_edge = "irq";
+          irq_target = reference_irq_moves ? reference_irq : irq;
+          waiting_copy = reference_irq_moves ? 1 : 2;
+        end
       end
     end
 
-    if (waiting_copy == 1 && patched_rises && $realtime > shift_from) begin
-      completion_shift = $realtime - shift_from;
-      shift_known = 1'b1;
-      waiting_copy = 0;
-    end
-    if (waiting_copy == 2 && reference_rises && $realtime > shift_from) begin
-      completion_shift = shift_from - $realtime;
-      shift_known = 1'b1;
-      waiting_copy = 0;
+    if (waiting_copy != 0 && $realtime > shift_from) begin
+      if (shift_edge == "completion") begin
+        reference_gives = reference_rises;
+        patched_gives = patched_rises;
+      end else begin
+        reference_gives = reference_irq_moves && reference_irq === irq_target;
+        patched_gives = patched_irq_moves && irq === irq_target;
+      end
+      if (waiting_copy == 1 && patched_gives) begin
+        edge_shift = $realtime - shift_from;
+        shift_known = 1'b1;
+        waiting_copy = 0;
+      end
+      if (waiting_copy == 2 && reference_gives) begin
+        edge_shift = shift_from - $realtime;
+        shift_known = 1'b1;
+        waiting_copy = 0;
+      end
     end
     reference_pready_previous = reference_pready;
     pready_previous = pready;
+    reference_irq_previous = reference_irq;
+    irq_previous = irq;
   end
 
   final begin
@@ -158,9 +186,9 @@ module peace_lpe #(
              cycles, differing_cycles, irq_differences, prdata_differences, pready_differences,
              pslverr_differences, scan_out_differences);
     if (differing_cycles != 0 && shift_known)
-      $display("LOCKSTEP first difference at %0.3f ns, completion shift %0.3f ns", first_difference, completion_shift);
+      $display("LOCKSTEP first difference at %0.3f ns, %s shift %0.3f ns", first_difference, shift_edge, edge_shift);
     else if (differing_cycles != 0)
-      $display("LOCKSTEP first difference at %0.3f ns, not a completion shift", first_difference);
+      $display("LOCKSTEP first difference at %0.3f ns, not an edge shift", first_difference);
   end
 
 endmodule
