@@ -173,8 +173,8 @@ mean-shift-fault:
 	@if python3 tests/mean_shift/mean_shift.py --design $(lockstep_design) --patch tests/lockstep/mean_level_bit_stuck.patch \
 	    $(mean_shift_dir)/stuck > $(mean_shift_dir)/stuck.log 2>&1; then \
 	  echo "mean-shift-fault: the test passed a stuck bit of the mean's shifter"; exit 1; fi
-	@grep -q '^FAIL mean_shift' $(mean_shift_dir)/stuck.log || { tail -5 $(mean_shift_dir)/stuck.log; exit 1; }
-	@echo "mean-shift-fault fails as it must: $$(grep -m1 '^FAIL mean_shift' $(mean_shift_dir)/stuck.log)"
+	@grep -q -E '^FAIL +mean_shift' $(mean_shift_dir)/stuck.log || { tail -5 $(mean_shift_dir)/stuck.log; exit 1; }
+	@echo "mean-shift-fault fails as it must: $$(grep -m1 -E '^FAIL +mean_shift' $(mean_shift_dir)/stuck.log)"
 
 # Every check runs, and the target fails after the last one if any failed.
 own_checks := check-clock-tree check-hold-buffers check-vt-mix check-reserved-tracks clock-arrival-report \
