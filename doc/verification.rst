@@ -186,6 +186,37 @@ four-state, netlist        the same 50 reads on the final netlist of run
 release 1.0 configuration  9 of 9 runs pass on the RTL and cases of release 1.0
 =========================  =====================================================
 
+The grade's figures come from the sign-off run source_2_0 on its final RTL
+(lock, design, bench, faults, coverage and mutants) and from the project's
+own simulations of it.
+
+=========================  =====================================================
+check                      result
+=========================  =====================================================
+bench                      9 of 9 runs pass at +period_ns=0.833,
+                           window_cycles 640, pairs_per_window 5, the planted
+                           fault caught
+coverage                   98.5% of lines, 97.3% of branches
+mutants                    28 of 30, 17 of 20 in control logic, with the five
+                           survivors below
+window length              ``make window-rate``: 640-cycle windows with
+                           cr_valid high in every cycle; with it high in five
+                           cycles of six no capture completes (759 restarts,
+                           at most 5 words in a row), a listed miss of the
+                           grade (design review, W1)
+mean shifter               ``make mean-shift`` passes, ``make
+                           mean-shift-fault`` fails on survivor 22 as it must
+=========================  =====================================================
+
+The window-length simulation, tests/window_rate/window_rate_tb.sv, drives
+the grade's RTL at 0.833 ns with cr_valid high in every cycle and, in two
+more runs, low in every sixth cycle with the first captured word at
+positions 2 and 3 of its group of five. It measures each capture and window
+from the sequencer's state and holds the five-in-six runs to what a capture
+counting valid words would take, 153 or 154 cycles. Those runs fail, since a
+capture needs 128 consecutive valid words. ``make window-rate-fault`` shows
+the bench failing on a sequencer whose capture counts cycles.
+
 Mutants
 -------
 
