@@ -206,3 +206,89 @@ layout in build/flow_2_0. The registered enables of the aligner and capture
 gates were in every RTL trial. Release 1.2's layout had no enable below
 +40 ps at 0.833 ns, so they answer the derivative's miss and the plan
 rather than a miss of this block's trial.
+
+runs/peace_lpe_1200mhz_placed.png is the placement of trial_levels as run
+grade_first lays it out (build/flow_2_0/3_2_place.odb), drawn by
+flow/overview_picture.py with the cells coloured by unit. The lanes' ingress
+logic sits under the carrier-recovery bus of its lane, between the history
+banks, and the engines' multipliers fill the south half around their
+accumulators, as in release 1.2.
+
+Clock tree
+----------
+
+The grade's first tree was built on the trial_levels netlist with release
+1.2's tree scripts and the grade's margins (run grade_tree_first). The
+clock check counted 79.3 ps of clk skew on it, 0.7 ps inside the limit and
+19 ps over the aim. Two last-level nets of the register tree at the north
+edge, with 14 leaf buffers each, put their flops up to 42 ps after the
+median flop, while the tree's midpoint estimate saw them close to the rest.
+flow/clock_split.tcl now copies the driver of every such net whose latest
+flop lies more than 20 ps after the median flop and moves the farther half
+of its leaf buffers to the copy. In run grade_first it split two nets
+(build/flow_2_0/reports/4_1_clock_split.rpt):
+
+::
+
+   median flop arrival at the slow corner 305.6 ps, nets split where their latest flop lay over 20 ps after it
+     net                                  leaves  moved   before    after
+     clknet_5_8__leaf_clk_regs                11      6     25.6     10.8
+     clknet_5_16__leaf_clk_regs                6      3     20.8     10.6
+
+The tree, the repairs and the hold cells of run grade_first
+(build/flow_2_0/reports/4_1_cts.rpt):
+
+::
+
+   tree after repair and legalization
+     clk   flops    6513 pins  insertion min  286.9  mean  307.2  max  326.2 ps  spread   39.3 ps
+     clk   macros     42 pins  insertion min  294.3  mean  301.5  max  313.1 ps  spread   18.8 ps
+     clk   all     skew   39.3 ps  insertion max  326.2 ps
+   timing after repair
+     slow  setup_wns_ns   0.037  setup_tns_ns     0.000  hold_wns_ns   0.024  hold_tns_ns     0.000
+     fast  setup_wns_ns   0.150  setup_tns_ns     0.000  hold_wns_ns   0.013  hold_tns_ns     0.000
+   hold_buffers         3789 cells, 308.9 um2, 3.86% of cell area
+
+The earliest sink of the derivative lay 45 ps before its tree's earliest
+flop because the tree stage's wire estimate and the extraction disagree
+(runs/peace_lpe6.rst, section "Clock skew trace"). The grade keeps its
+clock nets as the tree stage lays them: the routed ECO lays them again
+under their rule, and no stage after the tree moves a clock buffer.
+
+Global route
+------------
+
+The global route of run grade_first has no overflow (19.80% of the
+resources used, 423,145 um) and meets setup at SS with +32 ps after its
+repair (build/flow_2_0/reports/5_1_global_route.rpt):
+
+::
+
+   timing at global route, before repair
+     slow  setup_wns_ns   0.028  setup_tns_ns     0.000  hold_wns_ns   0.022  hold_tns_ns     0.000
+     fast  setup_wns_ns   0.146  setup_tns_ns     0.000  hold_wns_ns   0.009  hold_tns_ns     0.000
+   timing at global route, after repair
+     slow  setup_wns_ns   0.032  setup_tns_ns     0.000  hold_wns_ns   0.035  hold_tns_ns     0.000
+     fast  setup_wns_ns   0.145  setup_tns_ns     0.000  hold_wns_ns   0.015  hold_tns_ns     0.000
+
+One path limits it. frame_mark carries 550 ps of the period as its input
+budget, counted from the mean arrival of the register tree, and the hold
+repair put a delay cell on it, since at FF the reference lies 34 ps before
+the capturing flop. At SS the reference lies 32 ps after it, so the same
+cell costs setup there:
+
+::
+
+   Startpoint: frame_mark (input port clocked by clk)
+   Endpoint: u_sequencer.input_mark$_SDFF_PN0_
+    550.00  888.95 v input external delay
+      3.54  892.50 v frame_mark (in)
+     80.17  972.67 v hold9698/Y (HB3xp67_ASAP7_75t_R)
+     30.52 1003.18 v hold9300/Y (BUFx4_ASAP7_75t_SL)
+     23.22 1026.40 v input2267/Y (BUFx2_ASAP7_75t_L)
+     28.96 1055.36 v _4482_/Y (AND2x2_ASAP7_75t_R)
+             31.60   slack (MET)
+
+Every other path of the functional mode has +80 ps or more at global
+route, the lane-select and product paths of the engines and the mean's
+recurrence from the top slice's copy of the shift among them.
