@@ -139,37 +139,24 @@ global_route -end_incremental
 # The router may rip up a net that the ECO left alone to clear a conflict
 # beside it, and then stop with DRT-1231 at a pin of that net that it finds
 # without an access point. Such a net routes once its wires are removed as
-# well, so on DRT-1231 the route is run again, at most twice, with the nets
-# of the pins that it names laid anew.
-proc relay_pin_nets {block report pins} {
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      close $report
-      error "no pin $pin to relay"
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts $report "net_relaid          [$net getName] at $pin"
-  }
-}
-
+# well, so ECO_RELAY_NETS names the nets of the pins that a run stopped at.
+# Routing again in the same session after the stop left 491 violations that
+# no iteration cleared, so each such net is added here and the stage rerun.
 proc route_eco {block report} {
   global flow_dir
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [lmap {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] { set pin }]
-    if {![llength $pins] || $attempt == 3} {
-      close $report
-      error $message
+  if {[info exists ::env(ECO_RELAY_NETS)]} {
+    foreach name $::env(ECO_RELAY_NETS) {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        close $report
+        error "no net $name to lay again"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts $report "net_relaid          $name, [llength [$net getITerms]] pins"
     }
-    puts $report "route_stopped       attempt $attempt, DRT-1231 at [join $pins { }]"
-    relay_pin_nets $block $report $pins
   }
+  detailed_route -output_drc $flow_dir/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # The router checks the wires that it reads against their net's rule, and the

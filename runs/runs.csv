@@ -71,3 +71,15 @@ six_third,5_3_eco,6,n/a,0.123,0.000,-0.001,n/a,0,8751.9,n/a
 six_third,5_3_slew,6,n/a,n/a,n/a,n/a,n/a,n/a,8751.9,n/a
 six_third,6_final,6,68815,0.124,0.000,0.014,0,0,8751.9,57.85
 signoff_6,signoff,6,68815,0.124,n/a,0.0141,n/a,0,8751.9,57.85
+trial_release_rtl,1_synth,5,57758,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+trial_release_rtl,3_2_place,5,n/a,0.066,0.000,n/a,n/a,n/a,n/a,n/a
+trial_one_hot,3_2_place,5,n/a,0.045,0.000,n/a,n/a,n/a,n/a,n/a
+trial_one_hot_kept,3_2_place,5,n/a,0.055,0.000,n/a,n/a,n/a,n/a,n/a
+trial_binary_early,3_2_place,5,n/a,0.020,0.000,n/a,n/a,n/a,n/a,n/a
+trial_two_level,3_2_place,5,n/a,0.046,0.000,n/a,n/a,n/a,n/a,n/a
+trial_slices,3_2_place,5,n/a,0.103,0.000,n/a,n/a,n/a,7288.5,54.13
+trial_levels,1_synth,5,57239,n/a,n/a,n/a,n/a,n/a,7029.2,53.00
+trial_levels,3_2_place,5,n/a,0.092,0.000,n/a,n/a,n/a,n/a,n/a
+grade_first,4_1_cts,5,n/a,0.037,0.000,0.013,n/a,n/a,8001.3,n/a
+grade_first,5_1_global_route,5,n/a,0.032,0.000,0.015,0,n/a,8015.2,n/a
+grade_first,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8015.2,n/a
