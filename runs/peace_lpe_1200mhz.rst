@@ -292,3 +292,122 @@ cell costs setup there:
 Every other path of the functional mode has +80 ps or more at global
 route, the lane-select and product paths of the engines and the mean's
 recurrence from the top slice's copy of the shift among them.
+
+Detailed route and routed ECO
+-----------------------------
+
+The detailed route of run grade_first ended with no violation after four
+iterations. Its routed ECO first stopped 5 minutes into its route:
+
+::
+
+   [ERROR DRT-1231] Pin lane\[2\].u_ingress/mean\[7\]$_SDFFE_PN0P_/SE does not have access point
+
+The pin's net, the scan-enable branch net5678 with 48 pins, was not among
+the 1,279 nets that the ECO had rerouted, and no cell beside the flop had
+moved or changed. A second route in the same session after catching the
+stop ran a full pin access and then kept 491 violations through all 64
+iterations, 119 of them at the gated branches' clock roots, so that retry
+was dropped. The ECO instead removes the wires of the nets that
+ECO_RELAY_NETS names before its route, and the grade names net5678. The
+stage then routed clean (build/flow_2_0/reports/5_3_eco.rpt):
+
+::
+
+   timing on extracted parasitics, before the ECO
+     slow  setup_wns_ns   0.045  setup_tns_ns     0.000  hold_wns_ns   0.010  hold_tns_ns     0.000
+     fast  setup_wns_ns   0.151  setup_tns_ns     0.000  hold_wns_ns   0.005  hold_tns_ns     0.000
+   design_cells_added  164
+   design_cells_sized  94
+   hold_buffers_added  455
+   nets_rerouted       1279
+   clock_nets_relaid   52, rule kept
+   net_relaid          net5678, 48 pins
+   router_violations   0
+
+The leakage swap at the grade's threshold of 167 ps moved 7,504 of the
+13,725 SLVT logic cells to LVT and left setup and hold unchanged, and the
+slew stage found no pin over its limit:
+
+::
+
+   timing on the route's extraction, after the swap
+     slow  setup_wns_ns   0.045  setup_tns_ns     0.000  hold_wns_ns   0.035  hold_tns_ns     0.000
+     fast  setup_wns_ns   0.151  setup_tns_ns     0.000  hold_wns_ns   0.015  hold_tns_ns     0.000
+   drivers of pins over 288.0 ps at either corner: 0
+
+The final database, timed on its own extraction with scan_en free
+(build/flow_2_0/reports/6_final.rpt):
+
+::
+
+   timing on extracted parasitics, functional mode with scan_en free
+     slow  setup_wns_ns   0.043  setup_tns_ns     0.000  hold_wns_ns   0.035  hold_tns_ns     0.000
+     fast  setup_wns_ns   0.151  setup_tns_ns     0.000  hold_wns_ns   0.008  hold_tns_ns     0.000
+   hold_into_register_files  fast    0.008 ns  engine[1].u_engine/u_accumulator.u_macro/wdata_in[1]
+
+runs/peace_lpe_1200mhz_overview.png is the final database, drawn by
+flow/overview_picture.py.
+
+Sign-off (run signoff_20)
+-------------------------
+
+``make -j 3 views view_signoff=`` built the hand-off views from the final
+database of run grade_first with every view check passing, ``make
+views-commit view_signoff=`` copied the text views into views/, and
+``signoff run signoff/peace_lpe_1200mhz.toml -j 8 --record`` then signed
+the grade off (build/signoff/peace_lpe_1200mhz, figures in
+runs/signoff.csv):
+
+::
+
+   PASS  slack        42 of 42 items passed, 145 s
+   PASS  frozen       4 of 4 items passed, 204 s
+   PASS  lvs          7 of 7 items passed, 278 s
+   PASS  power        4 of 4 items passed, 344 s
+   PASS  routing      6 of 6 items passed, 473 s
+   PASS  ir           2 of 2 items passed, 620 s
+   PASS  drc          3 of 3 items passed, 672 s
+   PASS  mutants      2 of 2 items passed, 688 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS peace_lpe_1200mhz: 31 passed; not applicable: antenna, levels, record
+
+The run's own items:
+
+::
+
+   setup/func/SS   0.043162 ns (at least 0), frame_mark to u_sequencer.input_mark$_SDFF_PN0_/D
+   setup/shift/SS  0.18872 ns (at least 0), rst_n to lane[4].u_ingress/mean[2]$_SDFFE_PN0P_/D
+   hold/func/FF    0.007872 ns (at least 0), engine[1].u_engine/write_data[1]$_DFF_P_/QN to engine[1].u_engine/u_accumulator.u_macro/wdata_in[1]
+   hold/shift/FF   0.007872 ns (at least 0), engine[1].u_engine/write_data[1]$_DFF_P_/QN to engine[1].u_engine/u_accumulator.u_macro/wdata_in[1]
+   total           183.4 mW on the run test=workload, mode func, corner TT
+   drop/VDD        1.6684 % (at most 3), 11.7 mV at clkbuf_macro_10 (71.604, 90.99)
+   drop/VSS        1.7274 % (at most 3), 12.1 mV at clkbuf_macro_6 (17.874, 90.72)
+   pairs_per_us    9.3788 (at least 9.37)
+   frozen          ports, pins, pin_order, outline: 0 changes against release 1.2's final database
+
+Setup at SS is +43 ps, 13 ps above the aim, and still limited by the
+frame_mark path of the global route. Hold at FF is +7.9 ps against the
+aim of +12 ps: the ECO repaired every endpoint to 15 ps on the route's
+extraction, and the final extraction after fill took one accumulator
+write-data input of engine 1 to 7.9 ps. The limit is met, the aim is not,
+and the miss stands in the README's open items.
+
+Power by the run's own split, summed over its instance table
+(power/instances.tsv) with its clock and sequential groups, against
+release 1.2's run signoff_13:
+
+==========================================  ==============  ==============
+part                                        release 2.0     release 1.2
+==========================================  ==============  ==============
+clock tree and clock gates                  5.98 mW         4.81 mW
+flops                                       4.91 mW         4.01 mW
+other standard cells                        0.46 mW         0.39 mW
+register files, their own Liberty power     138.18 mW       115.70 mW
+register files, the sweep power added       33.84 mW        28.20 mW
+total                                       183.36 mW       153.11 mW
+==========================================  ==============  ==============
+
+Every part grows about as the clock, by a factor of 1.2. The standard
+cells leak 0.118 mW, of which 0.092 mW in the logic that the leakage swap
+left in SLVT where the grade's paths need it.

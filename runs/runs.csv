@@ -83,3 +83,5 @@ trial_levels,3_2_place,5,n/a,0.092,0.000,n/a,n/a,n/a,n/a,n/a
 grade_first,4_1_cts,5,n/a,0.037,0.000,0.013,n/a,n/a,8001.3,n/a
 grade_first,5_1_global_route,5,n/a,0.032,0.000,0.015,0,n/a,8015.2,n/a
 grade_first,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8015.2,n/a
+grade_first,5_3_eco,5,n/a,0.045,0.000,0.015,n/a,0,8056.5,n/a
+grade_first,6_final,5,n/a,0.043,0.000,0.008,0,0,8056.5,n/a
