@@ -386,6 +386,88 @@ largest margins that the top adds to the models become 31.9 ps on setup,
 14.2 ps at FF, against 31.0, 24.8 and 23.7 ps and 16.3, 13.6 and 13.6 ps in
 release 1.1.
 
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the block with clk at 1.2 GHz (0.833 ns), laid out in
+release 1.2's outline with its ports, pin shapes and pin order, which
+sign-off holds to release 1.2's final database. The top swaps it in
+without a floorplan change. Its RTL moves registers inside the ingress
+lanes, the aligners and the history lanes (doc/spec.rst, section "1.2 GHz
+speed grade"), and every port keeps its cycle behaviour. The views under
+views/ are release 2.0's, and release 1.2's stay under releases/1.2/views.
+The figures of this section come from the views of run grade_first and
+from its sign-off run signoff_20.
+
+=============================  ==================================================
+view                           change from release 1.2
+=============================  ==================================================
+peace_lpe.lef                  the same 1,023 pins, with the same shapes and in
+                               the same order; the obstructions follow the new
+                               placement and routing
+peace_lpe_slow.lib,            the same arcs with new values; the clk tree path
+peace_lpe_fast.lib             arcs move by -8.4 to -0.4 ps at SS, and the area
+                               grows from 13,061.0 to 13,103.4 um2
+peace_lpe_MODE_CORNER.sdc      clk at 833 ps; the clk budgets count from
+                               lane[5].u_ingress/word_power[43] at SS, 259.5 ps
+                               early and 301.7 ps late, about a mean arrival of
+                               280.6 ps
+peace_lpe_clock_arrival.txt    the register files' clock pins arrive 266.3 to
+                               285.4 ps after the port at SS and 153.4 to
+                               165.4 ps at FF
+peace_lpe.gds, .v, .spef       a new layout in the same outline
+=============================  ==================================================
+
+The port budgets stay the requirements' figures in ns, so each port's
+external delay is the same as in release 1.2 and now leaves less of the
+shorter period to the block. The table gives the change of every table
+entry of the SS models against release 1.2's, as
+scripts/compare_timing_views.py reports it.
+
+==============================  ====================  ====================
+ports                           setup or output (ps)  hold (ps)
+==============================  ====================  ====================
+cr_power, cr_phase              -56 to +73            -73 to +51
+cr_valid                        +1 to +4              -27 to -24
+frame_mark                      -32 to -27            +21 to +27
+paddr, pwdata                   -111 to +31           -38 to +25
+psel, penable, pwrite           -17 to -9             -13 to +12
+scan_in                         -66 to +68            -76 to +74
+irq (clock to output)           +35 to +36
+prdata, pready, pslverr         -35 to 0
+scan_out (clock to output)      -44 to +67
+rst_n, presetn (recovery)       -2 to +78
+==============================  ====================  ====================
+
+The largest margins that the top adds to the models are 30.6 ps on setup,
+22.1 ps on hold and 23.9 ps on clock-to-output at SS, and 16.1, 13.5 and
+13.5 ps at FF (build/views/logs/timing_views.log), against 31.9, 22.7 and
+24.2 ps and 17.0, 13.0 and 14.2 ps in release 1.2.
+
+The workload draws 183.4 mW at TT against release 1.2's 153.1 mW, and
+every part grows about as the clock:
+
+==========================================  ==============  ==============
+part                                        release 2.0     release 1.2
+==========================================  ==============  ==============
+clock tree and clock gates                  5.98 mW         4.81 mW
+flops                                       4.91 mW         4.01 mW
+other standard cells                        0.46 mW         0.39 mW
+register files, their Liberty power         138.18 mW       115.70 mW
+register files, the sweep power added       33.84 mW        28.20 mW
+==========================================  ==============  ==============
+
+The sweep power follows the locked limits, 1.44 mW for each history bank
+and 2.16 mW for each accumulator. The static drop is 1.73% (12.1 mV) on
+the worse rail, against 1.62% in release 1.2.
+
+A window takes 640 clk cycles, 533 ns, when cr_valid is high in every
+cycle, and firmware then measures 9.38 lane pairs a microsecond. On a bus
+with five valid cycles in six, as an 8 GBd link fills a 1.2 GHz bus, every
+gap restarts the capture and no window ends (interface specification,
+section "1.2 GHz speed grade"). The top hands over each capture's 128
+words in consecutive cycles, or runs release 1.2 on such a link.
+
 Six-engine derivative
 ---------------------
 

@@ -409,5 +409,50 @@ total                                       183.36 mW       153.11 mW
 ==========================================  ==============  ==============
 
 Every part grows about as the clock, by a factor of 1.2. The standard
-cells leak 0.118 mW, of which 0.092 mW in the logic that the leakage swap
-left in SLVT where the grade's paths need it.
+cells leak 0.118 mW, 0.092 mW of it in the cells outside the clock network
+and the flops.
+
+Own checks
+----------
+
+``make own-checks`` on the final database of run grade_first passed:
+
+::
+
+   pass  insertion-clk    309.7 ps at lane[6].u_aligner/aligned[54]$_SDFF_PP0_/CLK, earliest sink 256.0 ps, limit 350 ps
+   pass  skew-clk         53.7 ps from lane[0].u_history/write_data[58]$_DFF_P_/CLK (256.0) to lane[6].u_aligner/aligned[54]$_SDFF_PP0_/CLK (309.7), flop mean 289.0 ps, macro pin mean 279.6 ps over 42 pins, limit 80 ps
+   pass  hold-area        4.25% of cell area: 4323 hold buffers of 342.1 um2 in 8056.5 um2, limit 10%
+   pass  slvt-share       10.49% SLVT of 61756 logic cells (LVT 20719, RVT 34560, SLVT 6477, SRAM 0; left out 260589 tap, fill and decap, 1353 tie, 21 macros)
+   pass  reserved-m7      1139 tracks at 0.016 + 3k x 0.064 um, 10134 M7 shapes, 0 within 0.048 um of a reserved track
+   FOUR-STATE PASS: irq, pready, pslverr, prdata and scan_out known from 20.0 ns to 1437.8 ns, 50 reads after both resets, rst_n alone and presetn alone, 4 of them RECORD reads with OKAY
+   pass  scan-shift       16 of 16 chains shift 64 bits through at 10 ns, 6643 scan flops
+   own checks passed
+
+The skew of 53.7 ps meets the aim of 60 ps, and the insertion of 309.7 ps
+misses the aim of 300 ps by 9.7 ps, within the limit of 350 ps. The
+earliest sink lies 30.9 ps before the tree's earliest flop at the clock
+stage (286.9 ps); the derivative's trace found the same kind of gap
+between the tree stage's wire estimate and the extraction.
+
+scripts/eco_nets.tcl lists 713 cells that the ECO added or resized and
+their 1,277 nets, and scripts/clock_spacing.tcl measures them on the final
+database:
+
+::
+
+   layer    default_um      rule_um   pieces   closer   nearest_um
+   M1            0.018        0.036     2649        0        0.054
+   M2            0.018        0.036     9581        1        0.018
+   M3            0.018        0.036     8906        0        0.044
+   M4            0.024        0.048     3438        0         0.05
+   M5            0.024        0.048     1008        0         0.05
+   M6            0.032        0.064      363        0        0.096
+   closer than the rule  1 of 25972 pieces of 1277 nets
+
+The one piece is an M2 segment of lane 6's history write data, 0.018 um
+from the root of that lane's capture clock, at the layer's default
+spacing. The aim was 0, and the derivative reached it. The piece stands as
+a listed miss.
+
+``make views`` then compared the standalone constraints with the sign-off
+run on all 30,070 endpoints, within 0.005 ps.
