@@ -431,8 +431,8 @@ Own checks
 The skew of 53.7 ps meets the aim of 60 ps, and the insertion of 309.7 ps
 misses the aim of 300 ps by 9.7 ps, within the limit of 350 ps. The
 earliest sink lies 30.9 ps before the tree's earliest flop at the clock
-stage (286.9 ps); the derivative's trace found the same kind of gap
-between the tree stage's wire estimate and the extraction.
+stage (286.9 ps). The derivative's trace put such a gap down to the tree
+stage's wire estimate against the extraction; this layout's was not traced.
 
 scripts/eco_nets.tcl lists 713 cells that the ECO added or resized and
 their 1,277 nets, and scripts/clock_spacing.tcl measures them on the final
