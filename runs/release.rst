@@ -489,3 +489,34 @@ off from the same clone in 20 min:
 The whole release took 4 h 31 min from the clone to the last sign-off, of
 which the layouts took 3 h 12 min with the two restarts and the sign-offs,
 views and checks 1 h 19 min.
+
+Release 2.0, the 1.2 GHz grade (release_grade)
+==============================================
+
+Release 2.0 was released from a clone of commit a338140 made at 18:59 with
+build/ empty, beside the locked files, on this machine's 15 cores and 47 GB.
+The clone's layouts were built while the working build took the grade to
+sign-off, and the clone was fast-forwarded four times, to 9ffdc0f, c585a4c,
+1c58c2b and 49a8eec. Each fast-forward came before any stage that the new
+commits changed had run in the clone, except for flow/eco.tcl, which
+changed after release 1.2's routed ECO had run there and again after
+release 1.0's. The third command ran both ECO stages again with the final
+script, and both databases came out the same bytes, since the stamps of
+the stages after them, which hash their input databases, asked for no
+rerun. c585a4c arrived while release 1.1's ECO ran, which reads no file
+that it changed.
+
+::
+
+   19:00  make final_1_2                                      ended 20:31, status 0
+   20:42  make eco_final (release 1.0's layout and 1.1's ECO) ended 22:30, status 0
+   22:31  make -j2 final_2_0 final_6 final_1_2 final eco_final ended 00:14, status 0
+   00:19  make -j2 signoff signoff-6 signoff_flags=--release
+
+The grade's synthesis netlist, final DEF and final netlist in the clone are
+byte for byte those of run grade_first in the working build.
+
+The fourth command was still running when this part of the record was
+committed, and the sign-offs with the release bars, the views and own
+checks of the clone, and releases 1.1 and 1.0 in the same clone were not
+yet done.
