@@ -515,8 +515,30 @@ that it changed.
 
 The grade's synthesis netlist, final DEF and final netlist in the clone are
 byte for byte those of run grade_first in the working build.
+   00:19  make -j2 signoff signoff-6 signoff_flags=--release  ended 00:44, status 0
+   00:44  make views own-checks, then make signoff release=1.2, release=1.1
+          and release=1.0, one after another
 
-The fourth command was still running when this part of the record was
-committed, and the sign-offs with the release bars, the views and own
-checks of the clone, and releases 1.1 and 1.0 in the same clone were not
-yet done.
+The layouts took 1 h 44 min in the third command, the grade's and the
+derivative's side by side. ``make -j2 signoff signoff-6
+signoff_flags=--release`` found every stage's stamp current, built and
+checked both designs' views, and ran both sign-offs with the release bars:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 242 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peace_lpe_1200mhz: 32 passed; not applicable: antenna, levels
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       1 of 1 items passed, 200 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe6: 32 passed; not applicable: antenna, levels
+
+Nothing is open in either. The grade's figures are signoff_20's (setup
++0.043 ns func SS, hold +0.0079 ns FF, 183.36 mW, 325,505 um of wire,
+pairs per us 9.379), and the rebuilt views equal the committed views/. The
+derivative's figures are signoff_6's, and its rebuilt views equal the ones
+committed at run release_six, so its layout is unchanged.
