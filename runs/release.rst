@@ -516,8 +516,8 @@ that it changed.
 The grade's synthesis netlist, final DEF and final netlist in the clone are
 byte for byte those of run grade_first in the working build.
    00:19  make -j2 signoff signoff-6 signoff_flags=--release  ended 00:44, status 0
-   00:44  make views own-checks, then make signoff release=1.2, release=1.1
-          and release=1.0, one after another
+   00:44  make views own-checks                              ended 00:51, status 0
+   00:51  make signoff release=1.2, release=1.1 and release=1.0, one after another
 
 The layouts took 1 h 44 min in the third command, the grade's and the
 derivative's side by side. ``make -j2 signoff signoff-6
@@ -542,3 +542,11 @@ Nothing is open in either. The grade's figures are signoff_20's (setup
 pairs per us 9.379), and the rebuilt views equal the committed views/. The
 derivative's figures are signoff_6's, and its rebuilt views equal the ones
 committed at run release_six, so its layout is unchanged.
+
+``make views own-checks`` in the clone passed every view check, with the
+standalone constraints within 0.005 ps of the release sign-off on all
+30,070 endpoints, and every own check, with the figures of run grade_first:
+clk skew 53.7 ps, insertion 309.7 ps, hold cells 4.25%, SLVT 10.49%, no
+shape on the 1,139 reserved tracks in the GDS or the abstract, 16 of 16
+chains of 6,643 scan flops, and no unknown output over 50 reads in the RTL
+and the final netlist.
