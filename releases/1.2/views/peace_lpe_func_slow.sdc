@@ -1,4 +1,4 @@
-# written by flow/view_constraints.tcl from build/flow_1_2/6_final.odb and build/views/peace_lpe.spef,
+# written by flow/view_constraints.tcl from build/flow_1_2/6_final.odb and build/views_1_2/peace_lpe.spef,
 # func mode at SS; the block's own runs read constraints/peace_lpe_func.sdc
 # One file serves each mode and corner, because the port budgets count from a clock arrival
 # that differs between SS and FF, and a file per corner needs no selector.
