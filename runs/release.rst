@@ -517,7 +517,9 @@ The grade's synthesis netlist, final DEF and final netlist in the clone are
 byte for byte those of run grade_first in the working build.
    00:19  make -j2 signoff signoff-6 signoff_flags=--release  ended 00:44, status 0
    00:44  make views own-checks                              ended 00:51, status 0
-   00:51  make signoff release=1.2, release=1.1 and release=1.0, one after another
+   00:51  make signoff release=1.2                            ended 01:14, SIGNOFF FAIL on rebuilt
+   01:14  make signoff release=1.1, then release=1.0
+   01:16  signoff run signoff/peace_lpe.toml -j 8 --out build/signoff/peace_lpe, at 00f5a3e   ended 01:32, SIGNOFF PASS
 
 The layouts took 1 h 44 min in the third command, the grade's and the
 derivative's side by side. ``make -j2 signoff signoff-6
@@ -550,3 +552,33 @@ clk skew 53.7 ps, insertion 309.7 ps, hold cells 4.25%, SLVT 10.49%, no
 shape on the 1,139 reserved tracks in the GDS or the abstract, 16 of 16
 chains of 6,643 scan flops, and no unknown output over 50 reads in the RTL
 and the final netlist.
+
+The first sign-off of release 1.2 in the clone failed one check:
+
+::
+
+   FAIL  rebuilt      3 of 8 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 191 s
+   SIGNOFF FAIL peace_lpe (not signed off): 31 passed; failed: rebuilt; not applicable: antenna, levels
+
+Its abstract and both timing models equalled the committed ones, and each
+of the four constraints files and the clock-arrival report differed in one
+line, the header that names the SPEF the view was timed with:
+build/views_1_2/peace_lpe.spef, where release 1.2's views are built since
+they moved under releases/1.2, against build/views/peace_lpe.spef in the
+copies moved there from views/. Commit 00f5a3e writes those five files as
+the sign-off builds them, with no other line changed. The clone was
+fast-forwarded to it while release 1.1's sign-off ran, which reads none of
+them, and the sign-off of release 1.2 was run again in the clone on the
+same build, beside release 1.1's:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       4 of 4 items passed, 205 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe: 32 passed; not applicable: antenna, levels
+
+Release 1.2's layout in the clone is therefore run leakage_swap's as
+committed: its abstract, models, constraints and clock-arrival report are
+the committed ones, and its figures those of signoff_13.
