@@ -518,7 +518,8 @@ byte for byte those of run grade_first in the working build.
    00:19  make -j2 signoff signoff-6 signoff_flags=--release  ended 00:44, status 0
    00:44  make views own-checks                              ended 00:51, status 0
    00:51  make signoff release=1.2                            ended 01:14, SIGNOFF FAIL on rebuilt
-   01:14  make signoff release=1.1, then release=1.0
+   01:14  make signoff release=1.1                            ended 01:40, SIGNOFF PASS
+   01:40  make signoff release=1.0                            ended 02:05, SIGNOFF PASS
    01:16  signoff run signoff/peace_lpe.toml -j 8 --out build/signoff/peace_lpe, at 00f5a3e   ended 01:32, SIGNOFF PASS
 
 The layouts took 1 h 44 min in the third command, the grade's and the
@@ -582,3 +583,27 @@ same build, beside release 1.1's:
 Release 1.2's layout in the clone is therefore run leakage_swap's as
 committed: its abstract, models, constraints and clock-arrival report are
 the committed ones, and its figures those of signoff_13.
+
+Releases 1.1 and 1.0 then signed off in the same clone, each with its views
+rebuilt equal to the committed ones:
+
+::
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  frozen       6 of 6 items passed, 280 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe_1_1: 32 passed; not applicable: antenna, levels
+
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS peace_lpe_1_0: 31 passed; not applicable: frozen, antenna, levels
+
+The whole release took 7 h 6 min from the clone to the last sign-off, in
+one session, of which the layouts took 5 h 14 min over three commands,
+the first two beside the working build's layout of the grade. The run
+release_six's build folder was lost with its machine, so the released
+designs' DEFs and netlists could not be compared with it byte for byte.
+What the clone shows instead is that every committed view of releases
+1.0, 1.1, 1.2 and the derivative, each written from its final database,
+came out again the same, and that the grade's synthesis netlist, final DEF
+and final netlist equal those of run grade_first.
