@@ -599,7 +599,7 @@ rebuilt equal to the committed ones:
    SIGNOFF PASS peace_lpe_1_0: 31 passed; not applicable: frozen, antenna, levels
 
 The whole release took 7 h 6 min from the clone to the last sign-off, in
-one session, of which the layouts took 5 h 14 min over three commands,
+one session, of which the layouts took 5 h 2 min over three commands,
 the first two beside the working build's layout of the grade. The run
 release_six's build folder was lost with its machine, so the released
 designs' DEFs and netlists could not be compared with it byte for byte.
