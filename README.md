@@ -68,7 +68,10 @@ signoff_13, and the derivative's six_third (d54bd65) and signoff_6
 - On an 8 GBd link that fills the 1.2 GHz bus in five cycles of six, every
   gap restarts the capture and no window ends. The grade serves a carrier
   recovery that hands over each capture's 128 words back to back (doc/design_review.rst, W1).
-- The release of 2.0 from a clean clone is recorded in runs/release.rst.
+- Release 2.0 was released from a clean clone with nothing open, and
+  releases 1.2, 1.1, 1.0 and the derivative signed off in the same clone
+  (runs/release.rst, run release_grade). Release 1.2's committed view
+  headers were rewritten there to name the folder that its sign-off builds.
 - The register files have a typical-only Liberty view, so every macro
   timing, power and drop figure is an estimate. The other open items of
   the earlier releases are listed in runs/release_notes.md.
