@@ -76,7 +76,7 @@ release_out_1.1 := $(signoff_dir)/peace_lpe_1_1
 release_out_1.0 := $(signoff_dir)/peace_lpe_1_0
 release_inputs_2.0 := $(synth_2_0_dir)/1_synth.odb $(flow_2_0_dir)/6_final.odb $(flow_2_0_dir)/6_final.gds $(flow_1_2_dir)/6_final.odb
 release_inputs_1.2 := $(release_synth_dir)/1_synth.odb $(flow_1_2_dir)/6_final.odb $(flow_1_2_dir)/6_final.gds $(eco_dir)/7_3_final.odb
-release_inputs_1.1 := $(release_synth_dir)/1_synth.odb $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds
+release_inputs_1.1 := $(release_1_1_synth_dir)/1_synth.odb $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds
 release_inputs_1.0 := $(synth_dir)/1_synth.odb $(flow_dir)/6_final.odb $(flow_dir)/6_final.gds
 release_views_1.2 := views_dir=build/views_1_2 view_db=$(flow_1_2_dir)/6_final.odb view_env=
 release_views_1.1 := views_dir=build/views_1_1 view_db=$(eco_dir)/7_3_final.odb view_env=

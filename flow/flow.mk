@@ -26,14 +26,16 @@ sdc_files := $(wildcard constraints/*.sdc)
 setup_files := flow/setup.tcl flow/stage_paths.tcl flow/outline.tcl flow/synchronizers.tcl flow/reserved_tracks.tcl flow/layout_picture.tcl $(sdc_files)
 
 # synthesis
-# The released designs are synthesised from the RTL of their releases. Release
-# 1.2's RTL, which releases 1.1 and 1.2 and the derivative share, is that of
-# rtl/ with the files that the 1.2 GHz grade changed taken from releases/1.2,
-# in the same order. Release 1.0's layout is the base that release 1.1
-# changes by ECO, and it also takes from releases/1.0 the one file that
-# release 1.1 changed.
+# The released designs are synthesised from the RTL of their releases.
+# Release 1.2's RTL, which the derivative shares, is that of rtl/ with the
+# files that the 1.2 GHz grade changed taken from releases/1.2, in the same
+# order. Release 1.1's is release 1.2's before the reset mend, with the files
+# that the mend changed taken from releases/1.1. Release 1.0's layout is the
+# base that release 1.1 changes by ECO, and it also takes from releases/1.0
+# the one file that release 1.1 changed.
 release_rtl_files := $(foreach file,$(rtl_files),$(or $(wildcard releases/1.2/$(notdir $(file))),$(file)))
-base_rtl_files := $(patsubst rtl/lpe_command.sv,releases/1.0/lpe_command.sv,$(release_rtl_files))
+release_1_1_rtl_files := $(foreach file,$(release_rtl_files),$(or $(wildcard releases/1.1/$(notdir $(file))),$(file)))
+base_rtl_files := $(patsubst rtl/lpe_command.sv,releases/1.0/lpe_command.sv,$(release_1_1_rtl_files))
 
 # Yosys writes each source's path, relative to the working directory, into
 # the netlist's src attributes. A released design is therefore synthesised
@@ -45,7 +47,7 @@ release_sources = build/sources/$(1)
 define stage_release_sources
 	rm -rf $(call release_sources,$(1))
 	mkdir -p $(call release_sources,$(1))/rtl $(call release_sources,$(1))/releases/1.0
-	cp $(release_rtl_files) $(call release_sources,$(1))/rtl/
+	cp $(2) $(call release_sources,$(1))/rtl/
 	cp releases/1.0/lpe_command.sv $(call release_sources,$(1))/releases/1.0/
 	ln -s $(abspath constraints) $(call release_sources,$(1))/constraints
 endef
@@ -56,25 +58,33 @@ staged_base_files := $(patsubst rtl/lpe_command.sv,releases/1.0/lpe_command.sv,$
 
 $(eval $(call stamp,synth,$(base_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
 $(synth_dir)/1_synth.odb: $(stamp_dir)/synth.sha
-	$(call stage_release_sources,base)
+	$(call stage_release_sources,base,$(release_1_1_rtl_files))
 	$(call release_orfs,base,$(staged_base_files)) clean_synth
 	$(call release_orfs,base,$(staged_base_files)) synth
 
 # Release 1.1's RTL synthesised alone, which the ECO'd netlist of release 1.1
-# is proved equal to, and which release 1.2 lays out anew.
-release_synth_dir := $(flow_dir)/results/asap7/peace_lpe/release_1_1
-$(eval $(call stamp,synth_1_1,$(release_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
-$(release_synth_dir)/1_synth.odb: $(stamp_dir)/synth_1_1.sha
-	$(call stage_release_sources,release_1_1)
+# is proved equal to.
+release_1_1_synth_dir := $(flow_dir)/results/asap7/peace_lpe/release_1_1
+$(eval $(call stamp,synth_1_1,$(release_1_1_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
+$(release_1_1_synth_dir)/1_synth.odb: $(stamp_dir)/synth_1_1.sha
+	$(call stage_release_sources,release_1_1,$(release_1_1_rtl_files))
 	$(call release_orfs,release_1_1,$(staged_release_files)) clean_synth
 	$(call release_orfs,release_1_1,$(staged_release_files)) synth
+
+# Release 1.2's RTL, which release 1.2 lays out anew.
+release_synth_dir := $(flow_dir)/results/asap7/peace_lpe/release_1_2
+$(eval $(call stamp,synth_1_2,$(release_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use)))
+$(release_synth_dir)/1_synth.odb: $(stamp_dir)/synth_1_2.sha
+	$(call stage_release_sources,release_1_2,$(release_rtl_files))
+	$(call release_orfs,release_1_2,$(staged_release_files)) clean_synth
+	$(call release_orfs,release_1_2,$(staged_release_files)) synth
 
 # The six-engine derivative, synthesised from release 1.2's RTL with the
 # engine count given as a define.
 synth_6_dir := $(flow_dir)/results/asap7/peace_lpe/engines_6
 $(eval $(call stamp,synth_6,$(release_rtl_files) flow/config.mk $(sdc_files),$(orfs_dont_use) ENGINE_COUNT=6))
 $(synth_6_dir)/1_synth.odb: $(stamp_dir)/synth_6.sha
-	$(call stage_release_sources,engines_6)
+	$(call stage_release_sources,engines_6,$(release_rtl_files))
 	$(call release_orfs,engines_6,$(staged_release_files)) ENGINE_COUNT=6 clean_synth
 	$(call release_orfs,engines_6,$(staged_release_files)) ENGINE_COUNT=6 synth
 
@@ -196,5 +206,5 @@ $(eco_dir)/7_3_final_patch.png: $(eco_dir)/7_3_final.gds flow/eco_picture.py
 eco_edit: $(eco_dir)/7_1_edit.odb
 eco_route: $(eco_dir)/7_2_route.odb
 eco_final: $(eco_dir)/7_3_final.odb $(eco_dir)/7_3_final.gds $(eco_dir)/7_3_final_overview.png $(eco_dir)/7_3_final_patch.png \
-           $(release_synth_dir)/1_synth.odb
+           $(release_1_1_synth_dir)/1_synth.odb
 

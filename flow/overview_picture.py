@@ -30,7 +30,7 @@ unit_patterns = [
     ("engine", re.compile(r"engine\[(\d+)\]\.u_engine[./]")),
     ("sequencer", re.compile(r"u_sequencer\.()")),
     ("command", re.compile(r"u_command\.()")),
-    ("registers", re.compile(r"u_(?:registers|apb_reset|clk_reset|clk_reset_seen)\.()")),
+    ("registers", re.compile(r"u_(?:registers|apb_reset|apb_reset_at_once|clk_reset|clk_reset_seen|clk_reset_seen_at_once)\.()")),
 ]
 
 

@@ -36,10 +36,8 @@ settings_2_0_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=8
 stamp_extra_2_0_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
 
 # routed ECO: slew and load repaired on the extracted wires, and the clock
-# wires laid again under their rule, as in the derivative. Its route stopped
-# with DRT-1231 at lane 2's mean[7]/SE, on the scan-enable net net5678 that
-# the ECO had not touched, so that net is laid again too.
-settings_2_0_5_3_eco := $(settings_1_2_5_3_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1 ECO_RELAY_NETS=net5678
+# wires laid again under their rule, as in the derivative
+settings_2_0_5_3_eco := $(settings_1_2_5_3_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
 stamp_extra_2_0_5_3_eco := $(stamp_extra_1_2_5_3_eco)
 
 # Leakage recovery at the grade's period: SLVT logic cells with more than

@@ -1,7 +1,8 @@
 # Synchronizer stages stay plain flops. They are found by structure: the
-# reset synchronizers are the only flops with an asynchronous clear, a first
-# stage samples a flop of the other clock through buffers or inverters only,
-# and a second stage samples a first stage the same way.
+# reset synchronizers are the flops with an asynchronous clear and the flops
+# of the same clock that sample one of them through buffers or inverters
+# only, a first stage samples a flop of the other clock the same way, and a
+# second stage samples a first stage.
 
 proc is_flop {inst} {
   set master [[$inst getMaster] getName]
@@ -69,8 +70,10 @@ proc synchronizer_flops {block} {
   dict for {inst root} $roots {
     if {[dict exists $found $inst]} continue
     lassign [source_of [$inst findITerm D]] kind source
-    if {$kind eq "cell" && [dict exists $found $source] && [dict get $found $source] eq "first" && [dict get $roots $source] eq $root} {
-      dict set found $inst second
+    if {$kind ne "cell" || ![dict exists $found $source] || [dict get $roots $source] ne $root} continue
+    switch [dict get $found $source] {
+      first { dict set found $inst second }
+      reset { dict set found $inst reset }
     }
   }
   return $found

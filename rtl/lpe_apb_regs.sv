@@ -5,7 +5,9 @@ module lpe_apb_regs
 ) (
   input  logic                     pclk,
   input  logic                     reset_n,
+  input  logic                     reset_at_once_n,
   input  logic                     clk_reset_seen_n,
+  input  logic                     clk_reset_seen_at_once_n,
 
   input  logic [15:0]              paddr,
   input  logic                     psel,
@@ -74,9 +76,21 @@ module lpe_apb_regs
     .q   (done_sync)
   );
 
+  // The command handling sees the clk domain's reset retimed to pclk. STATUS
+  // shows it from the moment rst_n falls.
   logic clk_reset;
+  logic clk_reset_shown;
 
   assign clk_reset = ~clk_reset_seen_n;
+  assign clk_reset_shown = ~clk_reset_seen_at_once_n;
+
+  // configuration registers
+  logic [14:0]              windows;
+  logic [6:0]               victim_word0;
+  logic [6:0]               victim_word1;
+  logic [3:0]               mean_shift;
+  logic [3*NUM_ENGINES-1:0] aggressors;
+  logic [3*NUM_ENGINES-1:0] victims;
 
   // local registers
   logic        aborted;
@@ -129,7 +143,7 @@ module lpe_apb_regs
         local_access = 1'b1;
         for (int e = 0; e < NUM_ENGINES; e++) begin
           if (pair_engine == 3'(e))
-            read_value = {25'd0, command_payload_victims[3*e +: 3], 1'b0, command_payload_aggressors[3*e +: 3]};
+            read_value = {25'd0, victims[3*e +: 3], 1'b0, aggressors[3*e +: 3]};
         end
       end else if (pwdata[31:7] == '0 && !pwdata[3] && !busy_sync) begin
         local_access = 1'b1;
@@ -160,7 +174,7 @@ module lpe_apb_regs
         ADDRESS_STATUS: begin
           if (!pwrite) begin
             local_access = 1'b1;
-            read_value = {28'd0, clk_reset, aborted, done_sync, busy_sync};
+            read_value = {28'd0, clk_reset_shown, aborted, done_sync, busy_sync};
           end else if (pwdata[31:3] == '0 && !pwdata[0]) begin
             local_access = !pwdata[1];
             command_access = pwdata[1];
@@ -172,7 +186,7 @@ module lpe_apb_regs
         ADDRESS_WINDOWS: begin
           if (!pwrite) begin
             local_access = 1'b1;
-            read_value = {17'd0, command_payload_windows};
+            read_value = {17'd0, windows};
           end else if (pwdata[31:15] == '0 && pwdata[14:0] != '0 && !busy_sync) begin
             local_access = 1'b1;
             write_windows = 1'b1;
@@ -182,7 +196,7 @@ module lpe_apb_regs
         ADDRESS_VICTIM_WORDS: begin
           if (!pwrite) begin
             local_access = 1'b1;
-            read_value = {9'd0, command_payload_victim_word1, 9'd0, command_payload_victim_word0};
+            read_value = {9'd0, victim_word1, 9'd0, victim_word0};
           end else if (pwdata[31:23] == '0 && pwdata[15:7] == '0 && victim_word0_legal
                        && victim_word1_legal && !busy_sync) begin
             local_access = 1'b1;
@@ -193,7 +207,7 @@ module lpe_apb_regs
         ADDRESS_MEAN_SHIFT: begin
           if (!pwrite) begin
             local_access = 1'b1;
-            read_value = {28'd0, command_payload_mean_shift};
+            read_value = {28'd0, mean_shift};
           end else if (pwdata[31:4] == '0 && !busy_sync) begin
             local_access = 1'b1;
             write_mean_shift = 1'b1;
@@ -226,6 +240,7 @@ module lpe_apb_regs
   // psel and penable are still high
   step_t       step;
   logic        completing;
+  logic        completing_answer;
   logic        completing_error;
   logic [31:0] completing_data;
   logic        access_start;
@@ -241,11 +256,13 @@ module lpe_apb_regs
       step <= IDLE;
       command_request <= 1'b0;
       completing <= 1'b0;
+      completing_answer <= 1'b0;
       completing_error <= 1'b0;
       completing_data <= '0;
       record_markers <= '0;
     end else begin
       completing <= 1'b0;
+      completing_answer <= 1'b0;
       completing_error <= 1'b0;
       completing_data <= '0;
 
@@ -265,8 +282,6 @@ module lpe_apb_regs
         WAIT_LOW: begin
           if (clk_reset) begin
             step <= IDLE;
-            completing <= 1'b1;
-            completing_error <= 1'b1;
           end else if (!command_acknowledge_sync) begin
             step <= REQUEST;
             command_request <= 1'b1;
@@ -277,12 +292,11 @@ module lpe_apb_regs
           if (clk_reset) begin
             step <= IDLE;
             command_request <= 1'b0;
-            completing <= 1'b1;
-            completing_error <= 1'b1;
           end else if (command_acknowledge_sync) begin
             step <= IDLE;
             command_request <= 1'b0;
             completing <= 1'b1;
+            completing_answer <= 1'b1;
             completing_error <= command_response_refused;
             if (pending_read && !command_response_refused)
               completing_data <= command_response_data;
@@ -298,18 +312,34 @@ module lpe_apb_regs
     end
   end
 
-  // the reset synchronizer asserts at once, so the outputs fall with presetn
-  // rather than at the next edge
-  assign pready = completing & reset_n;
-  assign pslverr = completing_error & reset_n;
-  assign prdata = reset_n ? completing_data : '0;
+  // The clk domain's reset reaches the command handling an edge after rst_n
+  // falls. A waiting command, or an answer taken at that edge, ends with
+  // PSLVERR in the cycle that follows, as it would had the reset been seen
+  // at the edge itself. The outputs fall with presetn rather than at the
+  // next edge.
+  logic command_cut;
+  logic answer_cut;
 
-  // command payload, held until the next command
+  assign command_cut = (step == WAIT_LOW || step == REQUEST) & clk_reset;
+  assign answer_cut = completing_answer & clk_reset;
+  assign pready = (completing | command_cut) & reset_at_once_n;
+  assign pslverr = (completing_error | command_cut | answer_cut) & reset_at_once_n;
+  assign prdata = reset_at_once_n && !answer_cut ? completing_data : '0;
+
+  // Command payload, held until the next command. It has no reset, so a
+  // pclk reset that cuts a request short leaves the clk side the
+  // configuration that was written before it.
   always_ff @(posedge pclk) begin
     if (access_start && command_access) begin
       command_payload_code <= command;
       command_payload_engine <= bin_engine[2:0];
       command_payload_bin <= paddr[9:2];
+      command_payload_windows <= windows;
+      command_payload_victim_word0 <= victim_word0;
+      command_payload_victim_word1 <= victim_word1;
+      command_payload_mean_shift <= mean_shift;
+      command_payload_aggressors <= aggressors;
+      command_payload_victims <= victims;
       pending_read <= !pwrite;
       pending_clear_aborted <= clear_aborted;
     end
@@ -318,27 +348,27 @@ module lpe_apb_regs
   // configuration
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
-      command_payload_windows <= 15'd1;
-      command_payload_victim_word0 <= 7'd64;
-      command_payload_victim_word1 <= 7'd64;
-      command_payload_mean_shift <= 4'd4;
+      windows <= 15'd1;
+      victim_word0 <= 7'd64;
+      victim_word1 <= 7'd64;
+      mean_shift <= 4'd4;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        command_payload_aggressors[3*e +: 3] <= 3'((e + 1) % 8);
-        command_payload_victims[3*e +: 3] <= 3'(e);
+        aggressors[3*e +: 3] <= 3'((e + 1) % 8);
+        victims[3*e +: 3] <= 3'(e);
       end
     end else if (access_start) begin
       if (write_windows)
-        command_payload_windows <= pwdata[14:0];
+        windows <= pwdata[14:0];
       if (write_victim_words) begin
-        command_payload_victim_word0 <= pwdata[6:0];
-        command_payload_victim_word1 <= pwdata[22:16];
+        victim_word0 <= pwdata[6:0];
+        victim_word1 <= pwdata[22:16];
       end
       if (write_mean_shift)
-        command_payload_mean_shift <= pwdata[3:0];
+        mean_shift <= pwdata[3:0];
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (write_pair && pair_engine == 3'(e)) begin
-          command_payload_aggressors[3*e +: 3] <= pwdata[2:0];
-          command_payload_victims[3*e +: 3] <= pwdata[6:4];
+          aggressors[3*e +: 3] <= pwdata[2:0];
+          victims[3*e +: 3] <= pwdata[6:4];
         end
       end
     end

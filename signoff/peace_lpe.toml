@@ -5,7 +5,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/peace_lpe/release_1_1/1_2_yosys.v"
+synth = "build/flow/results/asap7/peace_lpe/release_1_2/1_2_yosys.v"
 odb = "build/flow_1_2/6_final.odb"
 gds = "build/flow_1_2/6_final.gds"
 

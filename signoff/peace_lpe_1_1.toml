@@ -2,7 +2,7 @@
 # its views kept under releases/1.1.
 include = "signoff/peace_lpe.limits.toml"
 name = "peace_lpe_1_1"
-design = "design.json"
+design = "releases/1.1/design.json"
 patience = 4
 
 [files]

@@ -3,7 +3,7 @@
   "files": [
     "rtl/lpe_pkg.sv",
     "rtl/lpe_accumulator_ram.sv",
-    "rtl/lpe_apb_regs.sv",
+    "releases/1.1/lpe_apb_regs.sv",
     "rtl/lpe_clock_gate.sv",
     "releases/1.0/lpe_command.sv",
     "releases/1.2/lpe_history_lane.sv",
@@ -11,10 +11,10 @@
     "releases/1.2/lpe_ingress_lane.sv",
     "releases/1.2/lpe_lane_aligner.sv",
     "rtl/lpe_pair_engine.sv",
-    "rtl/lpe_reset_sync.sv",
+    "releases/1.1/lpe_reset_sync.sv",
     "releases/1.2/lpe_sequencer.sv",
     "rtl/lpe_sync.sv",
-    "releases/1.2/peace_lpe.sv"
+    "releases/1.1/peace_lpe.sv"
   ],
   "inc": [],
   "clocks": [

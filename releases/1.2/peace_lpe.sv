@@ -33,9 +33,14 @@ module peace_lpe #(
   assign scan_out = '0;
 
   // resets
+  // Each domain's logic takes a reset whose assertion is retimed to its own
+  // clock. Only the APB outputs and STATUS.CLK_RESET take the copies that
+  // fall with their pins.
   logic clk_reset_n;
   logic apb_reset_n;
+  logic apb_reset_at_once_n;
   logic clk_reset_seen_n;
+  logic clk_reset_seen_at_once_n;
 
   lpe_reset_sync u_clk_reset (
     .clk        (clk),
@@ -49,10 +54,26 @@ module peace_lpe #(
     .reset_n    (apb_reset_n)
   );
 
+  lpe_reset_sync #(
+    .ASSERT_AT_ONCE (1'b1)
+  ) u_apb_reset_at_once (
+    .clk        (pclk),
+    .reset_in_n (presetn),
+    .reset_n    (apb_reset_at_once_n)
+  );
+
   lpe_reset_sync u_clk_reset_seen (
     .clk        (pclk),
     .reset_in_n (rst_n),
     .reset_n    (clk_reset_seen_n)
+  );
+
+  lpe_reset_sync #(
+    .ASSERT_AT_ONCE (1'b1)
+  ) u_clk_reset_seen_at_once (
+    .clk        (pclk),
+    .reset_in_n (rst_n),
+    .reset_n    (clk_reset_seen_at_once_n)
   );
 
   // apb register file
@@ -78,7 +99,9 @@ module peace_lpe #(
   ) u_registers (
     .pclk                         (pclk),
     .reset_n                      (apb_reset_n),
+    .reset_at_once_n              (apb_reset_at_once_n),
     .clk_reset_seen_n             (clk_reset_seen_n),
+    .clk_reset_seen_at_once_n     (clk_reset_seen_at_once_n),
     .paddr                        (paddr),
     .psel                         (psel),
     .penable                      (penable),
