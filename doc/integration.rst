@@ -136,9 +136,10 @@ Resets
 ------
 
 rst_n resets the clk domain and presetn the pclk domain. Both are active low
-and asserted asynchronously, and each is released through a two-flop
-synchronizer on the second rising edge of its domain's clock after the pin
-rises. Each lasts at least 20 ns (four pclk periods) with both clocks
+and asynchronous. Inside, each is brought into step with its domain's clock
+by a two-flop synchronizer, which the domain's flops take at the second
+rising edge after the pin falls and release at the second rising edge after
+it rises. Each lasts at least 20 ns (four pclk periods) with both clocks
 running and may be asserted alone, with the effect that the interface
 specification gives. Each pin's paths are bounded inside at 1.0 ns without a
 hold check, so the top needs no timing relation to either clock. A falling

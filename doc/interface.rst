@@ -32,8 +32,10 @@ scan_out                  out  16     clk     south   as scan_in, 0 until stitch
 
 Chain 8 is clocked by pclk, so scan_in[8] and scan_out[8] count from pclk
 and take 2.000 ns in the functional mode, where the other chains take
-0.400 ns. Every input is driven as by BUFx2_ASAP7_75t_R and every output
-drives 10 fF. Port delays count from the mean clock arrival at the block's
+0.400 ns. clk and pclk run at the periods of this table. Either may stop
+outside a reset and run again without loss of state, and a command access
+waits while clk is stopped. Every input is driven as by BUFx2_ASAP7_75t_R
+and every output drives 10 fF. Port delays count from the mean clock arrival at the block's
 registers. On the north edge the pins of lane 0 lie at the west end, each
 lane's power bits precede its phase bits, and cr_valid lies between lanes 3
 and 4.
@@ -61,7 +63,8 @@ APB
 The APB port follows APB3 with 16 address bits and 32 data bits. Each
 access has a setup cycle (psel = 1, penable = 0) and an access phase that
 lasts until pready is 1. A local access completes in the second cycle of its
-access phase. A command access waits for the clk domain and completes
+access phase. A read returns the register as sampled by the rising edge of
+pclk that ends the first cycle of its access phase. A command access waits for the clk domain and completes
 within 12 pclk cycles of the start of its access phase while both clocks
 run. prdata is 0 except in the cycle that completes a read with OKAY. pready
 and pslverr are 0 outside the completing cycle.
@@ -70,7 +73,7 @@ While the pclk domain is in reset (presetn low and until the second rising
 edge of pclk after it rises) pready stays 0 and no access completes: pready
 falls as soon as presetn falls, without waiting for a clock edge. An
 access already in its setup or access phase when that reset ends completes
-normally afterwards.
+normally afterwards, its access phase counted from the end of the reset.
 
 Registers
 ---------
@@ -149,11 +152,17 @@ BIN read            BUSY is set                          returns the bin
 ==================  ===================================  ===========================================
 
 Every command is also refused when the clk domain is in reset. If
-STATUS.CLK_RESET is 1 when the access phase begins, the access completes
-with PSLVERR in its second cycle and sends nothing. If the clk domain
-enters reset while a command waits, the access completes with PSLVERR
-within three pclk cycles, and the command may or may not have acted before
-the reset, which clears its effect in any case (bins aside).
+STATUS.CLK_RESET is 1 as sampled by the rising edge of pclk that ends the
+first cycle of the access phase, the access completes with PSLVERR in its
+second cycle and sends nothing. So a command set up in the first pclk cycle
+after rst_n rises is carried out, and one set up in the cycle in which
+rst_n rises is refused. If the clk domain enters reset while a command
+waits, the access completes with PSLVERR in the cycle that follows the
+first rising edge of pclk that samples the fall of rst_n, within three pclk
+cycles of it. The command may or may not have acted before the reset, which
+clears its effect in any case (bins aside), and a RECORD read cut in this
+way may have loaded RECORD_MARKERS. A command whose completing cycle has
+begun when rst_n falls completes with its answer.
 
 While the record-valid bit is 0, a RECORD read returns 0 in bits 30 to 0
 and loads 0 into RECORD_MARKERS. The bit is 0 from the power-up reset
@@ -198,9 +207,12 @@ and irq at 0, the record-valid bit and the marker count at 0, the
 frame-word counter at 65,535, every running mean at 0 and the clk side's
 copy of the configuration at the reset values of the registers. The
 history and accumulator keep their contents, and the bins of a run cut
-short are undefined. The pclk side sets ABORTED if STATUS.BUSY was 1 when
-the reset arrived, completes a waiting command with PSLVERR and refuses
-commands while STATUS.CLK_RESET is 1. The pclk registers keep their values,
+short are undefined. The pclk side sets ABORTED at the second rising edge
+of pclk after rst_n falls if STATUS.BUSY reads 1 after the first, and at
+the third edge if STATUS.BUSY becomes 1 at the second. If rst_n falls while
+the pclk domain is still in its own reset, ABORTED may or may not be set.
+The pclk side completes a waiting command with PSLVERR and refuses commands
+while STATUS.CLK_RESET is 1. The pclk registers keep their values,
 so RECORD_MARKERS keeps its count until the next RECORD read. A RECORD read
 before the next capture returns 0 and loads 0 into RECORD_MARKERS.
 
@@ -209,7 +221,10 @@ configuration, ABORTED and RECORD_MARKERS) and ends a waiting access
 without completing it. The clk domain carries on: a running run keeps the
 configuration it sampled, and DONE, irq and the bins are unchanged. A
 command that had reached the clk side before the reset may still be
-carried out.
+carried out, and a START carried out in this way uses the configuration
+written before the reset. pready, pslverr and prdata fall as presetn falls,
+and the pclk registers take the reset at the second rising edge of pclk
+after it.
 
 Both resets together return the whole block to its reset state.
 

@@ -94,7 +94,8 @@ update it, so gaps do not change it.
 
 The mean shift k is sampled into the clk domain when a START is accepted. A
 word that reaches the pins after the START access has completed uses the new
-value.
+value. A word that reaches the pins before the START access begins uses the
+old value.
 
 Capture
 ~~~~~~~
@@ -182,7 +183,8 @@ Sequencing and completion
 
 The run ends when the last bin of sweep 1 of the last window has been
 written into its accumulator. DONE is then set and irq rises, and BUSY
-falls in the same cycle. irq stays high until firmware clears DONE, or until
+falls in the same cycle. With word 0 of the last capture at the pins in
+cycle 0, this is rising edge 650 of clk. irq stays high until firmware clears DONE, or until
 the clk-domain reset. The engine count sets the pairs measured per window:
 NUM_ENGINES ordered lane pairs a window, with the 56 ordered pairs rotated by
 firmware across runs.
@@ -253,11 +255,21 @@ pclk      5.000 ns  APB register file and the pclk side of commands
 The two clocks are asynchronous. In the shift mode both run at 10 ns.
 
 Each reset is an active-low asynchronous input. A two-flop reset
-synchronizer in each domain asserts the domain's reset at once and releases
-it on the second rising edge of that domain's clock after the pin rises.
-Every other flop has a synchronous reset or none, so that every functional
-flop is a scan flop. A second synchronizer clocked by pclk watches rst_n,
-so that the pclk side knows when the clk domain is in reset.
+synchronizer in each domain brings the reset into step with the domain's
+clock. The pin clears its first stage at once, the second stage falls at
+the next rising edge, and every flop of the domain takes the reset at the
+edge after that, all at the same edge. The reset is released on the second
+rising edge of the domain's clock after the pin rises. Every other flop has
+a synchronous reset or none, so that every functional flop is a scan flop.
+A second synchronizer of the same kind clocked by pclk watches rst_n, so
+that the pclk side's command handling knows when the clk domain is in
+reset.
+
+Two more synchronizers on pclk have both stages cleared by the pin, so
+their outputs fall with it. The one on presetn holds pready, pslverr and
+prdata at 0 from the moment presetn falls, and the one on rst_n drives
+STATUS.CLK_RESET. Nothing else takes them, so no group of flops meets a
+reset that falls between its clock edges.
 
 The minimum length of each reset is 20 ns, four pclk periods. That covers
 the reset synchronizer of its own domain, the two-flop synchronizer through
@@ -276,8 +288,10 @@ command payload        pclk            clk         held data, sampled when the r
 command acknowledge    clk             pclk        two-flop synchronizer
 command response       clk             pclk        held data, sampled when the acknowledge arrives
 BUSY, DONE             clk             pclk        two-flop synchronizer each, independent bits
-rst_n                  pin             clk, pclk   reset synchronizer in each domain
-presetn                pin             pclk        reset synchronizer
+rst_n                  pin             clk, pclk   reset synchronizer in each domain, and one
+                                                   on pclk that falls with the pin
+presetn                pin             pclk        reset synchronizer, and one that falls with
+                                                   the pin
 =====================  ==============  ==========  =========================================
 
 The command handshake is four-phase. The pclk side raises the request with
@@ -289,6 +303,9 @@ it when the request falls. A new request waits until the acknowledge is low
 again. The payload carries the command, the bin address and the whole
 configuration, so that the clk domain samples the configuration at the
 START that uses it and a later pclk reset cannot disturb a running run. The
+pclk side copies the configuration into the payload registers, which have
+no reset, when the command access starts, so a pclk reset that cuts a
+request short leaves the clk side the configuration written before it. The
 frame record and the bin values reach the pclk side only as command
 responses, never bit by bit.
 

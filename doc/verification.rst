@@ -265,9 +265,10 @@ from the specification can catch them.
      - The flag matters only when the request is still high as the clk
        domain leaves reset. The pclk side lowers the request when it sees the
        clk domain in reset, at the latest three pclk cycles (15 ns) after
-       rst_n falls, and raises no new request before STATUS.CLK_RESET falls,
-       which is after the clk domain has left reset. The low request reaches
-       the clk side two clk edges later, before a reset of 20 ns ends, so
+       rst_n falls, and from then on raises no new request before
+       STATUS.CLK_RESET falls, which is after the clk domain has left
+       reset. The low request reaches the clk side two clk edges later,
+       before a reset of 20 ns ends, so
        only a clk-domain reset shorter than the minimum reaches the flag.
    * - lpe_lane_aligner.sv, align_valid stuck at 1 (second draw), and on
        the grade's RTL the phase_load_next term of aligner_enable in lane 2

@@ -42,7 +42,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through a two-flop reset synchronizer"
+reason = "asynchronous reset pins, each into two-flop reset synchronizers whose first stage the pin clears; each domain's logic takes a copy whose assertion and release are retimed to its own clock, and only the APB outputs and STATUS.CLK_RESET take a copy that falls with the pin"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -57,7 +57,7 @@ reason = "command acknowledge, BUSY and DONE returned to the pclk side, each an 
 [[crossing]]
 scheme = "qualified"
 from = ["*command_payload*"]
-reason = "command payload held stable from the request until the acknowledge, sampled by the clk side when the synchronized request rises"
+reason = "command payload copied from the configuration when the command access starts, into registers without reset that hold it through a pclk reset until the next command access, sampled by the clk side when the synchronized request rises"
 
 [[crossing]]
 scheme = "qualified"
