@@ -265,8 +265,8 @@ A second synchronizer of the same kind clocked by pclk watches rst_n, so
 that the pclk side's command handling knows when the clk domain is in
 reset.
 
-Two more synchronizers on pclk have both stages cleared by the pin, so
-their outputs fall with it. The one on presetn holds pready, pslverr and
+Two more synchronizers on pclk have both stages set by the pin, so their
+outputs fall with it. The one on presetn holds pready, pslverr and
 prdata at 0 from the moment presetn falls, and the one on rst_n drives
 STATUS.CLK_RESET. Nothing else takes them, so no group of flops meets a
 reset that falls between its clock edges.

@@ -217,6 +217,42 @@ counting valid words would take, 153 or 154 cycles. Those runs fail, since a
 capture needs 128 consecutive valid words. ``make window-rate-fault`` shows
 the bench failing on a sequencer whose capture counts cycles.
 
+The reset-straddle simulation, tests/reset_straddle/reset_straddle_tb.sv,
+covers a reset pin that falls so close to a pclk edge that some flops of the
+pclk domain take the reset at that edge and the others one edge later, which
+a two-state simulation never shows by itself. It instantiates the block twice
+with the same inputs. The pin under test falls 0.1 ns before pclk edge E in
+the first copy and 0.1 ns after it in the second, and just after E a chosen
+set of bits of the first copy's pclk flops takes the second copy's values
+before the first copy runs on and is judged. The flops are listed from the
+RTL of the design list at build time by tests/reset_straddle/pclk_flops.py,
+and a synchronizer stage that the pin clears before E is never copied. At
+each E the test runs once without a copy, once with every differing bit
+copied, once for each differing bit copied alone and once for each left out,
+and four times with a random set. Only the pclk domain is straddled.
+
+In the first case rst_n falls alone while a MARKER_COUNT read waits, with E
+from the access edge to four edges after it. The read must complete with
+PSLVERR by E + 2. A run with a copy may also complete it with OKAY and the
+marker count at E + 1, as if the pin had fallen after E. Once STATUS.CLK_RESET
+reads 0, the next MARKER_COUNT read must complete with OKAY within 12 pclk
+cycles and return the markers given since the reset. In the second case
+presetn falls alone while a START waits, with E from the access edge to two
+edges after it, after WINDOWS, VICTIM_WORDS, MEAN_SHIFT and ENGINE_PAIR[1]
+have been written. The access must end without completing. If the clk side
+takes the START, the configuration it samples must be the written one, BUSY
+must rise, and irq must rise within two windows of the next marker. The first
+STATUS read after the reset must show BUSY exactly when the START was taken.
+Both cases hold the block to the testbench's APB rules at every pclk edge.
+
+``make reset-straddle`` runs the test on the design list named by
+reset_straddle_design, design.json by default, and passes all 56 runs there,
+on the grade's list and on the derivative's. ``make reset-straddle-fault``
+runs it on release 1.1, whose synchronizers cleared both stages from the pin,
+and must see it fail. It fails 56 of 178 runs, among them a command after
+rst_n that never completes and a START after presetn that samples a
+configuration that was never written.
+
 Mutants
 -------
 
@@ -268,8 +304,8 @@ from the specification can catch them.
        rst_n falls, and from then on raises no new request before
        STATUS.CLK_RESET falls, which is after the clk domain has left
        reset. The low request reaches the clk side two clk edges later,
-       before a reset of 20 ns ends, so
-       only a clk-domain reset shorter than the minimum reaches the flag.
+       before a reset of 20 ns ends, so only a clk-domain reset shorter
+       than the minimum reaches the flag.
    * - lpe_lane_aligner.sv, align_valid stuck at 1 (second draw), and on
        the grade's RTL the phase_load_next term of aligner_enable in lane 2
      - The aligner register then loads in every cycle. An engine uses its

@@ -131,6 +131,94 @@ window-rate-fault: $(window_rate_sources) $(check_design) tests/window_rate/capt
 	  { echo "window-rate-fault: the bench failed without '$(window_rate_fault_reason)'"; tail -5 $(window_rate_fault_dir)/run.log; exit 1; }
 	@echo "window-rate-fault fails as it must: $$(grep -m1 -E '$(window_rate_fault_reason)' $(window_rate_fault_dir)/run.log)"
 
+# Reset straddles of the pclk domain on the RTL of reset_straddle_design,
+# release 1.2's by default. Each phase puts a reset pin just before or just
+# after pclk edge E in two copies of the block, and a run per subset of the
+# flops that differ at E gives the first copy the second's values for that
+# subset. The run without a copy prints how many flop bits differ, which
+# sets the single and except runs of its phase.
+reset_straddle_design ?= design.json
+reset_straddle_dir = $(checks_dir)/reset_straddle/$(subst /,_,$(basename $(check_design)))
+reset_straddle_sources = $(filter-out tests/four_state/four_state_tb.sv,$(four_state_sources)) tests/reset_straddle/reset_straddle_tb.sv
+reset_straddle_flops = $(reset_straddle_dir)/pclk_flops.svh
+reset_straddle_bench = $(reset_straddle_dir)/reset_straddle.vvp
+reset_straddle_clock = $(shell python3 -c 'import json; print(json.load(open("$(check_design)"))["clocks"][0]["period_ns"])')
+reset_straddle_phases := rst_n_command:0 rst_n_command:1 rst_n_command:2 rst_n_command:3 rst_n_command:4 \
+                         presetn_start:0 presetn_start:1 presetn_start:2
+reset_straddle_seeds := 1 2 3 4
+
+.PHONY: reset-straddle reset-straddle-runs reset-straddle-fault
+
+reset-straddle:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-straddle-runs check_design=$(reset_straddle_design)
+
+$(reset_straddle_flops): tests/reset_straddle/pclk_flops.py $(four_state_sources) $(check_design)
+	@mkdir -p $(@D)
+	python3 tests/reset_straddle/pclk_flops.py $(check_design) $@
+
+$(reset_straddle_bench): $(reset_straddle_sources) $(reset_straddle_flops) $(check_design)
+	iverilog -g2012 $(four_state_defines) -I $(@D) -o $@ -s reset_straddle_tb $(reset_straddle_sources) > $(@D)/compile.log 2>&1 \
+	  || { tail -5 $(@D)/compile.log; false; }
+
+# A run fails on a nonzero exit, a missing PASS line or a minute of wall time.
+reset-straddle-runs: $(reset_straddle_bench)
+	@rm -rf $(reset_straddle_dir)/runs
+	@mkdir -p $(reset_straddle_dir)/runs
+	@runs=0; failed=0; \
+	run_straddle() { \
+	  log=$(reset_straddle_dir)/runs/$$1.$$2.$${3/:/.}.log; \
+	  choice=0; [[ $$3 == *:* ]] && choice=$${3#*:}; \
+	  timeout 60 vvp -n $(reset_straddle_bench) +case=$$1 +edge=$$2 +subset=$${3%:*} +choice=$$choice \
+	    +clk_period_ns=$(reset_straddle_clock) > $$log 2>&1; status=$$?; \
+	  runs=$$((runs + 1)); \
+	  if [ $$status -ne 0 ] || ! grep -q '^RESET-STRADDLE PASS' $$log; then \
+	    failed=$$((failed + 1)); \
+	    reason=$$(grep -m1 '^RESET-STRADDLE FAIL: ' $$log | cut -d' ' -f3-); \
+	    [ $$status -eq 124 ] && reason="timed out"; \
+	    echo "FAIL  $$1, edge A+$$2, $$3: $${reason:-exit status $$status without a verdict}"; \
+	  fi; \
+	}; \
+	for phase in $(reset_straddle_phases); do \
+	  test_case=$${phase%:*}; edge=$${phase#*:}; \
+	  phase_runs=$$runs; phase_failed=$$failed; \
+	  run_straddle $$test_case $$edge none; \
+	  differing=$$(sed -n 's/^flop bits differing at the edge: //p' $$log); \
+	  subsets="all"; \
+	  for ((k = 0; k < $${differing:-0}; k++)); do \
+	    subsets="$$subsets single:$$k"; \
+	    [ $$differing -gt 1 ] && subsets="$$subsets except:$$k"; \
+	  done; \
+	  for seed in $(reset_straddle_seeds); do subsets="$$subsets random:$$seed"; done; \
+	  for subset in $$subsets; do run_straddle $$test_case $$edge $$subset; done; \
+	  echo "$$test_case, edge A+$$edge: $$((runs - phase_runs)) runs, $$((failed - phase_failed)) failed," \
+	    "flop bits differing at E $${differing:-unknown}"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "reset-straddle failed: $$failed of $$runs runs on $(check_design)"; false; \
+	else echo "reset-straddle passed: $$runs runs on $(check_design)"; fi
+
+# The RTL before the mend must fail both cases: a command after rst_n that
+# never completes, and a START after presetn that samples a configuration
+# nobody wrote.
+reset_straddle_fault_design := releases/1.1/design.json
+reset_straddle_fault_runs = $(checks_dir)/reset_straddle/$(subst /,_,$(basename $(reset_straddle_fault_design)))/runs
+reset_straddle_fault_log = $(checks_dir)/reset_straddle/fault.log
+reset_straddle_command_reason := ^failure: the MARKER_COUNT read .*hung: no pready
+reset_straddle_start_reason := ^failure: the clk side sampled WINDOWS
+
+reset-straddle-fault:
+	@mkdir -p $(checks_dir)/reset_straddle
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-straddle reset_straddle_design=$(reset_straddle_fault_design) \
+	    > $(reset_straddle_fault_log) 2>&1; then \
+	  echo "reset-straddle-fault: the test passed the RTL of $(reset_straddle_fault_design)"; exit 1; fi
+	@grep -E '^reset-straddle failed' $(reset_straddle_fault_log) || { tail -5 $(reset_straddle_fault_log); exit 1; }
+	@for reason in '$(reset_straddle_command_reason)' '$(reset_straddle_start_reason)'; do \
+	  logs=$$(grep -l -E "$$reason" $(reset_straddle_fault_runs)/*.log); \
+	  if [ -z "$$logs" ]; then echo "reset-straddle-fault: no run failed with '$$reason'"; exit 1; fi; \
+	  example=$$(grep -l -E "$$reason" $(reset_straddle_fault_runs)/*.single.*.log $(reset_straddle_fault_runs)/*.log 2>/dev/null | head -1); \
+	  echo "reset-straddle-fault fails as it must in $$(echo "$$logs" | wc -l) runs, $$(basename $$example .log):" \
+	    "$$(grep -m1 -E "$$reason" $$example | cut -d' ' -f2-)"; \
+	done
+
 # Survivors of the mutant draws, each run against the unchanged RTL over every
 # bench run and compared at the ports. These run outside CI. The patches are
 # written against rtl/ and applied to the files of lockstep_design, the
@@ -175,6 +263,48 @@ mean-shift-fault:
 	  echo "mean-shift-fault: the test passed a stuck bit of the mean's shifter"; exit 1; fi
 	@grep -q -E '^FAIL +mean_shift' $(mean_shift_dir)/stuck.log || { tail -5 $(mean_shift_dir)/stuck.log; exit 1; }
 	@echo "mean-shift-fault fails as it must: $$(grep -m1 -E '^FAIL +mean_shift' $(mean_shift_dir)/stuck.log)"
+
+# The configuration that the clk side samples at an accepted START, held to
+# the written one over walking ones and zeros of every field, on the RTL of
+# check_design at its clk period. A run fails on a nonzero exit, a missing
+# PASS line or a minute of wall time.
+payload_copy_dir = $(checks_dir)/payload_copy/$(notdir $(basename $(check_design)))
+payload_copy_sources = $(filter-out tests/four_state/four_state_tb.sv,$(four_state_sources)) tests/payload_copy/payload_copy_tb.sv
+payload_copy_bench = $(payload_copy_dir)/payload_copy.vvp
+payload_copy_clock = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(check_design)"))["clocks"] if c["port"] == "clk"))')
+payload_copy_lines := ^(failure|PAYLOAD-COPY)
+
+.PHONY: payload-copy payload-copy-fault
+
+$(payload_copy_bench): $(payload_copy_sources) $(check_design)
+	@mkdir -p $(@D)
+	iverilog -g2012 $(four_state_defines) -o $@ -s payload_copy_tb $(payload_copy_sources) > $(@D)/compile.log 2>&1 || { tail -5 $(@D)/compile.log; false; }
+
+payload-copy: $(payload_copy_bench)
+	@timeout 60 vvp -n $(payload_copy_bench) +clk_period_ns=$(payload_copy_clock) > $(payload_copy_dir)/run.log 2>&1; status=$$?; \
+	  grep -E '$(payload_copy_lines)' $(payload_copy_dir)/run.log || tail -5 $(payload_copy_dir)/run.log; \
+	  if [ $$status -eq 124 ]; then echo "payload-copy: no verdict within 60 s"; exit 1; fi; \
+	  [ $$status -eq 0 ] && grep -q '^PAYLOAD-COPY PASS' $(payload_copy_dir)/run.log
+
+# The same test on a copy of the RTL whose victim_word1 payload has bit 1
+# inverted must fail on the VICTIM_WORD1 that the clk side samples.
+payload_copy_fault_dir = $(payload_copy_dir)/fault
+payload_copy_fault_sources = $(patsubst rtl/lpe_apb_regs.sv,$(payload_copy_fault_dir)/rtl/lpe_apb_regs.sv,$(payload_copy_sources))
+payload_copy_fault_reason := ^PAYLOAD-COPY FAIL: .*the clk side holds VICTIM_WORD1 [0-9]+ after START, expected [0-9]+
+
+payload-copy-fault: $(payload_copy_sources) $(check_design) tests/payload_copy/victim_word1_bit_inverted.patch
+	@case " $(payload_copy_sources) " in *" rtl/lpe_apb_regs.sv "*) ;; \
+	  *) echo "payload-copy-fault: $(check_design) does not read rtl/lpe_apb_regs.sv"; exit 1 ;; esac
+	@mkdir -p $(payload_copy_fault_dir)/rtl
+	@cp rtl/lpe_apb_regs.sv $(payload_copy_fault_dir)/rtl/
+	@patch -p1 -F0 --batch --no-backup-if-mismatch -s -d $(payload_copy_fault_dir) < tests/payload_copy/victim_word1_bit_inverted.patch
+	@iverilog -g2012 $(four_state_defines) -o $(payload_copy_fault_dir)/payload_copy.vvp -s payload_copy_tb $(payload_copy_fault_sources) \
+	  > $(payload_copy_fault_dir)/compile.log 2>&1 || { tail -5 $(payload_copy_fault_dir)/compile.log; false; }
+	@if timeout 60 vvp -n $(payload_copy_fault_dir)/payload_copy.vvp +clk_period_ns=$(payload_copy_clock) > $(payload_copy_fault_dir)/run.log 2>&1; then \
+	  echo "payload-copy-fault: the test passed an inverted bit of the victim_word1 payload"; exit 1; fi
+	@grep -q -E '$(payload_copy_fault_reason)' $(payload_copy_fault_dir)/run.log || \
+	  { echo "payload-copy-fault: the test failed without '$(payload_copy_fault_reason)'"; tail -5 $(payload_copy_fault_dir)/run.log; exit 1; }
+	@echo "payload-copy-fault fails as it must: $$(grep -m1 -E '$(payload_copy_fault_reason)' $(payload_copy_fault_dir)/run.log)"
 
 # Every check runs, and the target fails after the last one if any failed.
 own_checks := check-clock-tree check-hold-buffers check-vt-mix check-reserved-tracks clock-arrival-report \
