@@ -57,7 +57,7 @@ early-2.0: $(synth_2_0_dir)/1_synth.odb
 
 # what CI runs on every landing
 ci: bench mutants early check-floorplan check-floorplan-fault check-supplies-fault bench-6 early-6 check-floorplan-6 \
-    bench-2.0 mutants-2.0 early-2.0 check-floorplan-2.0
+    bench-2.0 mutants-2.0 early-2.0 check-floorplan-2.0 reset-straddle reset-straddle-fault payload-copy payload-copy-fault
 
 # The whole sign-off, on a layout rebuilt from the committed sources. Set
 # signoff_flags=--record to write the run's figures to runs/signoff.csv.

@@ -347,6 +347,37 @@ aggressor of engine 0 and compares the 256 bins with the reference model.
 The RTL passes, and with ``--patch tests/lockstep/mean_level_bit_stuck.patch``
 all 256 bins differ.
 
+Since the pclk side copies the configuration into the payload registers at
+the start of each command access, the draws of the grade (``signoff run
+signoff/peace_lpe_1200mhz.toml --only mutants,coverage``) and of release
+1.2 have also left bit 1 of u_registers.command_payload_victim_word1
+inverted at the register's output. That output also feeds the register's hold path, so the bit is wrong
+until the first pclk edge after a load and flips at every later edge. While
+clk runs, the clk side takes the payload between the first and the second
+edge and so samples the written VICTIM_WORD1. The payload-copy simulation,
+tests/payload_copy/payload_copy_tb.sv, answers it. Over the APB port it
+writes 30 configurations that walk a one and a zero through every field
+within its legal range (WINDOWS, both victim words, MEAN_SHIFT and the
+aggressor and victim lane of every ENGINE_PAIR) and 6 random ones, reads
+each back, sends START and compares the configuration that u_command holds
+when the access completes with the written one. In two of every three of
+these STARTs clk is held low from before the access until one or two pclk
+cycles after the request rises, as the interface allows, and the test fails
+unless some STARTs take the payload an odd and some an even number of pclk
+edges after its load. The run of one window completes and DONE is cleared.
+Every other run is ended by rst_n alone, after which STATUS must read
+ABORTED alone and the clk side must hold the reset values. A presetn alone
+under a run that waits for its marker must leave BUSY and the sampled
+configuration as they were and return the registers to their reset values,
+and the next START must hand those reset values to the clk side. ``make
+payload-copy`` runs it on the design list check_design, the grade's by
+default, at its clk period and passes on design.json, the grade's list and
+the derivative's. ``make payload-copy-fault`` applies
+tests/payload_copy/victim_word1_bit_inverted.patch, the survivor written as
+RTL, to a copy and passes only if the test fails on the VICTIM_WORD1 that
+the clk side holds, which it does at the first START with a stop of one pclk
+cycle on all three lists.
+
 The unreachable survivors of both draws and the stuck shifter bit are kept
 as patches against rtl/ in tests/lockstep, each with its reason on its first
 line. ``make lockstep`` applies each to a copy of the files of the design

@@ -286,8 +286,9 @@ payload-copy: $(payload_copy_bench)
 	  if [ $$status -eq 124 ]; then echo "payload-copy: no verdict within 60 s"; exit 1; fi; \
 	  [ $$status -eq 0 ] && grep -q '^PAYLOAD-COPY PASS' $(payload_copy_dir)/run.log
 
-# The same test on a copy of the RTL whose victim_word1 payload has bit 1
-# inverted must fail on the VICTIM_WORD1 that the clk side samples.
+# The same test on a copy of the RTL with bit 1 of the victim_word1 payload
+# inverted at the register's output, the survivor of the grade's draw, must
+# fail on the VICTIM_WORD1 that the clk side samples.
 payload_copy_fault_dir = $(payload_copy_dir)/fault
 payload_copy_fault_sources = $(patsubst rtl/lpe_apb_regs.sv,$(payload_copy_fault_dir)/rtl/lpe_apb_regs.sv,$(payload_copy_sources))
 payload_copy_fault_reason := ^PAYLOAD-COPY FAIL: .*the clk side holds VICTIM_WORD1 [0-9]+ after START, expected [0-9]+
