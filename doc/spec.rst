@@ -256,7 +256,7 @@ The two clocks are asynchronous. In the shift mode both run at 10 ns.
 
 Each reset is an active-low asynchronous input. A two-flop reset
 synchronizer in each domain brings the reset into step with the domain's
-clock. The pin clears its first stage at once, the second stage falls at
+clock. The pin sets its first stage at once, the second stage falls at
 the next rising edge, and every flop of the domain takes the reset at the
 edge after that, all at the same edge. The reset is released on the second
 rising edge of the domain's clock after the pin rises. Every other flop has
@@ -265,8 +265,8 @@ A second synchronizer of the same kind clocked by pclk watches rst_n, so
 that the pclk side's command handling knows when the clk domain is in
 reset.
 
-Two more synchronizers on pclk have both stages set by the pin, so their
-outputs fall with it. The one on presetn holds pready, pslverr and
+Two more synchronizers on pclk have both stages cleared by the pin, so
+their outputs fall with it. The one on presetn holds pready, pslverr and
 prdata at 0 from the moment presetn falls, and the one on rst_n drives
 STATUS.CLK_RESET. Nothing else takes them, so no group of flops meets a
 reset that falls between its clock edges.

@@ -6,43 +6,40 @@ module lpe_reset_sync #(
   output logic reset_n
 );
 
-  // Only the first stage is cleared by the pin, so the output falls at the
-  // first rising edge after the pin falls and every flop that takes it as a
-  // synchronous reset enters reset at the same edge.
+  // Only the first stage is set by the pin, so the output falls at the first
+  // rising edge after the pin falls and every flop that takes it as a
+  // synchronous reset enters reset at the same edge. The first stage is
+  // set-type so that synthesis can't merge it with the first stage of an
+  // at-once synchronizer on the same pin, which would leave that stage
+  // feeding two flops.
   if (!ASSERT_AT_ONCE) begin : retimed
-    logic stage_n;
+    logic held;
 
     always_ff @(posedge clk or negedge reset_in_n) begin
       if (!reset_in_n)
-        stage_n <= 1'b0;
+        held <= 1'b1;
       else
-        stage_n <= 1'b1;
+        held <= 1'b0;
     end
 
     always_ff @(posedge clk) begin
-      reset_n <= stage_n;
+      reset_n <= ~held;
     end
   end
 
-  // Both stages are set by the pin, so the output falls with it. The stages
-  // are set-type so that synthesis can't merge the first one with the first
-  // stage of a retimed synchronizer on the same pin, which would leave that
-  // stage feeding two flops.
+  // both stages cleared by the pin, so the output falls with it
   else begin : at_once
-    logic held;
-    logic reset_held;
+    logic stage_n;
 
     always_ff @(posedge clk or negedge reset_in_n) begin
       if (!reset_in_n) begin
-        held <= 1'b1;
-        reset_held <= 1'b1;
+        stage_n <= 1'b0;
+        reset_n <= 1'b0;
       end else begin
-        held <= 1'b0;
-        reset_held <= held;
+        stage_n <= 1'b1;
+        reset_n <= stage_n;
       end
     end
-
-    assign reset_n = ~reset_held;
   end
 
 endmodule

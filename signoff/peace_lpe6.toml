@@ -42,7 +42,7 @@ model = ["tb/models/fakeregfile_128x64.v"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into two-flop reset synchronizers whose first stage the pin clears; each domain's logic takes a copy whose assertion and release are retimed to its own clock, and only the APB outputs and STATUS.CLK_RESET take a copy that falls with the pin"
+reason = "asynchronous reset pins, each into two-flop reset synchronizers whose first stage the pin asserts at once; each domain's logic takes a copy whose assertion and release are retimed to its own clock, and only the APB outputs and STATUS.CLK_RESET take a copy that falls with the pin"
 
 [[crossing]]
 scheme = "synchroniser"
