@@ -21,10 +21,10 @@ stamp_extra_6_2_1_floorplan := $(outline_6)
 # leaf within 1 ps of the latest follows by place where its link keeps 18 ps
 # of hold (runs/clock_schedule.rst). Every hold cell is shrunk on slacks read
 # after a full update (runs/leakage_recovery.rst).
-settings_6_4_1_cts := $(settings_1_2_4_1_cts) SETUP_MARGIN=130 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
+settings_6_4_1_cts := $(release_1_2_cts) SETUP_MARGIN=130 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
 stamp_extra_6_4_1_cts := $(stamp_extra_1_2_4_1_cts)
 
-settings_6_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=130 HOLD_SHRINK_FRESH=1
+settings_6_5_1_global_route := $(release_1_2_global_route) SETUP_MARGIN=130 HOLD_SHRINK_FRESH=1
 stamp_extra_6_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
 
 # Routed ECO: slew and load repaired on the extracted wires first, since the

@@ -32,7 +32,7 @@ settings_2_0_4_1_cts := CLOCK_TREE_SCRIPTS="flow/clock_balance.tcl flow/clock_sp
   SETUP_MARGIN=80 SCAN_LEAF_TOLERANCE=1 SCAN_LINK_SLACK=18 HOLD_SHRINK_FRESH=1
 stamp_extra_2_0_4_1_cts := $(stamp_extra_1_2_4_1_cts) flow/clock_split.tcl
 
-settings_2_0_5_1_global_route := $(settings_1_2_5_1_global_route) SETUP_MARGIN=80 HOLD_SHRINK_FRESH=1
+settings_2_0_5_1_global_route := $(release_1_2_global_route) SETUP_MARGIN=80 HOLD_SHRINK_FRESH=1
 stamp_extra_2_0_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
 
 # routed ECO: slew and load repaired on the extracted wires, and the clock

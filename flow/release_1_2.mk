@@ -9,13 +9,20 @@ flow_1_2_dir := build/flow_1_2
 
 # clock tree: macro clocks ahead of their launching flops, chains restitched
 # along the tree, and hold margins by class of endpoint (ps)
-settings_1_2_4_1_cts := CLOCK_TREE_SCRIPTS="flow/clock_balance.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl" \
-                        MACRO_CLOCK_ADVANCE=20 CLOCK_SCHEDULE_STEPS=1 HOLD_MARGINS_CTS="macro 15 data 15 scan 15"
+release_1_2_cts := CLOCK_TREE_SCRIPTS="flow/clock_balance.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl" \
+                   MACRO_CLOCK_ADVANCE=20 CLOCK_SCHEDULE_STEPS=1 HOLD_MARGINS_CTS="macro 15 data 15 scan 15"
 stamp_extra_1_2_4_1_cts := flow/clock_balance.tcl flow/clock_schedule.tcl flow/scan_restitch.tcl flow/hold_repair.tcl
 
 # global route: hold margins by class of endpoint (ps)
-settings_1_2_5_1_global_route := HOLD_MARGINS_GR="macro 15 data 15 scan 15"
+release_1_2_global_route := HOLD_MARGINS_GR="macro 15 data 15 scan 15"
 stamp_extra_1_2_5_1_global_route := flow/hold_repair.tcl
+
+# The setup repair of the clock tree and the global route aims at 130 ps, as
+# in the derivative. Without it the global route of the layout with the
+# retimed resets left lane 5's running mean at +58 ps at SS, under the
+# leakage stage's floor.
+settings_1_2_4_1_cts := $(release_1_2_cts) SETUP_MARGIN=130
+settings_1_2_5_1_global_route := $(release_1_2_global_route) SETUP_MARGIN=130
 
 # routed ECO: what routing took below the 12 ps target, on extracted wires,
 # with 3 ps for the ECO's own wires, which its repair can only estimate, and
