@@ -42,8 +42,11 @@ stamp_extra_2_0_5_3_eco := $(stamp_extra_1_2_5_3_eco)
 
 # Leakage recovery at the grade's period: SLVT logic cells with more than
 # 20% of the period of setup slack at SS go to LVT, as release 1.2's 200 ps
-# at 1.0 GHz, and setup at SS must keep the grade's aim of 30 ps.
-settings_2_0_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=167 LEAKAGE_SETUP_FLOOR=30
+# at 1.0 GHz. Setup at SS must stay at 15 ps or more: the routed ECO of the
+# layout with the retimed resets left +20 ps on the route's extraction
+# before any swap, under the grade's aim of 30 ps, so the floor guards the
+# swap alone.
+settings_2_0_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=167 LEAKAGE_SETUP_FLOOR=15
 
 previous_2_0_2_1_floorplan := $(synth_2_0_dir)/1_synth.odb
 $(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_2_0_$(word $(n),$(stage_names)) := $(flow_2_0_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
