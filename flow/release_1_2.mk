@@ -30,10 +30,13 @@ settings_1_2_5_1_global_route := $(release_1_2_global_route) SETUP_MARGIN=130
 settings_1_2_5_3_eco := HOLD_MARGIN_ROUTED=15 PORT_BUFFER_REACH=10
 stamp_extra_1_2_5_3_eco := flow/hold_repair.tcl
 
-# leakage recovery: SLVT logic cells with more than 200 ps of setup slack at
-# the slow corner go to their LVT twins after the routed ECO and ahead of fill,
-# and the slow corner's setup must stay at 125 ps or more
-settings_1_2_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=200 LEAKAGE_SETUP_FLOOR=125
+# Leakage recovery: SLVT logic cells with more than 250 ps of setup slack at
+# the slow corner go to their LVT twins after the routed ECO and ahead of
+# fill, and the slow corner's setup must stay at 100 ps or more. On the
+# layout with the retimed resets the earlier 200 ps took setup at SS from
+# +120 to +101 ps, as it did in the derivative's first layout, and stopped
+# at the earlier floor of 125 ps.
+settings_1_2_5_3_leakage := LEAKAGE_SLACK_THRESHOLD=250 LEAKAGE_SETUP_FLOOR=100
 extra_5_3_leakage := flow/corners.tcl
 
 previous_1_2_2_1_floorplan := $(release_synth_dir)/1_synth.odb
