@@ -37,20 +37,20 @@ peace_lpe_1200mhz,bench_pairs_per_window,5
 peace_lpe_1200mhz,bench_window_cycles,640
 peace_lpe_1200mhz,bench_workload_from_ns,52340
 peace_lpe_1200mhz,bench_workload_to_ns,53970
-peace_lpe_1200mhz,cell_area_um2,8056.46
+peace_lpe_1200mhz,cell_area_um2,8103.56
 peace_lpe_1200mhz,core_area_um2,22979.4
 peace_lpe_1200mhz,die_area_um2,23914.8
-peace_lpe_1200mhz,excepted_endpoints,2696
+peace_lpe_1200mhz,excepted_endpoints,980
 peace_lpe_1200mhz,exceptions,9
-peace_lpe_1200mhz,hold_slack_ns,0.007872
+peace_lpe_1200mhz,hold_slack_ns,0.011389
 peace_lpe_1200mhz,max_delays_ns,0.833
 peace_lpe_1200mhz,pairs_per_us,9.37875
 peace_lpe_1200mhz,period_ns,0.833
-peace_lpe_1200mhz,power_mw,183.363
-peace_lpe_1200mhz,setup_slack_ns,0.043162
-peace_lpe_1200mhz,synth_cells,57239
-peace_lpe_1200mhz,timed_endpoints,30114
-peace_lpe_1200mhz,wire_length_um,325505
+peace_lpe_1200mhz,power_mw,183.338
+peace_lpe_1200mhz,setup_slack_ns,0.014501
+peace_lpe_1200mhz,synth_cells,57716
+peace_lpe_1200mhz,timed_endpoints,30376
+peace_lpe_1200mhz,wire_length_um,327206
 peace_lpe_1_0,bench_pairs_per_window,5
 peace_lpe_1_0,bench_window_cycles,640
 peace_lpe_1_0,bench_workload_from_ns,52485

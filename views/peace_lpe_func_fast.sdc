@@ -34,11 +34,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 }
 
 # clk interface
-# clk reaches its registers 163.6 ps after its port on average at FF. The
-# budgets count from the register nearest that mean, engine[1].u_engine/write_data[7]$_DFF_P_/CLK,
-# whose arrival under the 5% derates is 149.9 ps early and 177.3 ps late.
-set clk_early 149.90
-set clk_late 177.26
+# clk reaches its registers 165.2 ps after its port on average at FF. The
+# budgets count from the register nearest that mean, u_command.victim_lanes[3]$_SDFFE_PN1P_/CLK,
+# whose arrival under the 5% derates is 153.3 ps early and 177.2 ps late.
+set clk_early 153.32
+set clk_late 177.15
 
 # Input budgets add to the arrival, and output budgets count back from it.
 set_input_delay -clock clk -max [expr {400 + $clk_late}] [get_ports {cr_valid cr_power[*] cr_phase[*]}]
@@ -55,11 +55,11 @@ set_output_delay -clock clk -max [expr {400 - $clk_late}] [get_ports {scan_out[0
 set_output_delay -clock clk -min [expr {0 - $clk_early}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # pclk interface
-# pclk reaches its registers 44.2 ps after its port on average at FF. The
-# budgets count from the register nearest that mean, u_registers.completing_data[0]$_SDFF_PN0_/CLK,
-# whose arrival under the 5% derates is 40.1 ps early and 48.3 ps late.
-set pclk_early 40.12
-set pclk_late 48.30
+# pclk reaches its registers 58.0 ps after its port on average at FF. The
+# budgets count from the register nearest that mean, u_registers.completing_data[3]$_SDFF_PN0_/CLK,
+# whose arrival under the 5% derates is 53.1 ps early and 62.9 ps late.
+set pclk_early 53.12
+set pclk_late 62.88
 
 set_input_delay -clock pclk -max [expr {2500 + $pclk_late}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min [expr {0 + $pclk_early}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

@@ -34,11 +34,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 }
 
 # clk interface
-# clk reaches its registers 280.6 ps after its port on average at SS. The
-# budgets count from the register nearest that mean, lane[5].u_ingress/word_power[43]$_DFF_P_/CLK,
-# whose arrival under the 5% derates is 259.5 ps early and 301.7 ps late.
-set clk_early 259.51
-set clk_late 301.74
+# clk reaches its registers 282.5 ps after its port on average at SS. The
+# budgets count from the register nearest that mean, lane[4].u_aligner/aligned[5]$_DFF_P_/CLK,
+# whose arrival under the 5% derates is 258.3 ps early and 306.7 ps late.
+set clk_early 258.29
+set clk_late 306.72
 
 # Input budgets add to the arrival, and output budgets count back from it.
 set_input_delay -clock clk -max [expr {4000 + $clk_late}] [get_ports {cr_valid cr_power[*] cr_phase[*] frame_mark}]
@@ -54,11 +54,11 @@ set_output_delay -clock clk -max [expr {4000 - $clk_late}] [get_ports {scan_out[
 set_output_delay -clock clk -min [expr {0 - $clk_early}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # pclk interface
-# pclk reaches its registers 74.6 ps after its port on average at SS. The
-# budgets count from the register nearest that mean, u_registers.command_payload_code[1]$_SDFFCE_PP0P_/CLK,
-# whose arrival under the 5% derates is 67.0 ps early and 82.2 ps late.
-set pclk_early 66.97
-set pclk_late 82.24
+# pclk reaches its registers 98.7 ps after its port on average at SS. The
+# budgets count from the register nearest that mean, u_registers.command_payload_aggressors[3]$_DFFE_PP_/CLK,
+# whose arrival under the 5% derates is 89.8 ps early and 107.6 ps late.
+set pclk_early 89.76
+set pclk_late 107.55
 
 set_input_delay -clock pclk -max [expr {4000 + $pclk_late}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min [expr {0 + $pclk_early}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

@@ -1,0 +1,185 @@
+Retimed resets (runs grade_retimed, retimed_1_2 and six_retimed)
+================================================================
+
+The three designs that ship, release 2.0, release 1.2 and the six-engine
+derivative, were laid out again after the reset synchronizers were retimed
+(doc/spec.rst, Clocks and resets). Before, both stages of every reset
+synchronizer were cleared by the pin, and the pclk command handling and
+configuration registers took that output as a synchronous input, so a pclk
+edge inside the reset's spread could split them. Each domain's logic now
+takes a copy that falls at the first rising edge of its own clock after the
+pin falls, the at-once copies gate only the APB outputs and STATUS.CLK_RESET,
+and the START configuration is copied into payload registers without
+reset. This record keeps the tool's own lines of the three layouts and
+their sign-off runs. The layouts ran in the working build on this
+machine's 15 cores, each stage at 8 threads, with at most two detailed
+routes or routed ECOs at a time.
+
+Directed simulations
+--------------------
+
+``make reset-straddle`` and ``make payload-copy`` ran on the design lists
+of all three designs, and their fault targets on the RTL that each must
+fail (doc/verification.rst):
+
+::
+
+   reset-straddle passed: 56 runs on design.json
+   reset-straddle passed: 56 runs on designs/peace_lpe_1200mhz.json
+   reset-straddle passed: 56 runs on designs/peace_lpe6.json
+   reset-straddle failed: 56 of 178 runs on releases/1.1/design.json
+   reset-straddle-fault fails as it must in 9 runs, rst_n_command.1.single.1: the MARKER_COUNT read after the reset hung: no pready in 40 pclk cycles
+   reset-straddle-fault fails as it must in 16 runs, presetn_start.1.single.1: the clk side sampled WINDOWS 1, VICTIM_WORDS 64 and 64, MEAN_SHIFT 4, lanes 58d1 and 4688, not the written 2, 23 and 97, 9, 58f1 and 4698
+   PAYLOAD-COPY PASS: 38 STARTs compared, 12 taken an even number of pclk edges after the load, 5 engines, clk 1.000 ns
+   PAYLOAD-COPY PASS: 38 STARTs compared, 12 taken an even number of pclk edges after the load, 5 engines, clk 0.833 ns
+   PAYLOAD-COPY PASS: 38 STARTs compared, 12 taken an even number of pclk edges after the load, 6 engines, clk 1.000 ns
+   payload-copy-fault fails as it must: PAYLOAD-COPY FAIL: walking 1: the clk side holds VICTIM_WORD1 66 after START, expected 64
+
+Two first attempts were stopped before their detailed routes. With both
+variants of the synchronizer cleared by the pin, Yosys merged the first
+stage of each retimed synchronizer with that of the at-once one on the same
+pin, and the crossing check of sign-off, run on the grade's placed
+database, failed both reset crossings:
+
+::
+
+   FAIL  crossings    6 of 7 items passed, 63 s
+           fail reset/rst_n: presetn to u_apb_reset_at_once.stage_n: stage 1 of 2 (u_apb_reset_at_once.stage_n) must feed one flip-flop of its own clock and nothing else, and feeds u_apb_reset.reset_n, u_apb_reset_at_once.reset_n, ...
+
+With the at-once variant set-type instead, the timer carried presetn's
+rise through the set arc to prdata, which no exception covers, and the
+grade's clock-tree stage reported -1.862 ns in the path-delay group. The
+retimed variant now has the set-type first stage, the at-once variant is
+the earlier releases' synchronizer, and the grade's placed database passes
+the crossing check (``PASS  crossings    7 of 7 items passed, 75 s``) with
++0.083 ns of setup at placement.
+
+The simulations above ran at commit f38fd9f, the RTL of the three layouts.
+
+Release 2.0 (run grade_retimed)
+-------------------------------
+
+``make final_2_0`` laid the grade out from synthesis at 833 ps with the
+stages and settings of flow/peace_lpe_1200mhz.mk. The routed ECO no longer
+lays net5678 again, since that net belonged to run grade_first's netlist
+(commit c585a4c, where ECO_RELAY_NETS=net5678 still runs). Each stage's
+report, in build/flow_2_0/reports:
+
+================  ==============================================================
+stage             result
+================  ==============================================================
+placement         57,586 cells, 55.62% utilization, setup +0.083 ns at ideal clocks
+clock tree        clk skew 38.4 ps, insertion at most 329.4 ps; setup +0.036 ns
+                  SS, hold +0.014 ns FF after repair
+global route      no overflow, 426,045 um; setup +0.035 ns SS, hold +0.015 ns FF
+detailed route    0 violations after 4 iterations
+routed ECO        setup +0.052 ns SS before it on the route's extraction; 401
+                  hold buffers added, 399 shrunk, 1,049 nets and the 53 clock
+                  nets laid again, 0 violations
+leakage swap      8,444 of 14,284 SLVT logic cells to LVT, setup +0.020 ns SS
+                  on the route's extraction before and after it
+final             setup +0.018 ns SS, hold +0.011 ns FF on its own extraction
+================  ==============================================================
+
+The leakage stage first stopped at its floor of 30 ps, the grade's aim:
+
+::
+
+   Error: leakage_recovery.tcl, 85 setup at the slow corner fell to 20.349388840656957 ps, below 30 ps
+
+The routed ECO had already left +20 ps on the route's extraction before any
+swap, so commit 91ee9a1 sets the grade's floor to 15 ps and the stage and
+the ones after it ran again. The worst setup path of the final database is
+the one that limited grade_first: frame_mark from its pin into
+u_sequencer.input_mark, through two hold buffers ahead of the input buffer
+and one behind the gate, 136 ps of the path, at +17.75 ps. The next is
+engine 4's product into bin_sum at +63.6 ps.
+
+Release 1.2 (run retimed_1_2)
+-----------------------------
+
+``make final_1_2`` laid release 1.2 out from its own synthesis
+(build/flow/results/asap7/peace_lpe/release_1_2) with the stages of
+flow/release_1_2.mk. The first global route left +58 ps at SS, lane 5's
+shift-to-mean paths, with nothing for the repair to do at its default
+margin:
+
+::
+
+   timing at global route, after repair
+     slow  setup_wns_ns   0.058  setup_tns_ns     0.000  hold_wns_ns   0.020  hold_tns_ns     0.000
+
+Commit da8e998 aims the clock tree's and global route's setup repair at
+130 ps, as the derivative's are, and those two stages ran again:
+
+================  ==============================================================
+stage             result
+================  ==============================================================
+placement         58,621 cells, 56.05% utilization, setup +0.142 ns at ideal clocks
+clock tree        clk skew 61.9 ps, insertion at most 348.0 ps; setup +0.134 ns
+                  SS, hold +0.014 ns FF after repair
+global route      no overflow, 443,544 um; setup +0.131 ns SS, hold +0.014 ns FF
+detailed route    0 violations after 4 iterations
+routed ECO        setup +0.120 ns SS before it; 353 hold buffers added, 350
+                  shrunk, 708 nets laid again, 0 violations
+leakage swap      10,963 SLVT logic cells to LVT at 250 ps of slack, setup
+                  +0.120 ns SS before and after it
+final             setup +0.120 ns SS, hold +0.013 ns FF on its own extraction
+================  ==============================================================
+
+The leakage swap at the earlier 200 ps took setup from +120 to +101 ps and
+stopped at the earlier floor of 125 ps, as the same threshold had done in
+the derivative's first layout. Commit c586c8a takes the derivative's
+250 ps with a floor of 100 ps. The worst setup paths are lane 1's shift
+into its running mean, at +120.3 ps.
+
+Release 2.0's sign-off (run signoff_21)
+---------------------------------------
+
+The text views were written from the final database and checked by ``make
+views-commit view_signoff=`` and copied into views/. ``signoff run
+signoff/peace_lpe_1200mhz.toml -j 8 --record`` then signed the grade off
+against release 1.2's final database of run retimed_1_2, with the frozen
+ports, pins, pin order and outline unchanged:
+
+::
+
+   PASS  crossings    7 of 7 items passed, 370 s
+   PASS  frozen       4 of 4 items passed, 406 s
+   PASS  mutants      2 of 2 items passed, 1723 s
+   SIGNOFF PASS peace_lpe_1200mhz: 31 passed; not applicable: antenna, levels, record
+
+   setup/func/SS   0.014501 ns (at least 0), frame_mark to u_sequencer.input_mark$_SDFF_PN0_/D
+   setup/shift/SS  0.41194 ns (at least 0), u_command.command_response_refused$_DFFE_PP_/QN to u_registers.record_markers[3]$_SDFFE_PN0P_/D
+   hold/func/FF    0.011389 ns (at least 0), engine[0].u_engine/stage5_bin[6]$_DFF_P_/QN to engine[0].u_engine/write_word[5]$_DFF_P_/D
+   total           183.3 mW on the run test=workload, mode func, corner TT
+   drop/VDD        1.7966 % (at most 3), 12.6 mV at clkbuf_macro_6 (17.874, 90.99)
+   drop/VSS        1.8626 % (at most 3), 13 mV at clkbuf_macro_6 (17.874, 90.72)
+   pairs_per_us    9.3788 (at least 9.37)
+
+Setup at SS is +14.5 ps, under the grade's routed aim of 30 ps and met with
+the 30 ps uncertainty, on the frame_mark path above. Hold at FF is +11.4 ps
+against the aim of 12 ps. The mutant draw caught 27 of 30 and 17 of 20 in
+control logic. Its survivors are those of run grade_first's draw and bit 1
+of command_payload_victim_word1 inverted, which the payload-copy
+simulation answers (doc/verification.rst, Mutants). Coverage is 98.5% of
+lines and 97.4% of branches, and 57,716 cells left synthesis.
+
+``make own-checks`` passed every check on the final database:
+
+::
+
+   pass  insertion-clk    316.8 ps at lane[5].u_aligner/aligned[32]$_DFF_P_/CLK, earliest sink 257.4 ps, limit 350 ps
+   pass  skew-clk         59.4 ps from lane[3].u_aligner/aligned[25]$_DFF_P_/CLK (257.4) to lane[5].u_aligner/aligned[32]$_DFF_P_/CLK (316.8)
+   pass  hold-area        3.95% of cell area: 3971 hold buffers of 320.4 um2 in 8103.6 um2, limit 10%
+   pass  slvt-share       9.88% SLVT of 61842 logic cells (LVT 21484, RVT 34250, SLVT 6108, SRAM 0; left out 258962 tap, fill and decap, 1356 tie, 21 macros)
+   pass  reserved-m7      1139 tracks at 0.016 + 3k x 0.064 um, 10134 M7 shapes, 0 within 0.048 um of a reserved track
+   pass  scan-shift       16 of 16 chains shift 64 bits through at 10 ns, 6707 scan flops
+   FOUR-STATE PASS: irq, pready, pslverr, prdata and scan_out known from 20.0 ns to 1437.8 ns, 50 reads after both resets, rst_n alone and presetn alone, 4 of them RECORD reads with OKAY
+
+The clk insertion of 316.8 ps misses the 300 ps aim, as grade_first's
+309.7 ps did. scripts/eco_nets.tcl listed the 574 cells that the routed
+ECO added or resized and their 1,047 nets, and scripts/clock_spacing.tcl
+found none of their 25,030 wire pieces closer to a clock wire than the
+clock rule (``closer than the rule  0 of 25030 pieces of 1047 nets``),
+which meets the aim that grade_first missed by one piece.
