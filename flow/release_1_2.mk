@@ -41,8 +41,20 @@ extra_5_3_leakage := flow/corners.tcl
 
 previous_1_2_2_1_floorplan := $(release_synth_dir)/1_synth.odb
 $(foreach n,$(shell seq 2 $(words $(stage_names))),$(eval previous_1_2_$(word $(n),$(stage_names)) := $(flow_1_2_dir)/$(word $(shell expr $(n) - 1),$(stage_names)).odb))
-previous_1_2_5_4_fill := $(flow_1_2_dir)/5_3_leakage.odb
+previous_1_2_5_4_fill := $(flow_1_2_dir)/5_3_slew.odb
 $(eval $(call layout_stage,$(flow_1_2_dir),5_3_leakage,leakage_recovery,$(flow_1_2_dir)/5_3_eco.odb,1_2_5_3_leakage,FLOW_DIR=$(flow_1_2_dir) STAGE_INPUT=$(flow_1_2_dir)/5_3_eco.odb $(settings_1_2_5_3_leakage)))
+
+# Slew on the final wires: drivers of pins within 10% of the 0.32 ns limit at
+# either corner go to their SLVT twins after the leakage swap, as in the
+# derivative. The first sign-off of the layout with the retimed resets found
+# 71 pins over the limit at SS, the worst 0.361 ns in lane 1's ingress.
+slew_1_2_settings := FLOW_DIR=$(flow_1_2_dir) STAGE_INPUT=$(flow_1_2_dir)/5_3_leakage.odb SLEW_MARGIN=10
+$(eval $(call stamp,1_2_5_3_slew,$(flow_1_2_dir)/5_3_leakage.odb flow/slew_repair.tcl $(setup_files) flow/corners.tcl,$(slew_1_2_settings)))
+$(flow_1_2_dir)/5_3_slew.odb: $(stamp_dir)/1_2_5_3_slew.sha
+	$(slew_1_2_settings) SLEW_STEP=extract $(openroad_run) flow/slew_repair.tcl > $(flow_1_2_dir)/logs/5_3_slew.log 2>&1 \
+	  || { tail -5 $(flow_1_2_dir)/logs/5_3_slew.log; false; }
+	$(slew_1_2_settings) SLEW_STEP=swap $(openroad_run) flow/slew_repair.tcl >> $(flow_1_2_dir)/logs/5_3_slew.log 2>&1 \
+	  || { tail -5 $(flow_1_2_dir)/logs/5_3_slew.log; false; }
 
 $(foreach n,$(shell seq 1 $(words $(stage_names))),$(eval $(call layout_stage,$(flow_1_2_dir),$(word $(n),$(stage_names)),$(word $(n),$(stage_scripts)),$(previous_1_2_$(word $(n),$(stage_names))),1_2_$(word $(n),$(stage_names)),FLOW_DIR=$(flow_1_2_dir) STAGE_INPUT=$(previous_1_2_$(word $(n),$(stage_names))) $(settings_1_2_$(word $(n),$(stage_names))))))
 $(eval $(call final_outputs,$(flow_1_2_dir),1_2_))

@@ -183,3 +183,26 @@ ECO added or resized and their 1,047 nets, and scripts/clock_spacing.tcl
 found none of their 25,030 wire pieces closer to a clock wire than the
 clock rule (``closer than the rule  0 of 25030 pieces of 1047 nets``),
 which meets the aim that grade_first missed by one piece.
+
+Release 1.2's first sign-off
+----------------------------
+
+The views of run retimed_1_2 were written and checked by ``make
+views-commit views_dir=build/views_1_2 view_db=build/flow_1_2/6_final.odb
+view_env= views_commit_dir=releases/1.2/views view_signoff=``, and
+``signoff run signoff/peace_lpe.toml -j 8 --record`` failed one check:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 566 s
+           fail slew/func/SS: 71 pins over; worst lane[1].u_ingress/_2851_/B 0.361 ns (at most 0.32), lane[1].u_ingress/_2852_/A2 0.3609 ns (at most 0.32)
+           fail slew/func/FF: 93 pins over; worst lane[1].u_ingress/_2851_/B 0.3825 ns (at most 0.32), lane[1].u_ingress/_2852_/A2 0.3825 ns (at most 0.32)
+   SIGNOFF FAIL peace_lpe (not signed off): 30 passed; failed: electrical; not applicable: antenna, levels, record
+
+The rows that the failed run wrote to runs/signoff.csv were not kept.
+Release 1.2's routed ECO repairs hold alone, where the derivative's and the
+grade's also repair slew and end with a slew stage, and the setup repair
+at 130 ps had loaded lane 1's ingress more than the earlier layout. The
+layout now ends with the derivative's slew stage, which sends the drivers
+of pins within 10% of the limit to their SLVT twins after the leakage swap
+without moving a wire, and the stages from it on run again.

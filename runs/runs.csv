@@ -85,3 +85,15 @@ grade_first,5_1_global_route,5,n/a,0.032,0.000,0.015,0,n/a,8015.2,n/a
 grade_first,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8015.2,n/a
 grade_first,5_3_eco,5,n/a,0.045,0.000,0.015,n/a,0,8056.5,n/a
 grade_first,6_final,5,n/a,0.043,0.000,0.008,0,0,8056.5,n/a
+grade_retimed,3_2_place,5,57586,0.083,0.000,0.011,n/a,n/a,7498.9,55.62
+grade_retimed,4_1_cts,5,n/a,0.036,0.000,0.014,n/a,n/a,8050.3,n/a
+grade_retimed,5_1_global_route,5,n/a,0.035,0.000,0.015,0,n/a,8068.1,n/a
+grade_retimed,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8068.1,n/a
+grade_retimed,5_3_leakage,5,n/a,0.020,0.000,0.015,n/a,0,8103.6,n/a
+grade_retimed,6_final,5,n/a,0.018,0.000,0.011,0,0,8103.6,n/a
+retimed_1_2,3_2_place,5,58621,0.142,0.000,0.011,n/a,n/a,7599.9,56.05
+retimed_1_2,4_1_cts,5,n/a,0.134,0.000,0.014,n/a,n/a,8153.2,n/a
+retimed_1_2,5_1_global_route,5,n/a,0.131,0.000,0.014,0,n/a,8167.9,n/a
+retimed_1_2,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8167.9,n/a
+retimed_1_2,5_3_leakage,5,n/a,0.120,0.000,0.015,n/a,0,8188.5,n/a
+retimed_1_2,6_final,5,n/a,0.120,0.000,0.013,0,0,8188.5,n/a

@@ -12,7 +12,7 @@ pairs in each window of 640 cycles, in a frozen 2:1 outline of 218.700 x
 
 ![Peace-LPE release 2.0](runs/peace_lpe_1200mhz_overview.png)
 
-The picture is release 2.0's final database (run grade_first), drawn by
+The picture is release 2.0's final database (run grade_retimed), drawn by
 flow/overview_picture.py: the register files (H for the history banks of
 each lane, A for the accumulators), the standard cells coloured by unit,
 the pins by interface and an inset with the reserved M7 tracks.
@@ -25,9 +25,14 @@ early, with no stage added, so every port keeps its cycle behaviour
 (doc/spec.rst, section "1.2 GHz speed grade"). Release 1.2 is the same
 block at 1.0 GHz, built from its own sources under releases/1.2. The
 six-engine derivative peace_lpe6 has 22 register files in an outline of its
-own. runs/release_notes.md keeps the account of release 1.2 and the
-derivative, runs/peace_lpe_1200mhz.rst the grade's trials and layout, and
-runs/release.rst every release run.
+own. In all three, each clock domain's logic takes a reset whose assertion
+is retimed to its own clock, and the START configuration reaches the clk
+domain through payload registers that a pclk reset leaves alone
+(doc/spec.rst, sections "Clocks and resets" and "Crossings").
+runs/reset_retime.rst keeps the layouts and sign-offs of the three designs
+with the retimed resets, runs/release_notes.md the account of release 1.2
+and the derivative, runs/peace_lpe_1200mhz.rst the grade's trials and first
+layout, and runs/release.rst every release run.
 
 ## Targets and results
 
@@ -36,42 +41,63 @@ Each figure names its run and the commit that built it. Sign-off runs are
 clock, hold-cell, SLVT, track and scan figures come from the project's own
 checks (`make own-checks`), which `signoff` does not make.
 
-Release 2.0's layout is run grade_first (commit c585a4c) and its sign-off
-signoff_20 (commit 1c58c2b). Release 1.2's are leakage_swap (a4b5b24) and
-signoff_13, and the derivative's six_third (d54bd65) and signoff_6
-(6b6e676).
+Release 2.0's layout is run grade_retimed (commit 91ee9a1) and its sign-off
+signoff_21 (commit c586c8a), both with the retimed resets. Release 1.2 and
+the derivative have been laid out again with the retimed resets, runs
+retimed_1_2 and six_retimed. Release 1.2's first sign-off of that layout
+failed the electrical check with 71 pins over the 0.32 ns slew limit at SS,
+so its layout now ends with the derivative's slew stage and is being built
+again, and the derivative's routed ECO is running. Their figures below are
+those of the earlier layouts, leakage_swap (a4b5b24) with signoff_13 and
+six_third (d54bd65) with signoff_6, built from the RTL before the retimed
+resets at commit b27fe0b, and stand until the new sign-offs pass
+(runs/reset_retime.rst).
 
-| figure | limit | release 2.0, 1.2 GHz | release 1.2, 1.0 GHz | derivative, 1.0 GHz |
+| figure | limit | release 2.0, 1.2 GHz | release 1.2, 1.0 GHz (earlier layout) | derivative, 1.0 GHz (earlier layout) |
 |---|---|---|---|---|
-| setup at SS, func and shift | met with 30 ps uncertainty | +0.043 ns, +0.189 ns | +0.139 ns, +0.394 ns | +0.124 ns, +0.396 ns |
-| hold at FF | met with 8 ps uncertainty | +0.008 ns (aim +0.012) | +0.014 ns | +0.014 ns |
-| clk skew, insertion at SS (own check) | 80 ps, 350 ps | 53.7 ps, 309.7 ps (aim 300) | 53.8 ps, 315.3 ps | 75.0 ps, 330.7 ps |
-| hold cells (own check) | under 10% of cell area | 4.25% | 3.85% | 3.81% |
-| SLVT share (own check) | 32% at most | 10.49% | 1.54% | 4.47% |
-| static IR drop, worse rail | 3% | 1.73% | 1.62% | 1.41% |
-| shapes on the reserved M7 tracks, ECO pieces closer than the clock rule | 0 | 0, 1 (aim 0) | 0, 16 | 0, 0 |
+| setup at SS, func and shift | met with 30 ps uncertainty | +0.0145 ns (aim +0.030), +0.412 ns | +0.139 ns, +0.394 ns | +0.124 ns, +0.396 ns |
+| hold at FF | met with 8 ps uncertainty | +0.0114 ns (aim +0.012) | +0.014 ns | +0.014 ns |
+| clk skew, insertion at SS (own check) | 80 ps, 350 ps | 59.4 ps, 316.8 ps (aim 300) | 53.8 ps, 315.3 ps | 75.0 ps, 330.7 ps |
+| hold cells (own check) | under 10% of cell area | 3.95% | 3.85% | 3.81% |
+| SLVT share (own check) | 32% at most | 9.88% | 1.54% | 4.47% |
+| static IR drop, worse rail | 3% | 1.86% | 1.62% | 1.41% |
+| shapes on the reserved M7 tracks, ECO pieces closer than the clock rule | 0 | 0, 0 | 0, 16 | 0, 0 |
 | outline and pins | frozen | release 1.2's, 4 of 4 unchanged | release 1.1's, 4 of 4 | own outline, die area frozen |
-| cells at synthesis, macros | 57,000 or 63,000 planned | 57,239, 21 | 57,758, 21 | 63,302, 22 |
+| cells at synthesis, macros | 57,000 or 63,000 planned | 57,716, 21 | 57,758, 21 | 63,302, 22 |
 | pairs a window, window cycles, pairs a us | 5 or 6, 640, 9.37 for the grade | 5, 640, 9.38 | 5, 640 | 6, 640 |
 | window at five valid cycles in six | reported | no capture completes | not asked | not asked |
-| power on the workload | reported | 183.4 mW (standard cells 11.34, register files 172.0) | 153.1 mW (9.21, 143.9) | 160.65 mW |
+| power on the workload | reported | 183.3 mW | 153.1 mW | 160.65 mW |
 | DRC, LVS | clean | 0, passed | 0, passed | 0, passed |
 | scan shift, four-state (own checks) | every chain, no unknown | 16 of 16 chains, 50 reads | 16 of 16, 50 reads | 16 of 16, 53 reads |
-| coverage, mutants | 90% and 90%, 85% of 30, 70% of 20 | 98.5%, 97.3%, 28 of 30, 17 of 20 | 98.4%, 97.3%, 29 of 30, 17 of 20 | 98.4%, 97.3%, 28 of 30, 17 of 20 |
+| coverage, mutants | 90% and 90%, 85% of 30, 70% of 20 | 98.5%, 97.4%, 27 of 30, 17 of 20 | 98.4%, 97.3%, 29 of 30, 17 of 20 | 98.4%, 97.3%, 28 of 30, 17 of 20 |
 
 ## Open items
 
-- Release 2.0 meets every limit and misses three aims: hold at FF is
-  +7.9 ps against +12 ps, at an accumulator input after the final
-  extraction, the clk insertion is 309.7 ps against 300 ps, and one ECO
-  wire piece lies at default spacing from a clock root (runs/peace_lpe_1200mhz.rst).
+- Release 2.0 meets every limit and misses two aims: setup at SS is
+  +14.5 ps against the routed aim of +30 ps, on frame_mark into the
+  sequencer behind its hold buffers, and the clk insertion is 316.8 ps
+  against 300 ps. Hold at FF is +11.4 ps against the aim of +12 ps
+  (runs/reset_retime.rst).
 - On an 8 GBd link that fills the 1.2 GHz bus in five cycles of six, every
   gap restarts the capture and no window ends. The grade serves a carrier
   recovery that hands over each capture's 128 words back to back (doc/design_review.rst, W1).
-- Release 2.0 was released from a clean clone with nothing open, and
-  releases 1.2, 1.1, 1.0 and the derivative signed off in the same clone
-  (runs/release.rst, run release_grade). Release 1.2's committed view
-  headers were rewritten there to name the folder that its sign-off builds.
+- The reset-straddle simulation straddles the pclk domain alone, one edge
+  late at most and with the pin 0.1 ns from the edge. On the mended RTL
+  only the retimed synchronizer's output differs at the straddled edge,
+  so its runs there differ little, and its power is shown on release 1.1's
+  RTL, where it fails. The clk domain's retiming rests on the RTL's
+  structure and the crossing check of sign-off.
+- The sign-off draws of release 2.0 and release 1.2 keep bit 1 of the new
+  victim_word1 payload register inverted as a survivor, which the
+  payload-copy simulation catches with clk stopped for a pclk cycle
+  (doc/verification.rst, Mutants).
+- Release 1.2's sign-off compares its pins and outline with release 1.1's
+  final database as built at commit b27fe0b, whose scripts differ from the
+  present ones only in the synchronizer search, which finds the same 14
+  flops on that netlist. The layouts before the retimed resets, runs
+  grade_first, leakage_swap and six_third, rebuild at commit b27fe0b; the
+  grade's routed ECO there laid net5678 again (ECO_RELAY_NETS, commit
+  c585a4c), which the new layout does not need.
 - The register files have a typical-only Liberty view, so every macro
   timing, power and drop figure is an estimate. The other open items of
   the earlier releases are listed in runs/release_notes.md.
@@ -108,6 +134,7 @@ HOME on this machine's 15 cores it took 565 s before the grade was added
 | `make views`, `make views-commit` | hand-off views in build/views with their checks, and the copy of the text views into views/ |
 | `make own-checks` | the project's own checks on release 2.0's final database (`own-checks-1.2`, `own-checks-6` for the others) |
 | `make window-rate`, `make mean-shift` | the grade's window length with cr_valid in every cycle and in five of six, and the mean shifter's test, each with a `-fault` target that must fail |
+| `make reset-straddle`, `make payload-copy` | a reset pin straddling a pclk edge in two copies of the block, and the START configuration as the clk side takes it, each with a `-fault` target that must fail (reset_straddle_design and check_design choose the design list) |
 | `make check-scripts-fault`, `make views-fault` | each own check and view check on a bad input |
 
 Build output goes to `build/`, and each stage is rerun when the content of
