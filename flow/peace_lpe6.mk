@@ -31,7 +31,7 @@ stamp_extra_6_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
 # first layout's detailed route left five pins over the 0.32 ns slew limit
 # at SS. The clock rule stays on and the clock wires are laid again, so that
 # the ECO's new wires keep the rule's spacing (runs/eco_route.rst).
-settings_6_5_3_eco := $(settings_1_2_5_3_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
+settings_6_5_3_eco := $(release_1_2_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
 stamp_extra_6_5_3_eco := $(stamp_extra_1_2_5_3_eco)
 
 # Leakage recovery: SLVT logic cells with more than 250 ps of setup slack at

@@ -37,7 +37,7 @@ stamp_extra_2_0_5_1_global_route := $(stamp_extra_1_2_5_1_global_route)
 
 # routed ECO: slew and load repaired on the extracted wires, and the clock
 # wires laid again under their rule, as in the derivative
-settings_2_0_5_3_eco := $(settings_1_2_5_3_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
+settings_2_0_5_3_eco := $(release_1_2_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
 stamp_extra_2_0_5_3_eco := $(stamp_extra_1_2_5_3_eco)
 
 # Leakage recovery at the grade's period: SLVT logic cells with more than

@@ -27,7 +27,14 @@ settings_1_2_5_1_global_route := $(release_1_2_global_route) SETUP_MARGIN=130
 # routed ECO: what routing took below the 12 ps target, on extracted wires,
 # with 3 ps for the ECO's own wires, which its repair can only estimate, and
 # the output port buffers back within 10 um of their pins
-settings_1_2_5_3_eco := HOLD_MARGIN_ROUTED=15 PORT_BUFFER_REACH=10
+release_1_2_eco := HOLD_MARGIN_ROUTED=15 PORT_BUFFER_REACH=10
+
+# The routed ECO also repairs slew and load on the extracted wires and lays
+# the clock wires again under their rule, as the derivative's and the
+# grade's do. In the layout with the retimed resets the buffer of lane 1's
+# decoded shift drives 113 loads, and its wires took the slew from 95 ps at
+# the driver to 380 ps at the far loads, which no driver swap repairs.
+settings_1_2_5_3_eco := $(release_1_2_eco) ECO_REPAIR_DESIGN=1 ECO_CLOCK_RULE=keep HOLD_SHRINK_FRESH=1
 stamp_extra_1_2_5_3_eco := flow/hold_repair.tcl
 
 # Leakage recovery: SLVT logic cells with more than 250 ps of setup slack at

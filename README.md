@@ -46,8 +46,9 @@ signoff_21 (commit c586c8a), both with the retimed resets. Release 1.2 and
 the derivative have been laid out again with the retimed resets, runs
 retimed_1_2 and six_retimed. Release 1.2's first sign-off of that layout
 failed the electrical check with 71 pins over the 0.32 ns slew limit at SS,
-so its layout now ends with the derivative's slew stage and is being built
-again, and the derivative's routed ECO is running. Their figures below are
+so its routed ECO now repairs slew on the extracted wires and its layout
+ends with the slew stage, both as in the derivative, and it is being built
+again from the routed ECO. The derivative's routed ECO is running. Their figures below are
 those of the earlier layouts, leakage_swap (a4b5b24) with signoff_13 and
 six_third (d54bd65) with signoff_6, built from the RTL before the retimed
 resets at commit b27fe0b, and stand until the new sign-offs pass
