@@ -210,7 +210,7 @@ without moving a wire, and the stages from it on run again.
 The slew stage swapped the drivers of 11 pins near the limit and left the
 worst net as it was: lane 1's decoded shift leaves place5394, a BUFx10
 with 113 loads and 90 fF, at 95 ps and reaches _2851_/B at 380 ps, through
-the wires alone. Commit 1e0bd8f therefore has release 1.2's routed ECO
+the wires alone. Commit 87c4204 therefore has release 1.2's routed ECO
 repair slew and load on the extracted wires and lay the clock wires again
 under their rule, with the derivative's and the grade's settings, and the
 stages from the routed ECO on run again.

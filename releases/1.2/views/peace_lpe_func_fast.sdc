@@ -34,11 +34,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 }
 
 # clk interface
-# clk reaches its registers 166.1 ps after its port on average at FF. The
-# budgets count from the register nearest that mean, lane[7].u_ingress/shift[0]$_DFF_P_/CLK,
-# whose arrival under the 5% derates is 154.3 ps early and 177.9 ps late.
-set clk_early 154.28
-set clk_late 177.86
+# clk reaches its registers 165.1 ps after its port on average at FF. The
+# budgets count from the register nearest that mean, lane[2].u_ingress/phase[41]$_DFF_P_/CLK,
+# whose arrival under the 5% derates is 153.3 ps early and 177.0 ps late.
+set clk_early 153.28
+set clk_late 176.96
 
 # Input budgets add to the arrival, and output budgets count back from it.
 set_input_delay -clock clk -max [expr {400 + $clk_late}] [get_ports {cr_valid cr_power[*] cr_phase[*]}]
@@ -55,11 +55,11 @@ set_output_delay -clock clk -max [expr {400 - $clk_late}] [get_ports {scan_out[0
 set_output_delay -clock clk -min [expr {0 - $clk_early}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # pclk interface
-# pclk reaches its registers 47.5 ps after its port on average at FF. The
-# budgets count from the register nearest that mean, u_registers.record_markers[15]$_SDFFE_PN0P_/CLK,
-# whose arrival under the 5% derates is 43.1 ps early and 51.8 ps late.
-set pclk_early 43.08
-set pclk_late 51.75
+# pclk reaches its registers 55.3 ps after its port on average at FF. The
+# budgets count from the register nearest that mean, u_registers.command_payload_windows[14]$_DFFE_PP_/CLK,
+# whose arrival under the 5% derates is 50.8 ps early and 59.9 ps late.
+set pclk_early 50.77
+set pclk_late 59.91
 
 set_input_delay -clock pclk -max [expr {2500 + $pclk_late}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min [expr {0 + $pclk_early}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
