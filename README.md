@@ -119,11 +119,13 @@ The test command, which CI runs, is
 It runs the lock, design, bench and fault groups of sign-off for the three
 designs, the mutants and coverage of release 2.0 and release 1.2, each
 design's synthesis and its stages through global placement with the
-floorplan check, and `signoff run --early` on the block's globally placed database
-and on the other two synthesized netlists. From a clean clone with an empty
-HOME on this machine's 15 cores it took 565 s before the grade was added
-(commit 2181f48) and 589 s with it (commit a338140), the second while an
-8-thread layout stage ran beside it.
+floorplan check, `signoff run --early` on the block's globally placed
+database and on the other two synthesized netlists, and the reset-straddle
+and payload-copy simulations with their fault targets. From a clean clone
+with an empty HOME on this machine's 15 cores it passed in 1,215 s at
+commit c8efb5c, while two 8-thread routed ECOs ran beside it. It had taken
+589 s at commit a338140, before the directed simulations, beside one
+layout stage.
 
 | target | what it does |
 |---|---|
