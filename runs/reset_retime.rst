@@ -214,3 +214,53 @@ the wires alone. Commit 87c4204 therefore has release 1.2's routed ECO
 repair slew and load on the extracted wires and lay the clock wires again
 under their rule, with the derivative's and the grade's settings, and the
 stages from the routed ECO on run again.
+
+The derivative (run six_retimed)
+--------------------------------
+
+``make global_route_6`` and then ``make final_6`` laid the derivative out
+from its own synthesis in its own outline with the stages and settings of
+flow/peace_lpe6.mk, which did not change:
+
+================  ==============================================================
+stage             result
+================  ==============================================================
+placement         63,854 cells, 55.87% utilization, setup +0.190 ns at ideal clocks
+clock tree        clk skew 43.5 ps, insertion at most 345.6 ps; setup +0.150 ns
+                  SS, hold +0.014 ns FF after repair
+global route      no overflow, 462,030 um; setup +0.130 ns SS, hold +0.014 ns FF
+detailed route    0 violations after 4 iterations
+routed ECO        setup +0.152 ns SS before it; 691 hold buffers added, 689
+                  shrunk, 1,553 nets and the 53 clock nets laid again, 0
+                  violations
+leakage swap      12,529 SLVT logic cells to LVT, setup +0.152 ns SS after it
+slew stage        no pin within 10% of the limit
+final             setup +0.156 ns SS, hold +0.009 ns FF on its own extraction
+================  ==============================================================
+
+The worst setup path is engine 2's victim phase into its product at
++156.3 ps, and the worst hold path lane 6's history write data into its
+even bank at +9.2 ps.
+
+With the slew repair in its routed ECO the stages from the routed ECO on
+ran again:
+
+================  ==============================================================
+stage             result
+================  ==============================================================
+routed ECO        setup +0.120 ns SS before it; 323 cells added and 140 sized
+                  by the slew and load repair, 581 hold buffers added and 581
+                  shrunk, 1,836 nets and the 53 clock nets laid again, 0
+                  violations
+leakage swap      11,018 SLVT logic cells to LVT, setup +0.138 ns SS after it
+slew stage        no pin within 10% of the limit
+final             setup +0.138 ns SS, hold +0.013 ns FF on its own extraction
+================  ==============================================================
+
+The worst setup path is lane 2's shift into its running mean at +138.3 ps,
+and the worst hold path cr_phase into lane 4's input register at +13.3 ps.
+
+Release 2.0's sign-off (signoff_21) compared its frozen items with release
+1.2's final database as it stood before this repair. The repair changed
+no port, pin or outline, which the frozen check of release 1.2 itself
+compares with release 1.1's database below.

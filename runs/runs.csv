@@ -95,5 +95,11 @@ retimed_1_2,3_2_place,5,58621,0.142,0.000,0.011,n/a,n/a,7599.9,56.05
 retimed_1_2,4_1_cts,5,n/a,0.134,0.000,0.014,n/a,n/a,8153.2,n/a
 retimed_1_2,5_1_global_route,5,n/a,0.131,0.000,0.014,0,n/a,8167.9,n/a
 retimed_1_2,5_2_route,5,n/a,n/a,n/a,n/a,0,0,8167.9,n/a
-retimed_1_2,5_3_leakage,5,n/a,0.120,0.000,0.015,n/a,0,8188.5,n/a
-retimed_1_2,6_final,5,n/a,0.120,0.000,0.013,0,0,8188.5,n/a
+retimed_1_2,5_3_leakage,5,n/a,0.138,0.000,0.015,n/a,0,8229.6,n/a
+retimed_1_2,6_final,5,n/a,0.138,0.000,0.013,0,0,8229.6,n/a
+six_retimed,3_2_place,6,63854,0.190,0.000,0.011,n/a,n/a,8263.3,55.87
+six_retimed,4_1_cts,6,n/a,0.150,0.000,0.014,n/a,n/a,8825.0,n/a
+six_retimed,5_1_global_route,6,n/a,0.130,0.000,0.014,0,n/a,8831.9,n/a
+six_retimed,5_2_route,6,n/a,n/a,n/a,n/a,0,0,8831.9,n/a
+six_retimed,5_3_leakage,6,n/a,0.152,0.000,0.015,n/a,0,8881.4,n/a
+six_retimed,6_final,6,n/a,0.156,0.000,0.009,0,0,8881.4,n/a
