@@ -264,3 +264,32 @@ Release 2.0's sign-off (signoff_21) compared its frozen items with release
 1.2's final database as it stood before this repair. The repair changed
 no port, pin or outline, which the frozen check of release 1.2 itself
 compares with release 1.1's database below.
+
+The derivative's sign-off (run signoff_22)
+------------------------------------------
+
+``make views-6 view_6_signoff=`` and ``make views-6-commit`` wrote and
+checked the views and copied the derivative's into views/peace_lpe6.
+``signoff run signoff/peace_lpe6.toml -j 8 --record`` then passed:
+
+::
+
+   PASS  crossings    7 of 7 items passed, 289 s
+   SIGNOFF PASS peace_lpe6: 31 passed; not applicable: antenna, levels, record
+
+   setup/func/SS   0.1563 ns (at least 0), engine[2].u_engine/victim_phase[21]$_DFF_P_/QN to engine[2].u_engine/product[55]$_DFF_P_/D
+   setup/shift/SS  0.56051 ns (at least 0), presetn to output2408/Y
+   hold/func/FF    0.009227 ns (at least 0), lane[6].u_history/write_data[63]$_DFF_P_/QN to lane[6].u_history/bank_even.u_macro/wdata_in[63]
+   total           160.7 mW on the run test=workload,cases=engines_6, mode func, corner TT
+   drop/VDD        1.3103 % (at most 3), 9.17 mV at clkbuf_macro_8 (42.174, 90.99)
+   drop/VSS        1.4129 % (at most 3), 9.89 mV at lane[6].u_history/bank_even.u_macro (173.204, 78.96)
+   frozen          outline: 0 changes
+
+The draw caught 27 of 30 and 17 of 20 in control logic. Its survivors are
+the classes that doc/verification.rst gives (the SWEEP match, the engine
+gate enable of engines 5 and 2, command_request_seen_low and the BUSY term
+of the BIN command) and the victim_word1 payload bit that the payload-copy
+simulation answers. Coverage is 98.5% of lines and 97.3% of branches, and
+64,143 cells left synthesis. scripts/clock_spacing.tcl found 1 of the
+32,237 wire pieces of the routed ECO's 1,545 nets closer to a clock wire
+than the clock rule, where the earlier layout had none.

@@ -20,19 +20,19 @@ peace_lpe6,bench_pairs_per_window,6
 peace_lpe6,bench_window_cycles,640
 peace_lpe6,bench_workload_from_ns,62755
 peace_lpe6,bench_workload_to_ns,64709
-peace_lpe6,cell_area_um2,8751.89
+peace_lpe6,cell_area_um2,8881.42
 peace_lpe6,core_area_um2,24748.7
 peace_lpe6,die_area_um2,25719.1
-peace_lpe6,excepted_endpoints,2768
+peace_lpe6,excepted_endpoints,1004
 peace_lpe6,exceptions,9
-peace_lpe6,hold_slack_ns,0.014091
+peace_lpe6,hold_slack_ns,0.009227
 peace_lpe6,max_delays_ns,1
 peace_lpe6,period_ns,1
-peace_lpe6,power_mw,160.651
-peace_lpe6,setup_slack_ns,0.123714
-peace_lpe6,synth_cells,63302
-peace_lpe6,timed_endpoints,31944
-peace_lpe6,wire_length_um,352042
+peace_lpe6,power_mw,160.688
+peace_lpe6,setup_slack_ns,0.156298
+peace_lpe6,synth_cells,64143
+peace_lpe6,timed_endpoints,32230
+peace_lpe6,wire_length_um,354918
 peace_lpe_1200mhz,bench_pairs_per_window,5
 peace_lpe_1200mhz,bench_window_cycles,640
 peace_lpe_1200mhz,bench_workload_from_ns,52340

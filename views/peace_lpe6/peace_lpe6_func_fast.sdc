@@ -34,11 +34,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 }
 
 # clk interface
-# clk reaches its registers 165.8 ps after its port on average at FF. The
-# budgets count from the register nearest that mean, lane[4].u_ingress/input_power[26]$_DFF_P_/CLK,
-# whose arrival under the 5% derates is 153.7 ps early and 177.9 ps late.
-set clk_early 153.72
-set clk_late 177.91
+# clk reaches its registers 168.0 ps after its port on average at FF. The
+# budgets count from the register nearest that mean, lane[3].u_ingress/input_power[60]$_DFF_P_/CLK,
+# whose arrival under the 5% derates is 155.6 ps early and 180.4 ps late.
+set clk_early 155.62
+set clk_late 180.37
 
 # Input budgets add to the arrival, and output budgets count back from it.
 set_input_delay -clock clk -max [expr {400 + $clk_late}] [get_ports {cr_valid cr_power[*] cr_phase[*]}]
@@ -55,11 +55,11 @@ set_output_delay -clock clk -max [expr {400 - $clk_late}] [get_ports {scan_out[0
 set_output_delay -clock clk -min [expr {0 - $clk_early}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # pclk interface
-# pclk reaches its registers 50.9 ps after its port on average at FF. The
-# budgets count from the register nearest that mean, u_registers.completing_data[1]$_SDFF_PN0_/CLK,
-# whose arrival under the 5% derates is 46.5 ps early and 55.4 ps late.
-set pclk_early 46.47
-set pclk_late 55.40
+# pclk reaches its registers 60.4 ps after its port on average at FF. The
+# budgets count from the register nearest that mean, u_registers.completing_data[3]$_SDFF_PN0_/CLK,
+# whose arrival under the 5% derates is 55.4 ps early and 65.5 ps late.
+set pclk_early 55.39
+set pclk_late 65.45
 
 set_input_delay -clock pclk -max [expr {2500 + $pclk_late}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min [expr {0 + $pclk_early}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

@@ -34,11 +34,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 }
 
 # clk interface
-# clk reaches its registers 283.4 ps after its port on average at SS. The
-# budgets count from the register nearest that mean, lane[4].u_ingress/phase[6]$_DFF_P_/CLK,
-# whose arrival under the 5% derates is 261.4 ps early and 305.3 ps late.
-set clk_early 261.40
-set clk_late 305.33
+# clk reaches its registers 287.6 ps after its port on average at SS. The
+# budgets count from the register nearest that mean, lane[5].u_history/write_data[49]$_DFF_P_/CLK,
+# whose arrival under the 5% derates is 263.4 ps early and 311.7 ps late.
+set clk_early 263.40
+set clk_late 311.73
 
 # Input budgets add to the arrival, and output budgets count back from it.
 set_input_delay -clock clk -max [expr {4000 + $clk_late}] [get_ports {cr_valid cr_power[*] cr_phase[*] frame_mark}]
@@ -54,11 +54,11 @@ set_output_delay -clock clk -max [expr {4000 - $clk_late}] [get_ports {scan_out[
 set_output_delay -clock clk -min [expr {0 - $clk_early}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 
 # pclk interface
-# pclk reaches its registers 88.5 ps after its port on average at SS. The
-# budgets count from the register nearest that mean, u_registers.completing_data[0]$_SDFF_PN0_/CLK,
-# whose arrival under the 5% derates is 79.8 ps early and 97.1 ps late.
-set pclk_early 79.82
-set pclk_late 97.06
+# pclk reaches its registers 103.5 ps after its port on average at SS. The
+# budgets count from the register nearest that mean, u_registers.completing_data[4]$_SDFF_PN0_/CLK,
+# whose arrival under the 5% derates is 94.2 ps early and 112.7 ps late.
+set pclk_early 94.17
+set pclk_late 112.74
 
 set_input_delay -clock pclk -max [expr {4000 + $pclk_late}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min [expr {0 + $pclk_early}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
