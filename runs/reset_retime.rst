@@ -293,3 +293,40 @@ simulation answers. Coverage is 98.5% of lines and 97.3% of branches, and
 64,143 cells left synthesis. scripts/clock_spacing.tcl found 1 of the
 32,237 wire pieces of the routed ECO's 1,545 nets closer to a clock wire
 than the clock rule, where the earlier layout had none.
+
+Release 1.2's sign-off (run signoff_23)
+---------------------------------------
+
+The views of the repaired layout were written and checked as before and
+copied into releases/1.2/views, and ``signoff run signoff/peace_lpe.toml
+-j 8 --record`` passed against release 1.1's final database:
+
+::
+
+   SIGNOFF PASS peace_lpe: 31 passed; not applicable: antenna, levels, record
+
+   setup/func/SS   0.13826 ns (at least 0), lane[2].u_ingress/shift[0]$_DFF_P_/QN to lane[2].u_ingress/mean[22]$_SDFFE_PN0P_/D
+   setup/shift/SS  0.60147 ns (at least 0), presetn to output2340/Y
+   hold/func/FF    0.012251 ns (at least 0), cr_phase[223] to lane[4].u_ingress/input_phase[31]$_DFF_P_/D
+   total           153.3 mW on the run test=workload, mode func, corner TT
+   drop/VDD        1.3154 % (at most 3), 9.21 mV at clkbuf_macro_6 (18.036, 90.99)
+   drop/VSS        1.4873 % (at most 3), 10.4 mV at clkbuf_macro_6 (18.036, 90.72)
+   frozen          ports, pins, pin_order, outline: 0 changes
+
+The frozen start is release 1.1's database as built at commit b27fe0b in a
+clone of its own, since the scripts of release 1.0's layout changed since
+only in the synchronizer search, which finds the same 14 flops on that
+netlist. The draw caught 28 of 30 and 17 of 20 in control logic, with the
+survivor classes of doc/verification.rst and the victim_word1 payload bit.
+Coverage is 98.5% of lines and 97.3% of branches, and 59,135 cells left
+synthesis. ``make own-checks-1.2`` passed: clk skew 77.2 ps, insertion
+333.4 ps, hold cells 4.26%, SLVT 5.62%, no shape on the reserved tracks,
+16 of 16 chains of 6,595 scan flops and no unknown output in the RTL or
+the final netlist. scripts/clock_spacing.tcl found 1 of the 40,061 wire
+pieces of the routed ECO's 1,834 nets closer to a clock wire than the
+clock rule, where the earlier layout had 16.
+
+``make own-checks-6`` passed on the derivative: clk skew 56.9 ps,
+insertion 318.9 ps, hold cells 3.78%, SLVT 4.59%, no shape on the 1,182
+reserved tracks, 16 of 16 chains of 7,130 scan flops and 53 reads with no
+unknown output.

@@ -3,19 +3,19 @@ peace_lpe,bench_pairs_per_window,5
 peace_lpe,bench_window_cycles,640
 peace_lpe,bench_workload_from_ns,52485
 peace_lpe,bench_workload_to_ns,54439
-peace_lpe,cell_area_um2,8014.31
+peace_lpe,cell_area_um2,8229.62
 peace_lpe,core_area_um2,22979.4
 peace_lpe,die_area_um2,23914.8
-peace_lpe,excepted_endpoints,2696
+peace_lpe,excepted_endpoints,980
 peace_lpe,exceptions,9
-peace_lpe,hold_slack_ns,0.01399
+peace_lpe,hold_slack_ns,0.012251
 peace_lpe,max_delays_ns,1
 peace_lpe,period_ns,1
-peace_lpe,power_mw,153.11
-peace_lpe,setup_slack_ns,0.138877
-peace_lpe,synth_cells,57758
-peace_lpe,timed_endpoints,29666
-peace_lpe,wire_length_um,335394
+peace_lpe,power_mw,153.317
+peace_lpe,setup_slack_ns,0.138262
+peace_lpe,synth_cells,59135
+peace_lpe,timed_endpoints,29928
+peace_lpe,wire_length_um,344264
 peace_lpe6,bench_pairs_per_window,6
 peace_lpe6,bench_window_cycles,640
 peace_lpe6,bench_workload_from_ns,62755

@@ -34,11 +34,11 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 }
 
 # clk interface
-# clk reaches its registers 280.8 ps after its port on average at SS. The
-# budgets count from the register nearest that mean, lane[2].u_ingress/input_phase[24]$_DFF_P_/CLK,
-# whose arrival under the 5% derates is 259.2 ps early and 302.4 ps late.
-set clk_early 259.15
-set clk_late 302.38
+# clk reaches its registers 280.7 ps after its port on average at SS. The
+# budgets count from the register nearest that mean, lane[6].u_ingress/word_power[57]$_DFF_P_/CLK,
+# whose arrival under the 5% derates is 258.8 ps early and 302.6 ps late.
+set clk_early 258.80
+set clk_late 302.64
 
 # Input budgets add to the arrival, and output budgets count back from it.
 set_input_delay -clock clk -max [expr {400 + $clk_late}] [get_ports {cr_valid cr_power[*] cr_phase[*]}]
@@ -58,8 +58,8 @@ set_output_delay -clock clk -min [expr {0 - $clk_early}] [get_ports {scan_out[0]
 # pclk reaches its registers 93.5 ps after its port on average at SS. The
 # budgets count from the register nearest that mean, u_registers.command_payload_bin[5]$_DFFE_PP_/CLK,
 # whose arrival under the 5% derates is 85.1 ps early and 101.9 ps late.
-set pclk_early 85.05
-set pclk_late 101.93
+set pclk_early 85.06
+set pclk_late 101.94
 
 set_input_delay -clock pclk -max [expr {2500 + $pclk_late}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min [expr {0 + $pclk_early}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

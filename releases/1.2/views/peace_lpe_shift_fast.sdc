@@ -35,10 +35,10 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64} {
 
 # clk interface
 # clk reaches its registers 165.1 ps after its port on average at FF. The
-# budgets count from the register nearest that mean, lane[2].u_ingress/phase[41]$_DFF_P_/CLK,
-# whose arrival under the 5% derates is 153.3 ps early and 177.0 ps late.
-set clk_early 153.28
-set clk_late 176.96
+# budgets count from the register nearest that mean, lane[5].u_history/write_data[62]$_DFF_P_/CLK,
+# whose arrival under the 5% derates is 151.7 ps early and 178.4 ps late.
+set clk_early 151.75
+set clk_late 178.44
 
 # Input budgets add to the arrival, and output budgets count back from it.
 set_input_delay -clock clk -max [expr {4000 + $clk_late}] [get_ports {cr_valid cr_power[*] cr_phase[*] frame_mark}]
@@ -57,8 +57,8 @@ set_output_delay -clock clk -min [expr {0 - $clk_early}] [get_ports {scan_out[0]
 # pclk reaches its registers 55.3 ps after its port on average at FF. The
 # budgets count from the register nearest that mean, u_registers.command_payload_windows[14]$_DFFE_PP_/CLK,
 # whose arrival under the 5% derates is 50.8 ps early and 59.9 ps late.
-set pclk_early 50.77
-set pclk_late 59.91
+set pclk_early 50.76
+set pclk_late 59.90
 
 set_input_delay -clock pclk -max [expr {4000 + $pclk_late}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set_input_delay -clock pclk -min [expr {0 + $pclk_early}] [get_ports {paddr[*] psel penable pwrite pwdata[*]}]

@@ -41,39 +41,36 @@ Each figure names its run and the commit that built it. Sign-off runs are
 clock, hold-cell, SLVT, track and scan figures come from the project's own
 checks (`make own-checks`), which `signoff` does not make.
 
-Release 2.0's layout is run grade_retimed (commit 91ee9a1) and its sign-off
-signoff_21 (commit c586c8a), both with the retimed resets. Release 1.2 and
-the derivative have been laid out again with the retimed resets, runs
-retimed_1_2 and six_retimed. Release 1.2's first sign-off of that layout
-failed the electrical check with 71 pins over the 0.32 ns slew limit at SS,
-so its routed ECO now repairs slew on the extracted wires and its layout
-ends with the slew stage, both as in the derivative, and it is being built
-again from the routed ECO. The derivative's routed ECO is running. Their figures below are
-those of the earlier layouts, leakage_swap (a4b5b24) with signoff_13 and
-six_third (d54bd65) with signoff_6, built from the RTL before the retimed
-resets at commit b27fe0b, and stand until the new sign-offs pass
-(runs/reset_retime.rst).
+All three designs carry the retimed resets. Release 2.0's layout is run
+grade_retimed (commit 91ee9a1) and its sign-off signoff_21 (commit
+c586c8a). Release 1.2's are retimed_1_2 (commit 87c4204), with its routed
+ECO's slew repair, and signoff_23 (commit 8227616), and the derivative's
+six_retimed (commit da8e998) and signoff_22 (commit 8227616). The layouts before the retimed
+resets (grade_first, leakage_swap, six_third) rebuild at commit b27fe0b.
 
-| figure | limit | release 2.0, 1.2 GHz | release 1.2, 1.0 GHz (earlier layout) | derivative, 1.0 GHz (earlier layout) |
+| figure | limit | release 2.0, 1.2 GHz | release 1.2, 1.0 GHz | derivative, 1.0 GHz |
 |---|---|---|---|---|
-| setup at SS, func and shift | met with 30 ps uncertainty | +0.0145 ns (aim +0.030), +0.412 ns | +0.139 ns, +0.394 ns | +0.124 ns, +0.396 ns |
-| hold at FF | met with 8 ps uncertainty | +0.0114 ns (aim +0.012) | +0.014 ns | +0.014 ns |
-| clk skew, insertion at SS (own check) | 80 ps, 350 ps | 59.4 ps, 316.8 ps (aim 300) | 53.8 ps, 315.3 ps | 75.0 ps, 330.7 ps |
-| hold cells (own check) | under 10% of cell area | 3.95% | 3.85% | 3.81% |
-| SLVT share (own check) | 32% at most | 9.88% | 1.54% | 4.47% |
-| static IR drop, worse rail | 3% | 1.86% | 1.62% | 1.41% |
-| shapes on the reserved M7 tracks, ECO pieces closer than the clock rule | 0 | 0, 0 | 0, 16 | 0, 0 |
+| setup at SS, func and shift | met with 30 ps uncertainty | +0.0145 ns (aim +0.030), +0.412 ns | +0.138 ns, +0.601 ns | +0.156 ns, +0.561 ns |
+| hold at FF | met with 8 ps uncertainty | +0.0114 ns (aim +0.012) | +0.0123 ns | +0.0092 ns |
+| clk skew, insertion at SS (own check) | 80 ps, 350 ps | 59.4 ps, 316.8 ps (aim 300) | 77.2 ps, 333.4 ps | 56.9 ps, 318.9 ps |
+| hold cells (own check) | under 10% of cell area | 3.95% | 4.26% | 3.78% |
+| SLVT share (own check) | 32% at most | 9.88% | 5.62% | 4.59% |
+| static IR drop, worse rail | 3% | 1.86% | 1.49% | 1.41% |
+| shapes on the reserved M7 tracks, ECO pieces closer than the clock rule | 0 | 0, 0 | 0, 1 of 40,061 (aim 0) | 0, 1 of 32,237 (aim 0) |
 | outline and pins | frozen | release 1.2's, 4 of 4 unchanged | release 1.1's, 4 of 4 | own outline, die area frozen |
-| cells at synthesis, macros | 57,000 or 63,000 planned | 57,716, 21 | 57,758, 21 | 63,302, 22 |
+| cells at synthesis, macros | 57,000 or 63,000 planned | 57,716, 21 | 59,135, 21 | 64,143, 22 |
 | pairs a window, window cycles, pairs a us | 5 or 6, 640, 9.37 for the grade | 5, 640, 9.38 | 5, 640 | 6, 640 |
 | window at five valid cycles in six | reported | no capture completes | not asked | not asked |
-| power on the workload | reported | 183.3 mW | 153.1 mW | 160.65 mW |
+| power on the workload | reported | 183.3 mW | 153.3 mW | 160.7 mW |
 | DRC, LVS | clean | 0, passed | 0, passed | 0, passed |
 | scan shift, four-state (own checks) | every chain, no unknown | 16 of 16 chains, 50 reads | 16 of 16, 50 reads | 16 of 16, 53 reads |
-| coverage, mutants | 90% and 90%, 85% of 30, 70% of 20 | 98.5%, 97.4%, 27 of 30, 17 of 20 | 98.4%, 97.3%, 29 of 30, 17 of 20 | 98.4%, 97.3%, 28 of 30, 17 of 20 |
+| coverage, mutants | 90% and 90%, 85% of 30, 70% of 20 | 98.5%, 97.4%, 27 of 30, 17 of 20 | 98.5%, 97.3%, 28 of 30, 17 of 20 | 98.5%, 97.3%, 27 of 30, 17 of 20 |
 
 ## Open items
 
+- Release 1.2 and the derivative each leave one routed-ECO wire piece
+  closer to a clock wire than the clock rule, against an aim of none, and
+  release 1.2's clk skew of 77.2 ps is within 3 ps of its 80 ps limit.
 - Release 2.0 meets every limit and misses two aims: setup at SS is
   +14.5 ps against the routed aim of +30 ps, on frame_mark into the
   sequencer behind its hold buffers, and the clk insertion is 316.8 ps
