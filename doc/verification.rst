@@ -197,8 +197,10 @@ bench                      9 of 9 runs pass at +period_ns=0.833,
                            window_cycles 640, pairs_per_window 5, the planted
                            fault caught
 coverage                   98.5% of lines, 97.3% of branches
-mutants                    28 of 30, 17 of 20 in control logic, with the five
-                           survivors below
+mutants                    27 of 30, 17 of 20 in control logic in sign-off run
+                           signoff_21, with the five survivors below and the
+                           victim_word1 payload bit that the payload-copy
+                           simulation answers
 window length              ``make window-rate``: 640-cycle windows with
                            cr_valid high in every cycle; with it high in five
                            cycles of six no capture completes (759 restarts,
